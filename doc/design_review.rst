@@ -1,0 +1,161 @@
+Raffia-DPD design review
+========================
+
+The architecture was reviewed before any design work, by working concrete cases
+through it and recomputing its budgets. Each finding below has the case that
+failed, the fix now in the Raffia-DPD specification, and the test or run that
+covers it. DR-17 to DR-19 come from the review of the later changes to the
+tables, the scan modes and the output stage. No requirement was relaxed.
+
+Bench runs are named by their plusarg (``+test=lags`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A magnitude lag of +8 on lane 0 needs pair *n* - 4 at the E7 select, but
+       the index history ended at E6, so 8 of the 17 select inputs had no
+       source.
+     - Serious
+     - The index history runs from E2 to E10, pairs *n* - 4 to *n* + 4 as seen
+       from E7.
+     - ``+test=lags`` (every lag on both lanes), ``+test=vectors``
+   * - DR-2
+     - After a datapath reset in full-scale traffic, E2 still held 45,056, so
+       *T* jumped to index 22 and took about 3,200 cycles to decay. A held E2
+       pinned *T* in a gap, and an unknown E2 kept *T* unknown for ever.
+     - Serious
+     - Invalid and reset pairs enter as zero, the input, magnitude and history
+       registers shift every clock, and *T* decays every clock.
+     - ``+test=dpd_reset``, ``+test=trap``, four-state simulation after reset
+   * - DR-3
+     - ``presetn`` released just after a ``pclk`` edge, and a write in the next
+       two cycles completed while the synchronizer still held the registers
+       clear. The write was lost, and a lost COMMIT leaves software polling.
+     - Serious
+     - ``apb_pready`` stays low until the ``pclk`` reset synchronizer releases,
+       and a waiting transfer is decided at the release edge.
+     - ``+test=apb_reset``, ``+test=both_resets``
+   * - DR-4
+     - An asynchronous clear of the ``clk_dpd`` configuration copy lands inside
+       the setup window of the E7 address flops, so branches and lanes take
+       different configurations and a metastable address reaches a macro.
+     - Serious
+     - The copy is cleared synchronously by its own two-flop synchronizer of
+       ``presetn``. The sample-lag pipeline follows it without a reset, and
+       ``clk_dpd`` must run during ``presetn``.
+     - ``+test=apb_reset`` with bank 1 and non-zero lags active,
+       ``+test=handshake_reset``
+   * - DR-5
+     - About 5,100 of 6,500 um² of cells fell in a band with 6,413 um² free, 63
+       to 80% at the start, while the other bands sat at 12 to 30%.
+     - Serious
+     - Bands are sized from each unit's synthesized area (first cut 0 to 15,
+       15 to 40, 32 to 95 and 95 to 100%).
+     - Density map of the first placement, utilization figure per band
+   * - DR-6
+     - History flop, 17-to-1 sample select, 40 to 150 um of wire and the
+       13 × 16 multiply in one stage came to 1,105 to 1,170 ps at SS with LVT.
+     - Serious
+     - The sample select and its wire take the whole E10 to E11 stage, and the
+       multiply may take a third stage from the spare clocks.
+     - Placed timing at SS, SLVT share
+   * - DR-7
+     - An RVT tree from the west pin along 245 um came to 390 to 445 ps of
+       insertion, and a late macro offset of 100 ps added to it.
+     - Serious
+     - An LVT or SLVT trunk on M6 and M7 to a budget of about 305 ps, and macro
+       offsets early only (0 to -100 ps).
+     - First clock-tree run, insertion delay, skew and offset list
+   * - DR-8
+     - The budget per stage was overstated. After uncertainty, clock-to-output,
+       setup, derates and skew, a stage across bands has 670 ps, and the E13 to
+       E14 product gather (about 700 ps) fails it.
+     - Serious
+     - Stages are budgeted at 670 ps across bands and 746 ps inside one, with
+       LVT or a transport stage from the spare clocks where needed.
+     - Placed timing at SS, stage by stage
+   * - DR-9
+     - max + 3/8 min reaches 45,056, so the old index bits [15:11] never
+       passed 22 and entries 23 to 31 were unreachable.
+     - Minor
+     - The magnitude clips at 32767, with index [14:10] and fraction [9:2],
+       and *T* is split the same way.
+     - Model self-test, ``+test=saturation``, ``+test=vectors``
+   * - DR-10
+     - Fraction 200 times slope +10 read as signed gives -560 in place of
+       +2000.
+     - Minor
+     - Unsigned 8 × signed 8 multiply.
+     - Model self-test, ``+test=saturation``, ``+test=vectors``
+   * - DR-11
+     - A datapath reset just after an edge left the last sample on the data
+       outputs with ``dac_valid`` low.
+     - Minor
+     - Data is zero whenever ``dac_valid`` is 0. DR-19 moved the zeroing
+       ahead of the output flops.
+     - Every bench run checks the outputs in every cycle
+   * - DR-12
+     - With only the synchronizer's own clear held off in scan, a zero shifted
+       through its second stage resets the domain in the middle of a shift.
+     - Minor
+     - Each reset synchronizer's output is held inactive while ``test_mode``
+       is 1.
+     - Scan shift simulation through every chain
+   * - DR-13
+     - Chains stitched by location end near the west-edge scan outputs, beside
+       the synchronizers, and a chain that ends on a first stage fails the
+       crossing check.
+     - Minor
+     - No chain ends on the first stage of a synchronizer.
+     - Sign-off crossing check, scan target check
+   * - DR-14
+     - With ``scan_en`` held at 1 on the ICG test enables in the flow, the
+       timer passes no edge, and shift paths behind clock gates go unrepaired.
+     - Minor
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
+     - Sign-off hold in ``shift`` at FF
+   * - DR-15
+     - The kit's model of the macro has one port, no mask and ORed writes.
+     - Minor
+     - The project's own two-port model with masked writes and the Liberty's
+       pin names.
+     - Sign-off macro check, gate-level simulation
+   * - DR-16
+     - The output budget was timed from the clock pin, with 350 ps of
+       insertion.
+     - Not taken
+     - Port budgets count from the mean clock arrival at the registers, so
+       insertion cancels and the path is clock-to-output plus a port buffer
+       (about 150 ps) against 520 ps.
+     - Sign-off port budgets in ``func`` at SS
+   * - DR-17
+     - ``presetn`` returned the datapath to bank 0, which no write had reached
+       since power-up, so the output was computed from unknown table words.
+     - Serious
+     - A ``loaded`` bit in the configuration. Until the first COMMIT after
+       ``presetn`` or power-up the block passes samples through unchanged.
+     - ``+test=apb_reset``, ``+test=both_resets``
+   * - DR-18
+     - The ``shift`` sign-off mode set ``scan_en`` to 1, which held the ICG
+       test enables and passed no edge, so the shift paths of clock-gated flops
+       were hidden from the timer.
+     - Serious
+     - The ``shift`` mode sets only ``test_mode`` by case analysis and leaves
+       ``scan_en`` free. A check confirms that ``scan_clk`` reaches every scan
+       flop's clock pin.
+     - Sign-off hold in ``shift`` at FF, the ``scan_clk`` reach check
+   * - DR-19
+     - Zeroing ``dac_*`` after the output flops tore samples when an
+       asynchronous reset arrived, and the gate used up most of the output
+       budget.
+     - Serious
+     - The data is zeroed ahead of the E16 flops, both resets are synchronous
+       through two flops, and ``rst_dpd_n`` lasts at least 6 cycles.
+     - ``+test=dpd_reset``, ``+test=both_resets``, sign-off port budgets
