@@ -1,0 +1,60 @@
+#!/bin/sh
+# Every check fails on its bad input, passes on its good one and cannot run without its input
+
+cd "$(dirname "$0")/.." || exit 2
+cases=tests/cases/checks
+work=build/checks/selftest
+mkdir -p "$work" || exit 2
+passed=0
+failed=0
+
+expect() {
+  wanted=$1
+  shift
+  "$@" > "$work/run.log" 2>&1
+  code=$?
+  verdict=$(tail -n 1 "$work/run.log")
+  if [ "$code" -eq "$wanted" ]; then
+    passed=$((passed + 1))
+    echo "ok     exit $code  $verdict"
+  else
+    failed=$((failed + 1))
+    echo "WRONG  exit $code, wanted $wanted: $*"
+    tail -n 5 "$work/run.log"
+  fi
+}
+
+# floorplan and scan targets
+python3 "$cases/floorplan_good_def.py" > "$work/floorplan_good.def" || exit 2
+expect 1 python3 checks/floorplan_targets.py "$cases/floorplan_bad.def" "$cases/floorplan_bad_config.mk"
+expect 0 python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_good_config.mk"
+expect 2 python3 checks/floorplan_targets.py "$work/missing.def" "$cases/floorplan_good_config.mk"
+
+# hold buffers and threshold voltages
+expect 1 python3 checks/hold_buffers.py "$cases/hold_buffers_bad.def"
+expect 0 python3 checks/hold_buffers.py "$cases/hold_buffers_good.def"
+expect 2 python3 checks/hold_buffers.py "$work/missing.def"
+expect 1 python3 checks/vt_share.py "$cases/vt_share_bad.v"
+expect 0 python3 checks/vt_share.py "$cases/vt_share_good.v"
+expect 2 python3 checks/vt_share.py "$work/missing.v"
+
+# clock tree and trap loop in timing sessions
+timing="$cases/timing.spef --func-sdc $cases/timing_func.sdc --shift-sdc $cases/timing_shift.sdc"
+expect 1 python3 checks/clock_tree.py "$cases/timing_bad.v" $timing --offsets "$cases/clock_offsets_bad.csv"
+expect 0 python3 checks/clock_tree.py "$cases/timing_good.v" $timing --offsets "$cases/clock_offsets_good.csv"
+expect 2 python3 checks/clock_tree.py "$cases/timing_good.v" $timing --offsets "$work/missing.csv"
+expect 1 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/trap_loop_bad.sdc"
+expect 0 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/timing_func.sdc"
+expect 2 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/timing_func.sdc" \
+  --registers "*no_such_register*"
+
+# simulations
+expect 1 python3 checks/scan_shift.py "$cases/scan_shift_bad.v" "$cases/scan_chains.csv"
+expect 0 python3 checks/scan_shift.py "$cases/scan_shift_good.v" "$cases/scan_chains.csv"
+expect 2 python3 checks/scan_shift.py "$cases/scan_shift_good.v" "$work/missing.csv"
+expect 1 sh checks/four_state.sh "$cases/four_state_bad.sv"
+expect 0 sh checks/four_state.sh "$cases/four_state_good.sv"
+expect 2 sh checks/four_state.sh "$work/missing.sv"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
