@@ -9,8 +9,8 @@ This page gives everything that is seen at the ports and in the registers. How
 an output sample is computed from the input stream is given bit by bit in the
 Raffia-DPD specification, section Arithmetic.
 
-The block has one parameter, ``BRANCHES`` (3, and 4 is allowed). Where a figure
-below depends on it, it is given for 3 and the rule is stated.
+The block has one parameter, ``BRANCHES`` (4; 3 is also allowed). Where a
+figure below depends on it, it is given for 4 and the rule is stated.
 
 
 Ports
@@ -229,9 +229,9 @@ value.
      - Slope of entry *e* of branch *b* in the shadow bank
 
 Here *b* runs from 0 to ``BRANCHES``-1 and *e* from 0 to 31. Every other offset
-is unmapped. With ``BRANCHES`` = 3 the unmapped offsets are 0x00C, 0x01C to
-0x3FC and 0x700 to 0xFFC. With ``BRANCHES`` = 4, LAG_3 sits at 0x01C and the
-tables of branch 3 at 0x700 to 0x7FC.
+is unmapped. With ``BRANCHES`` = 4 the unmapped offsets are 0x00C, 0x020 to
+0x3FC and 0x800 to 0xFFC. With ``BRANCHES`` = 3, 0x01C and 0x700 to 0x7FC are
+unmapped too.
 
 **ID** (0x000)
 

@@ -21,10 +21,14 @@ for the long-term branch. Both lags run from -8 to +8. Lane 0 carries the even
 samples and lane 1 the odd ones, so the two lanes share one sample stream and a
 lag of one moves from one lane to the other.
 
-We plan for ``BRANCHES`` = 3, two magnitude branches and the long-term branch,
-which is always the last one. The choice between three and four is made from
-the cell count of the first synthesis. A fourth branch adds two macros and one
-more term to every sum, and changes neither the throughput nor the latency.
+The block is built with ``BRANCHES`` = 4: three magnitude branches and the
+long-term branch, which is always the last one. The requirements allow three or
+four, and the count decided it. With three branches the first synthesis gave
+26,323 cells and the first placement 28,386 cells without taps; four branches
+gave 33,537 cells in synthesis, an estimated 36,000 once placed (scaled from
+the three-branch placement), which is nearer the
+planned 48,000. A fourth branch adds two macros and one more term to every sum,
+and changes neither the throughput nor the latency.
 
 Ports, registers, the outcome of every transfer and the reset and commit
 timing are given in the Raffia-DPD interface. This document gives the

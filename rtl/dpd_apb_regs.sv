@@ -6,7 +6,7 @@
 // and the commit stays pending until the acknowledge toggle comes back. A table write is registered at
 // the access edge and taken by both lanes' macros of its branch on the following falling edge.
 module dpd_apb_regs #(
-  parameter int BRANCHES = 3
+  parameter int BRANCHES = 4
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

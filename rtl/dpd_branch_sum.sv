@@ -1,6 +1,6 @@
 // Sum of one lane's branch products
 module dpd_branch_sum #(
-  parameter int BRANCHES = 3
+  parameter int BRANCHES = 4
 ) (
   input  logic                         clk,
   input  logic                         scan_en,

@@ -5,7 +5,7 @@
 // therefore captured at E7 together with the pair and travel with it, so that each pair sees
 // exactly one configuration.
 module dpd_config_pipeline #(
-  parameter int BRANCHES = 3
+  parameter int BRANCHES = 4
 ) (
   input  logic                  clk,
   input  logic                  scan_en,

@@ -5,7 +5,7 @@
 // The word is held while the commit is pending, so it is stable whenever the copy loads. presetn has
 // its own synchronizer in this domain, which clears the copy and the handshake on one edge.
 module dpd_config_sync #(
-  parameter int BRANCHES = 3
+  parameter int BRANCHES = 4
 ) (
   input  logic                      clk,
   input  logic                      presetn,

@@ -6,7 +6,7 @@
 // the sample. The branch products are summed, rounded and saturated, and an invalid pair travels
 // as zeros and leaves as zero data.
 module dpd_datapath #(
-  parameter int BRANCHES = 3
+  parameter int BRANCHES = 4
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

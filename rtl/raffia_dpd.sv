@@ -5,7 +5,7 @@
 // new lags with a bank swap, which a toggle handshake carries to the clk_dpd side. In scan, test_mode
 // puts scan_clk on both clock roots and holds both internal resets inactive.
 module raffia_dpd #(
-  parameter int BRANCHES = 3
+  parameter int BRANCHES = 4
 ) (
   input  logic        clk_dpd,
   input  logic        pclk,

@@ -4,7 +4,7 @@ module raffia_dpd_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int BRANCHES = 3;
+  localparam int BRANCHES = 4;
   localparam int LONG_TERM = BRANCHES - 1;
   localparam int ENTRIES = 32;
   localparam int LATENCY = 16;
@@ -1178,8 +1178,11 @@ module raffia_dpd_tb;
     expect_status(1'b0, 1'b0, 1'b0);
 
     // unmapped offsets, read and write
-    unmapped = '{12'h00C, 12'h00E, 12'h01C, 12'h020, 12'h0FC, 12'h100, 12'h3FC, 12'h3FF,
-                 12'h700, 12'h704, 12'h800, 12'hFFC};
+    unmapped = '{12'h00C, 12'h00E, 12'h000, 12'h000, 12'h0FC, 12'h100, 12'h3FC, 12'h3FF, 12'h000, 12'h000, 12'hF00, 12'hFFC};
+    unmapped[2] = lag_address(BRANCHES);
+    unmapped[3] = lag_address(BRANCHES) + 12'h003;
+    unmapped[8] = gain_address(BRANCHES, 0);
+    unmapped[9] = slope_address(BRANCHES, 31);
     foreach (unmapped[index]) begin
       expect_transfer(1'b0, unmapped[index], 32'd0, 1'b1, 32'd0);
       expect_transfer(1'b1, unmapped[index], random_word(), 1'b1, 32'd0);
