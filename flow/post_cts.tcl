@@ -1,0 +1,119 @@
+# Macro read clocks, then timing repair behind the clock tree
+
+set block [ord::get_db_block]
+
+# Nets of a tree from its root, through buffers but not through clock gates
+proc tree_nets {root_name} {
+  set block [ord::get_db_block]
+  set nets [list $root_name]
+  set queue [list $root_name]
+  while {[llength $queue] > 0} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [lsearch -exact $nets [$output getName]] < 0} {
+        lappend nets [$output getName]
+        lappend queue [$output getName]
+      }
+    }
+  }
+  return $nets
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc rise_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+
+# Mean clock arrival at the clk_dpd registers
+set arrival_sum 0.0
+set register_count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string match SDFH* $cell] && [lsearch -exact $clocks clk_dpd] >= 0 && [string is double -strict $arrival]} {
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr register_count
+  }
+}
+set mean_arrival [expr {$arrival_sum / $register_count}]
+puts [format "Clock tree: mean arrival at %d clk_dpd registers %.1f ps" $register_count $mean_arrival]
+
+# Each macro takes the nearest ungated tree net on which it is clocked 10 to
+# 90 ps ahead of the mean register arrival, measured with its wire. An early
+# macro clock moves slack from the address stage into the read stage and
+# eases the macro's hold, and the insertion delay does not grow.
+set early_least 10.0
+set early_most 90.0
+foreach entry $::macro_clocks {
+  lassign $entry macro_name root_name
+  set macro [$block findInst $macro_name]
+  set pin [$macro findITerm rclk]
+  set pin_box [$pin getBBox]
+  set candidates {}
+  foreach net_name [tree_nets $root_name] {
+    set driver [driver_pin [$block findNet $net_name]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set early [expr {$mean_arrival - [rise_arrival $driver_name]}]
+    if {$early < $early_least || $early > $early_most} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    lappend candidates [list $net_name [expr {double($distance) / $dbu}]]
+  }
+
+  set chosen {}
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 9] {
+    lassign $candidate net_name distance
+    $pin connect [$block findNet $net_name]
+    estimate_parasitics -placement
+    set offset [expr {[rise_arrival $macro_name/rclk] - $mean_arrival}]
+    if {$offset <= -$early_least && $offset >= -$early_most} {
+      set chosen $candidate
+      break
+    }
+    $pin disconnect
+  }
+  if {$chosen eq {}} {
+    error "Clock tree: no net near $macro_name clocks it $early_least to $early_most ps ahead of the registers"
+  }
+  puts [format "Clock tree: %s/rclk on %s, driver %.1f um away, %+.1f ps from the mean register arrival" \
+    $macro_name {*}$chosen $offset]
+}
+
+# Constraints again
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints can only give once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(DPD_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
