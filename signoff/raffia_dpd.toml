@@ -33,3 +33,35 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.5]
+
+# scan ports in the functional mode, on clk_dpd like the sample ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+# inputs that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned and bits 1:0 are ignored; no register has a field in write data bits 31:24"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_req", "u_config_sync.commit_ack"]
+reason = "commit request and acknowledge are toggles, each taken through two flops in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.committed_loaded", "u_apb_regs.committed_bank", "u_apb_regs.committed_sample_lag", "u_apb_regs.committed_mag_lag"]
+to = ["u_config_sync.cfg_loaded", "u_config_sync.cfg_bank", "u_config_sync.cfg_sample_lag", "u_config_sync.cfg_mag_lag"]
+reason = "the committed word is held while a commit is pending and loaded on the synchronized request toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dpd_n", "presetn"]
+to = ["u_rst_dpd_sync.u_sync.first_stage", "u_prst_sync.u_sync.first_stage", "u_config_sync.u_cfg_rst_sync.u_sync.first_stage"]
+reason = "reset pins are asynchronous and each reaches only the first stage of a two-flop synchronizer"
