@@ -37,8 +37,10 @@ export MACRO_ROWS_HALO_Y   = 2.0
 export TAPCELL_TCL         = $(LAYOUT_DIR)/tapcell.tcl
 export PDN_TCL             = $(LAYOUT_DIR)/pdn.tcl
 
-# Signals stay on M1 to M7, M8 and M9 carry the supplies
-export MIN_ROUTING_LAYER     = M1
+# Signals stay on M1 to M7, M8 and M9 carry the supplies. The router reaches the cell pins on M1
+# through vias from M2 but draws no M1 wires of its own, because its M1 stubs over a cell's V0 broke
+# the kit's rule V0.M1.AUX.3 twice in the first routed block.
+export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(LAYOUT_DIR)/fastroute.tcl

@@ -5,5 +5,3 @@ set_routing_layers \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
-# M1 holds the cell pins and the rails, so it takes only short hops
-set_global_routing_layer_adjustment M1 0.8
