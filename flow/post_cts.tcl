@@ -57,12 +57,16 @@ foreach pin [get_pins -hierarchical */CLK] {
 set mean_arrival [expr {$arrival_sum / $register_count}]
 puts [format "Clock tree: mean arrival at %d clk_dpd registers %.1f ps" $register_count $mean_arrival]
 
-# Each macro takes the nearest ungated tree net on which it is clocked 10 to
-# 90 ps ahead of the mean register arrival, measured with its wire. An early
-# macro clock moves slack from the address stage into the read stage and
-# eases the macro's hold, and the insertion delay does not grow.
+# Each macro takes its own buffer on the nearest ungated tree net on which it
+# is clocked 10 to 90 ps ahead of the mean register arrival, measured with its
+# wire. An early macro clock moves slack from the address stage into the read
+# stage and eases the macro's hold, and the insertion delay does not grow.
+# The buffer stands beside the net's driver, so that the tree net sees one
+# small input and the long wire to the macro hangs on the buffer. Hung on the
+# tree net itself, the macro's wire slowed that net's registers by up to 70 ps.
 set early_least 10.0
 set early_most 90.0
+set macro_clock_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 foreach entry $::macro_clocks {
   lassign $entry macro_name root_name
   set macro [$block findInst $macro_name]
@@ -76,32 +80,44 @@ foreach entry $::macro_clocks {
     }
     set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
     set early [expr {$mean_arrival - [rise_arrival $driver_name]}]
-    if {$early < $early_least || $early > $early_most} {
+    if {$early < $early_least || $early > $early_most + 40.0} {
       continue
     }
     set box [[$driver getInst] getBBox]
     set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
-    lappend candidates [list $net_name [expr {double($distance) / $dbu}]]
+    lappend candidates [list $net_name [expr {double($distance) / $dbu}] [$box xMin] [$box yMin]]
   }
+
+  set buffer_name "macro_clock_buffer_[regsub -all {_+} [regsub -all {[^A-Za-z0-9]} $macro_name _] _]"
+  set buffer [odb::dbInst_create $block $macro_clock_master $buffer_name]
+  set buffer_net [odb::dbNet_create $block "${buffer_name}_out"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  set buffer_input [$buffer findITerm A]
 
   set chosen {}
   foreach candidate [lrange [lsort -real -index 1 $candidates] 0 9] {
-    lassign $candidate net_name distance
-    $pin connect [$block findNet $net_name]
+    lassign $candidate net_name distance driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    $buffer_input connect [$block findNet $net_name]
     estimate_parasitics -placement
     set offset [expr {[rise_arrival $macro_name/rclk] - $mean_arrival}]
     if {$offset <= -$early_least && $offset >= -$early_most} {
-      set chosen $candidate
+      set chosen [list $net_name $distance]
       break
     }
-    $pin disconnect
+    $buffer_input disconnect
   }
   if {$chosen eq {}} {
     error "Clock tree: no net near $macro_name clocks it $early_least to $early_most ps ahead of the registers"
   }
-  puts [format "Clock tree: %s/rclk on %s, driver %.1f um away, %+.1f ps from the mean register arrival" \
-    $macro_name {*}$chosen $offset]
+  set_dont_touch [get_cells $buffer_name]
+  puts [format "Clock tree: %s/rclk through %s on %s, driver %.1f um away, %+.1f ps from the mean register arrival" \
+    $macro_name $buffer_name {*}$chosen $offset]
 }
+global_connect
 
 # Constraints again
 # The port budgets count from the mean clock arrival at the registers, which
