@@ -12,6 +12,8 @@ all: views
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/views.mk
+include checks/checks.mk
 
 PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
@@ -38,7 +40,7 @@ place-gate: place
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_gate.tcl RUN_LOG_NAME_STEM=3_gate
 
 floorplan-check: placed-def
-	$(PYTHON) checks/floorplan_targets.py $(PLACED_DEF) flow/config.mk
+	$(PYTHON) checks/floorplan_targets.py $(PLACED_DEF) flow/config.mk --pending signoff/pending
 
 # Constraints and taps of the placed block
 early: placed-def
@@ -46,6 +48,37 @@ early: placed-def
 
 # What CI runs on every landing
 ci: model-check mutants checks-selftest place-gate eqcheck-placed early floorplan-check
+
+# Hand-off views
+# A view is rewritten only when its content changes.
+define update_view
+	@mkdir -p $(@D)
+	@$(1) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: $@ written"; fi
+endef
+
+HANDOFF_VIEWS := raffia_dpd.gds raffia_dpd.v raffia_dpd.lef raffia_dpd_ss.lib raffia_dpd_ff.lib raffia_dpd.spef \
+                 raffia_dpd_func.sdc raffia_dpd_shift.sdc clock_offsets.csv
+
+views: $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS))
+
+# The kit has one set of extraction rules, so the flow's single extraction serves both corners.
+$(VIEWS_DIR)/raffia_dpd.gds $(VIEWS_DIR)/raffia_dpd.v $(VIEWS_DIR)/raffia_dpd.spef: $(VIEWS_DIR)/raffia_dpd.%: FORCE | final
+	$(call update_view,cp $(FLOW_RESULTS)/6_final.$*)
+
+$(VIEWS_DIR)/raffia_dpd_%.sdc: constraints/raffia_dpd_%.sdc FORCE
+	$(call update_view,$(PYTHON) flow/inline_sdc.py $<)
+
+$(VIEWS_WORK)/raffia_dpd_model.sdc: constraints/raffia_dpd_func.sdc FORCE
+	$(call update_view,$(PYTHON) flow/inline_sdc.py --drop set_driving_cell $<)
+
+# The committed offset list against the final layout
+.PHONY: offsets-check
+offsets-check: offsets
+	$(PYTHON) flow/compare_offsets.py flow/clock_offsets.csv $(VIEWS_WORK)/clock_offsets.csv
+
+$(VIEWS_DIR)/clock_offsets.csv: offsets-check
+	$(call update_view,cp flow/clock_offsets.csv)
 
 clean:
 	rm -rf build/*
