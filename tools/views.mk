@@ -1,0 +1,59 @@
+# Hand-off views and clock offsets written by laypnr from the final database
+
+VIEWS_EXE     ?= /usr/local/bin/laypnr
+VIEWS_THREADS ?= 4
+VIEWS_DIR     := build/views
+VIEWS_WORK    := $(VIEWS_DIR)/work
+final_db      := $(FLOW_RESULTS)/6_final.odb
+final_spef    := $(FLOW_RESULTS)/6_final.spef
+views_version := $(shell $(VIEWS_EXE) --version 2>/dev/null)
+
+# Every threshold voltage of one corner, and the macro's only (typical) view
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+                $(firstword $(wildcard $(asap7_lib)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
+              $(asap7_lib)/fakeregfile_64x64.lib
+
+# $(1) script, $(2) log, then the settings as NAME=value
+define views_session
+	@mkdir -p $(VIEWS_WORK)
+	@echo "$(notdir $(VIEWS_EXE)) $(1), log in $(VIEWS_WORK)/$(2).log"
+	@env $(3) $(VIEWS_EXE) -threads $(VIEWS_THREADS) -exit $(1) > $(VIEWS_WORK)/$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
+endef
+
+.PHONY: offsets
+
+# Abstract
+$(VIEWS_WORK)/abstract.sha256: FORCE | final
+	$(call refresh_stamp,$(final_db) flow/abstract_lef.tcl,$(views_version))
+
+$(VIEWS_DIR)/raffia_dpd.lef: $(VIEWS_WORK)/abstract.sha256
+	$(call views_session,flow/abstract_lef.tcl,abstract,ABSTRACT_DB=$(final_db) ABSTRACT_LEF=$@)
+
+# Liberty models, one session a corner
+# With both corners loaded, the fast model would take the slow clock-to-output.
+corner_name = $(subst ss,SS,$(subst ff,FF,$(1)))
+.PRECIOUS: $(VIEWS_WORK)/model_%.sha256
+
+model_inputs = $(final_db) $(final_spef) $(VIEWS_WORK)/raffia_dpd_model.sdc /opt/signoff/sdc.tcl flow/timing_model.tcl
+
+$(VIEWS_WORK)/model_%.sha256: $(VIEWS_WORK)/raffia_dpd_model.sdc FORCE | final
+	$(call refresh_stamp,$(model_inputs) $(call corner_libs,$(call corner_name,$*)),$(views_version))
+
+$(VIEWS_DIR)/raffia_dpd_%.lib: $(VIEWS_WORK)/model_%.sha256
+	$(call views_session,flow/timing_model.tcl,model_$*,MODEL_LIBS='$(call corner_libs,$(call corner_name,$*))' \
+	  MODEL_DB=$(final_db) MODEL_SPEF=$(final_spef) MODEL_SDC=$(VIEWS_WORK)/raffia_dpd_model.sdc \
+	  MODEL_NAME=raffia_dpd_$* MODEL_LIB=$@)
+
+# Clock offsets, measured in the func mode at SS
+offsets: $(VIEWS_WORK)/clock_offsets.csv
+
+offsets_inputs = $(final_db) $(final_spef) $(wildcard constraints/*.sdc) flow/clock_offsets.tcl $(call corner_libs,SS)
+
+$(VIEWS_WORK)/offsets.sha256: FORCE | final
+	$(call refresh_stamp,$(offsets_inputs),$(views_version))
+
+$(VIEWS_WORK)/clock_offsets.csv: $(VIEWS_WORK)/offsets.sha256
+	$(call views_session,flow/clock_offsets.tcl,offsets,OFFSETS_LIBS='$(call corner_libs,SS)' \
+	  OFFSETS_DB=$(final_db) OFFSETS_SPEF=$(final_spef) OFFSETS_SDC=constraints/raffia_dpd_func.sdc OFFSETS_CSV=$@)
+	@grep '^clock offsets:' $(VIEWS_WORK)/offsets.log
