@@ -89,7 +89,8 @@ foreach name [setting CHECK_CLOCKS] {
   foreach row $offsets {
     set pattern [lindex $row 0]
     foreach pin [dict keys $latency] {
-      if {[string match $pattern $pin]} {
+      # an exact name matches too, because the brackets of generate blocks are classes in a pattern
+      if {$pin eq $pattern || [string match $pattern $pin]} {
         dict set listed $pin $row
         dict incr matched [lindex $row 3]
       }

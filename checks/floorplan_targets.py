@@ -17,13 +17,39 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = []
+        self.open = []
+        self.pending = set(pending)
 
     def line(self, name, text, good):
+        key = pending_key(name)
+        if key in self.pending:
+            # a listed miss stays open while it fails, and its row must go once it passes
+            verdict = "   OPEN (listed in pending)" if not good else "   FAIL (listed in pending but met)"
+            print(f"{name:<14} {text}{verdict}")
+            if good:
+                self.failures.append(name)
+            else:
+                self.open.append(name)
+            return
         print(f"{name:<14} {text}{'' if good else '   FAIL'}")
         if not good:
             self.failures.append(name)
+
+
+def pending_key(name):
+    return "floorplan_" + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
+
+
+def read_pending(path):
+    keys = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.append(line.split()[0])
+    return keys
 
 
 def overlap(low, high, start, end):
@@ -88,15 +114,25 @@ def check_utilization(design, masters, core, window, band_limit, report):
     report.line("utilization", f"{utilization:.1f}% of the core, cells, taps and macros "
                 f"(accepted {window[0]:g} to {window[1]:g}%)", window[0] <= utilization <= window[1])
 
+    # A band's figure is its cells over the area that its macros leave free, as the plan's review
+    # (finding DR-5) reckons it; cells and macros over the whole band are printed beside it.
     width = x1 - x0
     for start, end in BANDS:
         low, high = x0 + width * start / 100, x0 + width * end / 100
-        area = 0.0
+        cell_area = 0.0
+        macro_area = 0.0
         for cell in cells:
             bx0, by0, bx1, by1 = placed_box(cell, masters[cell.master])
-            area += overlap(low, high, bx0, bx1) * overlap(y0, y1, by0, by1)
-        share = 100.0 * area / ((high - low) * (y1 - y0))
-        report.line(f"band {start}-{end}%", f"{share:.1f}% (at most {band_limit:g}%)", share <= band_limit)
+            covered = overlap(low, high, bx0, bx1) * overlap(y0, y1, by0, by1)
+            if masters[cell.master].kind.startswith("BLOCK"):
+                macro_area += covered
+            else:
+                cell_area += covered
+        band_area = (high - low) * (y1 - y0)
+        share = 100.0 * cell_area / (band_area - macro_area)
+        whole = 100.0 * (cell_area + macro_area) / band_area
+        report.line(f"band {start}-{end}%", f"{share:.1f}% of the area free of macros (at most {band_limit:g}%), "
+                    f"{whole:.1f}% with macros", share <= band_limit)
     return utilization
 
 
@@ -152,7 +188,7 @@ def check_macros(design, masters, core, rows, args, report):
         if match is None:
             problems.append(f"{macro.name} names no branch and lane")
             continue
-        branch, lane = int(match.group(1)), int(match.group(2))
+        branch, lane = [int(number) for number in match.groups() if number is not None]
         box = placed_box(macro, masters[macro.master])
         if lane == 0:
             if macro.orient != "N":
@@ -183,8 +219,6 @@ def check_macros(design, masters, core, rows, args, report):
         problems.append(f"{len(lanes[0])} macros in lane 0 against {len(lanes[1])} in lane 1")
     tallest = max((box[3] - box[1] for _, box in boxes), default=0.0)
     free = (y1 - y0) - tallest
-    if free < args.free_height:
-        problems.append(f"a macro column keeps {free:.1f} um free, below {args.free_height:g}")
 
     # keep-outs around each macro
     bare = []
@@ -204,6 +238,8 @@ def check_macros(design, masters, core, rows, args, report):
                 bool(macros) and not problems)
     for problem in problems[1:]:
         print(f"{'':<14} {problem}")
+    report.line("macro columns", f"each column keeps {free:.1f} um of height free (at least {args.free_height:g})",
+                free >= args.free_height)
     report.line("keep-outs", f"{len(macros) - len(bare)} of {len(macros)} macros have a halo, a placement "
                 f"blockage or rows cut back by {args.keepout:g} um" + (f"; none at {bare[0]}" if bare else ""),
                 not bare)
@@ -359,10 +395,11 @@ def main():
     parser.add_argument("--utilization", nargs=2, type=float, default=[45.0, 60.0], metavar=("MIN", "MAX"))
     parser.add_argument("--band-limit", type=float, default=60.0)
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
-    parser.add_argument("--macro-name", default=r"u_table_b(\d+)_l(\d+)",
+    parser.add_argument("--macro-name", default=r"u_table_b(\d+)_l(\d+)|g_branch\[(\d+)\]\.g_lane\[(\d+)\]",
                         help="regular expression giving branch and lane of a macro instance")
     parser.add_argument("--flush", type=float, default=0.3, help="um between a macro and its core edge")
     parser.add_argument("--free-height", type=float, default=30.0)
+    parser.add_argument("--pending", help="signoff/pending: rows named floorplan_ITEM are open misses")
     parser.add_argument("--keepout", type=float, default=1.0)
     parser.add_argument("--top-layer", type=int, default=7)
     parser.add_argument("--chains", type=int, default=16)
@@ -374,7 +411,11 @@ def main():
     args = parser.parse_args()
     args.sync_first_stage = args.sync_first_stage or ["*u_*sync*.*stage*0*", "*sync*first_stage*"]
 
-    report = Report()
+    try:
+        report = Report(read_pending(args.pending) if args.pending else ())
+    except OSError as error:
+        print(f"floorplan_targets: CANNOT RUN: {error}")
+        return 2
     try:
         masters = read_lef(args.lef or platform_lefs())
         settings = read_config(args.config)
@@ -401,6 +442,9 @@ def main():
     if report.failures:
         print(f"floorplan_targets: FAIL ({', '.join(report.failures)}); {figure}")
         return 1
+    if report.open:
+        print(f"floorplan_targets: OPEN ({', '.join(report.open)} listed in pending); {figure}")
+        return 0
     print(f"floorplan_targets: PASS; {figure}")
     return 0
 

@@ -29,6 +29,7 @@ python3 "$cases/floorplan_good_def.py" > "$work/floorplan_good.def" || exit 2
 expect 1 python3 checks/floorplan_targets.py "$cases/floorplan_bad.def" "$cases/floorplan_bad_config.mk"
 expect 0 python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_good_config.mk"
 expect 2 python3 checks/floorplan_targets.py "$work/missing.def" "$cases/floorplan_good_config.mk"
+expect 1 python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_good_config.mk" --pending "$cases/pending_met"
 
 # hold buffers and threshold voltages
 expect 1 python3 checks/hold_buffers.py "$cases/hold_buffers_bad.def"
@@ -43,6 +44,9 @@ timing="$cases/timing.spef --func-sdc $cases/timing_func.sdc --shift-sdc $cases/
 expect 1 python3 checks/clock_tree.py "$cases/timing_bad.v" $timing --offsets "$cases/clock_offsets_bad.csv"
 expect 0 python3 checks/clock_tree.py "$cases/timing_good.v" $timing --offsets "$cases/clock_offsets_good.csv"
 expect 2 python3 checks/clock_tree.py "$cases/timing_good.v" $timing --offsets "$work/missing.csv"
+expect 1 python3 flow/compare_offsets.py "$cases/offsets_committed_stale.csv" "$cases/offsets_generated.csv"
+expect 0 python3 flow/compare_offsets.py "$cases/offsets_generated.csv" "$cases/offsets_generated.csv"
+expect 2 python3 flow/compare_offsets.py "$work/missing.csv" "$cases/offsets_generated.csv"
 expect 1 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/trap_loop_bad.sdc"
 expect 0 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/timing_func.sdc"
 expect 2 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/timing_func.sdc" \

@@ -1,0 +1,59 @@
+# The project's own checks on the final layout
+
+CHECKS_RUN  := build/checks_run
+FLOW_LOGS   := $(FLOW_WORK)/logs/asap7/raffia_dpd/base
+cell_models := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+# Scan chains are stitched after the first global placement, whose log reports them
+stitch_report := $(FLOW_LOGS)/3_1_place_gp_skip_io.log
+
+check_names := floorplan_targets clock_offsets clock_tree hold_buffers vt_share trap_loop scan_shift four_state
+
+# $(1) check, $(2) command
+# A check records its exit code and never stops the others, so that every verdict is collected.
+define run_check
+	@mkdir -p $(CHECKS_RUN)
+	@echo "== $(1)"
+	@$(2) > $(CHECKS_RUN)/$(1).log 2>&1; echo $$? > $(CHECKS_RUN)/$(1).status; cat $(CHECKS_RUN)/$(1).log
+endef
+
+.PHONY: checks $(addprefix check-,$(check_names))
+
+checks: $(addprefix check-,$(check_names))
+	@for name in $(check_names); do \
+	  status=$$(cat $(CHECKS_RUN)/$$name.status 2>/dev/null || echo none); \
+	  verdict=$$(tail -n 1 $(CHECKS_RUN)/$$name.log 2>/dev/null); \
+	  printf '%-18s exit %-4s %s\n' $$name $$status "$$verdict"; \
+	done > $(CHECKS_RUN)/summary.txt
+	@echo "== summary ($(CHECKS_RUN)/summary.txt)"
+	@cat $(CHECKS_RUN)/summary.txt
+	@! grep -qv ' exit 0 ' $(CHECKS_RUN)/summary.txt
+
+check-floorplan_targets: | final
+	$(call run_check,floorplan_targets,$(PYTHON) checks/floorplan_targets.py $(FINAL_DEF) flow/config.mk --pending signoff/pending)
+
+check-clock_offsets: offsets
+	$(call run_check,clock_offsets,$(PYTHON) flow/compare_offsets.py flow/clock_offsets.csv $(VIEWS_WORK)/clock_offsets.csv)
+
+check-clock_tree: | final
+	$(call run_check,clock_tree,$(PYTHON) checks/clock_tree.py $(FINAL_DEF) $(final_spef) \
+	  --func-sdc constraints/raffia_dpd_func.sdc --shift-sdc constraints/raffia_dpd_shift.sdc \
+	  --offsets flow/clock_offsets.csv)
+
+check-hold_buffers: | final
+	$(call run_check,hold_buffers,$(PYTHON) checks/hold_buffers.py $(FINAL_DEF))
+
+check-vt_share: | final
+	$(call run_check,vt_share,$(PYTHON) checks/vt_share.py $(FINAL_DEF))
+
+check-trap_loop: | final
+	$(call run_check,trap_loop,$(PYTHON) checks/trap_loop.py $(FINAL_DEF) $(final_spef) \
+	  --sdc constraints/raffia_dpd_func.sdc)
+
+check-scan_shift: | final
+	$(call run_check,scan_shift,$(PYTHON) checks/scan_shift.py $(FLOW_RESULTS)/6_final.v $(stitch_report) \
+	  --model sim/fakeregfile_64x64.sv)
+
+check-four_state:
+	$(call run_check,four_state,sh checks/four_state.sh $(cell_models) sim/fakeregfile_64x64.sv $(design_files))
