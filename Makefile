@@ -6,7 +6,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/raffia_dpd.toml
 
-.PHONY: all bench mutants model-check checks-selftest place-gate floorplan-check early ci views checks signoff clean
+.PHONY: all bench mutants model-check checks-selftest place-gate floorplan-check early ci views signoff clean
 
 all: views
 
@@ -79,6 +79,10 @@ offsets-check: offsets
 
 $(VIEWS_DIR)/clock_offsets.csv: offsets-check
 	$(call update_view,cp flow/clock_offsets.csv)
+
+# Whole sign-off from a clean checkout: the layout and its views, the own checks, then the command
+signoff: views checks
+	signoff run $(SIGNOFF_CONFIG)
 
 clean:
 	rm -rf build/*

@@ -30,6 +30,11 @@ export DPD_SDC_FILE = $(SDC_FILE)
 
 # Floorplan
 export PRE_FLOORPLAN_TCL   = $(LAYOUT_DIR)/floorplan.tcl
+
+# Outline frozen at RTL freeze, as floorplan.tcl first sized it from the synthesized
+# area at 52% utilization (4:1 on the die); it does not grow from here on
+export DIE_AREA  = 0 0 232.200 58.050
+export CORE_AREA = 1.080 1.080 231.120 56.970
 export POST_FLOORPLAN_TCL  = $(LAYOUT_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2.0
