@@ -6,7 +6,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/raffia_dpd.toml
 
-.PHONY: all bench mutants model-check checks-selftest place-gate floorplan-check early ci views signoff clean
+.PHONY: all bench mutants model-check checks-selftest place-gate place-gate-selftest floorplan-check early ci views signoff clean
 
 all: views
 
@@ -39,6 +39,16 @@ checks-selftest:
 place-gate: place
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_gate.tcl RUN_LOG_NAME_STEM=3_gate
 
+# The gate fails on placed constraints that name a missing port
+GATE_BAD := build/place_gate_bad
+place-gate-selftest: place
+	rm -rf $(GATE_BAD) && mkdir -p $(GATE_BAD)/results $(GATE_BAD)/logs
+	cp $(FLOW_RESULTS)/3_place.odb $(GATE_BAD)/results/
+	cat $(FLOW_RESULTS)/3_place.sdc tests/cases/place_gate/unmatched_port.sdc > $(GATE_BAD)/results/3_place.sdc
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_gate.tcl RUN_LOG_NAME_STEM=3_gate \
+	  RESULTS_DIR=$(CURDIR)/$(GATE_BAD)/results LOG_DIR=$(CURDIR)/$(GATE_BAD)/logs > $(GATE_BAD)/gate.log 2>&1
+	grep -q "place_gate: FAIL 1 constraints match nothing" $(GATE_BAD)/gate.log
+
 floorplan-check: placed-def
 	$(PYTHON) checks/floorplan_targets.py $(PLACED_DEF) flow/config.mk --pending signoff/pending
 
@@ -47,7 +57,7 @@ early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # What CI runs on every landing
-ci: model-check mutants checks-selftest place-gate eqcheck-placed early floorplan-check
+ci: model-check mutants checks-selftest place-gate place-gate-selftest eqcheck-placed early floorplan-check
 
 # Hand-off views
 # A view is rewritten only when its content changes.
