@@ -5,7 +5,8 @@ The architecture was reviewed before any design work, by working concrete cases
 through it and recomputing its budgets. Each finding below has the case that
 failed, the fix now in the Raffia-DPD specification, and the test or run that
 covers it. DR-17 to DR-19 come from the review of the later changes to the
-tables, the scan modes and the output stage. No requirement was relaxed.
+tables, the scan modes and the output stage. DR-20 to DR-24 were found while
+the layout was built. No requirement was relaxed.
 
 Bench runs are named by their plusarg (``+test=lags`` and so on).
 
@@ -58,21 +59,24 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - Serious
      - Bands are sized from each unit's synthesized area (first cut 0 to 15,
        15 to 40, 32 to 95 and 95 to 100%).
-     - Density map of the first placement, utilization figure per band
+     - Utilization figure per band after placement, in the floorplan check
+       (run-06: 51.4, 33.0, 55.1 and 19.9% from the west)
    * - DR-6
      - History flop, 17-to-1 sample select, 40 to 150 um of wire and the
        13 × 16 multiply in one stage came to 1,105 to 1,170 ps at SS with LVT.
      - Serious
      - The sample select and its wire take the whole E10 to E11 stage, and the
        multiply may take a third stage from the spare clocks.
-     - Placed timing at SS, SLVT share
+     - Placed timing at SS (run-02: only E11 to E12 failed, by 13.6 ps, and
+       it closed after the clock tree without a third stage), SLVT share
    * - DR-7
      - An RVT tree from the west pin along 245 um came to 390 to 445 ps of
        insertion, and a late macro offset of 100 ps added to it.
      - Serious
      - An LVT or SLVT trunk on M6 and M7 to a budget of about 305 ps, and macro
        offsets early only (0 to -100 ps).
-     - First clock-tree run, insertion delay, skew and offset list
+     - Clock-tree check and offset list (run-06 layout: insertion 293.9 ps at
+       SS, offsets -16 to -66 ps)
    * - DR-8
      - The budget per stage was overstated. After uncertainty, clock-to-output,
        setup, derates and skew, a stage across bands has 670 ps, and the E13 to
@@ -141,7 +145,8 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - Serious
      - A ``loaded`` bit in the configuration. Until the first COMMIT after
        ``presetn`` or power-up the block passes samples through unchanged.
-     - ``+test=apb_reset``, ``+test=both_resets``
+     - ``+test=apb_reset``, ``+test=both_resets``, on the RTL and on both
+       netlists in the run-06 sign-off
    * - DR-18
      - The ``shift`` sign-off mode set ``scan_en`` to 1, which held the ICG
        test enables and passed no edge, so the shift paths of clock-gated flops
@@ -150,7 +155,8 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - The ``shift`` mode sets only ``test_mode`` by case analysis and leaves
        ``scan_en`` free. A check confirms that ``scan_clk`` reaches every scan
        flop's clock pin.
-     - Sign-off hold in ``shift`` at FF, the ``scan_clk`` reach check
+     - Sign-off hold in ``shift`` at FF (+10.3 ps in run-06), the ``scan_clk``
+       reach check (4,619 of 4,619 scan flops on the run-06 layout)
    * - DR-19
      - Zeroing ``dac_*`` after the output flops tore samples when an
        asynchronous reset arrived, and the gate used up most of the output
@@ -158,4 +164,49 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - Serious
      - The data is zeroed ahead of the E16 flops, both resets are synchronous
        through two flops, and ``rst_dpd_n`` lasts at least 6 cycles.
-     - ``+test=dpd_reset``, ``+test=both_resets``, sign-off port budgets
+     - ``+test=dpd_reset``, ``+test=both_resets`` and the sign-off port budgets,
+       all in the run-06 sign-off
+   * - DR-20
+     - With the measured area, 52% utilization and a 4:1 die give a core of
+       55.89 um, so a 28 um macro leaves 27.9 um free in its column, short of
+       the 30 um that the plan keeps for routing on M2 and M4.
+     - Minor
+     - No change to the outline, which the required utilization and aspect
+       ratio fix. The macros block only M1 to M4, so routes also cross them on
+       M5 to M7.
+     - Sign-off routing and DRC in run-06 (0 violations). The floorplan check
+       keeps the 30 um target open.
+   * - DR-21
+     - The router's own M1 wires over cell vias broke the kit's rule
+       V0.M1.AUX.3 twice in run-03, so sign-off DRC failed.
+     - Serious
+     - Signals route on M2 to M7, within the required M1 to M7, and reach the
+       cell pins on M1 through vias only.
+     - Sign-off DRC and routing in run-06
+   * - DR-22
+     - Eight macros with the south row shifted by half a pitch need a pitch of
+       18.72 um and span 73.9 um, more than the 57.5 um of the 15 to 40% band.
+       The core is 0.11 um shorter than two macros stacked, so a north and a
+       south macro cannot share a column.
+     - Minor
+     - The macro band runs from 15 to 47.1% of the width, one macro per column.
+     - Floorplan target check (macro rows and bands), sign-off macro check
+   * - DR-23
+     - The flow hung each macro read clock straight on a register leaf net.
+       The long wire to the macro slowed the registers on that net by up to
+       70 ps, and in run-04 the skew among registers at SS was 87.2 ps,
+       against 80 ps.
+     - Serious
+     - Each macro read clock hangs on its own BUFx6f, placed beside the driver
+       of the tree net that it taps.
+     - Clock-tree check on the run-06 layout (skew 26.3 ps at SS)
+   * - DR-24
+     - M6 is the only horizontal signal layer over the macros. With M6 straps
+       every 5.4 um and a 25% routing reserve, global routing left 866 tracks
+       of overflow in run-05, 730 of them on M6.
+     - Minor
+     - M6 straps every 10.8 um and an 18% reserve on M6. Straps every 21.6 um
+       raised the static drop to 3.25%, over the limit. 66 tracks of overflow
+       remain on M6 before detailed routing and are listed as a weakness.
+     - Sign-off routing (0 violations), DRC and static IR drop (1.32%) in
+       run-06

@@ -200,7 +200,7 @@ value.
    * - 0x000
      - ID
      - RO
-     - 0x5244_5003
+     - 0x5244_5004
      - Block code and ``BRANCHES``
    * - 0x004
      - STATUS
@@ -384,7 +384,7 @@ phase. An example of a read of ID followed by a write of 0x0000_0302 to LAG_0
      - 1
      - 0
      - 0x000
-     - 0x5244_5003
+     - 0x5244_5004
      - 0
      - 1
    * - 2
@@ -536,8 +536,9 @@ from the first one after *C* (*e*\ :sub:`1`), the events are:
      - The ``clk_dpd`` copy of the committed word loads, and the acknowledge
        toggles
    * - *L* + 1
-     - The table address registers (E7) take the new bank, loaded bit and
-       magnitude lags, for every branch and both lanes
+     - The pair that enters the table address registers (E7) at this edge is
+       the first one addressed with the new bank, loaded bit and magnitude
+       lags, in every branch and both lanes
    * - *L* + 10 = *e*\ :sub:`13` or *e*\ :sub:`14`
      - The first output pair computed with the new configuration leaves on
        ``dac_*``
@@ -646,11 +647,11 @@ can reach back four pairs (a lag of 8 samples). The fifth is margin.
 ``presetn`` must be low for at least 4 ``pclk`` cycles (40 ns, 40 ``clk_dpd``
 cycles). It then acts at three ``pclk`` edges or more, and the ``pclk`` side
 has cleared its request toggle about one ``pclk`` period (10 ns) before the pin
-rises, even when the first edge after the fall misses it. The ``clk_dpd`` side leaves its own reset two or three ``clk_dpd`` cycles
-after the pin rises, so it always restarts against a cleared request, and both
-sides of the handshake begin from the same state. A shorter pulse can leave the
-request set when the ``clk_dpd`` side comes out of reset, which it would take as
-a commit.
+rises, even when the first edge after the fall misses it. The ``clk_dpd`` side
+leaves its own reset two or three ``clk_dpd`` cycles after the pin rises, so it
+always restarts against a cleared request, and both sides of the handshake
+begin from the same state. A shorter pulse can leave the request set when the
+``clk_dpd`` side comes out of reset, which it would take as a commit.
 
 
 Scan and test inputs
@@ -661,8 +662,11 @@ In functional operation ``test_mode`` and ``scan_en`` are held at 0 and
 ``clk_dpd`` and the ``pclk`` domains through the muxes at the clock roots, and
 both internal resets are held inactive so that the chains shift undisturbed.
 ``scan_en`` = 1 enables every clock gate and, once the chains are stitched,
-puts every flop into shift. There are 16 chains, 15 of ``clk_dpd`` flops and
-one of ``pclk`` flops, each from ``scan_in[i]`` to ``scan_out[i]``.
+puts every flop into shift. There are 16 chains, each from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 14 hold ``clk_dpd`` flops and chain 15 the
+``pclk`` flops. Every scan flop passes its value on inverted, so a chain with
+an odd number of flops inverts from ``scan_in`` to ``scan_out``. The length of
+each chain is given in the Raffia-DPD integration notes, section Test.
 
 Scan destroys the state of the block, the table contents included, because the
 table write enables are scan flops too. After scan, both resets must be applied

@@ -23,10 +23,9 @@ lag of one moves from one lane to the other.
 
 The block is built with ``BRANCHES`` = 4: three magnitude branches and the
 long-term branch, which is always the last one. The requirements allow three or
-four, and the count decided it. With three branches the first synthesis gave
-26,323 cells and the first placement 28,386 cells without taps; four branches
-gave 33,537 cells in synthesis, an estimated 36,000 once placed (scaled from
-the three-branch placement), which is nearer the
+four, and the trial synthesis decided it. With three branches (run-01)
+synthesis gave 26,323 cells and placement 28,386 cells without taps. With four
+(run-02) synthesis gave 33,944 cells and placement 36,697, which is nearer the
 planned 48,000. A fourth branch adds two macros and one more term to every sum,
 and changes neither the throughput nor the latency.
 
@@ -215,8 +214,9 @@ registered beside its multiplier.
 
 The input, magnitude, history and trap-state registers and the valid pipeline
 shift every clock and are not clock-gated. The stages after the selects load
-only for valid pairs, through clock gates enabled by the pipeline valids. An invalid pair's data is then stale inside the pipeline, which is
-why the output stage zeroes it ahead of the E16 flops.
+only for valid pairs, through clock gates enabled by the pipeline valids. An
+invalid pair's data is then stale inside the pipeline, which is why the output
+stage zeroes it ahead of the E16 flops.
 
 The latency is 16 clocks, fixed, against a limit of 20. The four spare clocks
 are kept for transport stages that placed timing may ask for, such as a third
@@ -227,11 +227,11 @@ latency in this document, and the reason is recorded with it.
 Tables and banks
 ----------------
 
-Each branch has one gain table per lane, ``2 × BRANCHES`` tables in all, and the
-two lanes' tables of a branch always hold the same words. A table is one
-``fakeregfile_64x64`` macro (64 words of 64 bits, one read and one write port)
-behind the wrapper ``dpd_gain_table``. Bank 0 is words 0 to 31 and bank 1 words
-32 to 63.
+Each branch has one gain table per lane, ``2 × BRANCHES`` tables in all (eight
+in the built block), and the two lanes' tables of a branch always hold the same
+words. A table is one ``fakeregfile_64x64`` macro (64 words of 64 bits, one
+read and one write port) behind the wrapper ``dpd_gain_table``. Bank 0 is words
+0 to 31 and bank 1 words 32 to 63.
 
 .. list-table::
    :header-rows: 1
@@ -250,13 +250,14 @@ behind the wrapper ``dpd_gain_table``. Bank 0 is words 0 to 31 and bank 1 words
    * - [63:40]
      - Unused. Write data and mask are tied low and the read data is dropped.
 
-Every table is read every clock. The read port runs on ``clk_dpd`` and always
-reads the active bank. The write port runs on ``pclk`` and always writes the
-shadow bank, with a masked write of the gain half or the slope half, so one
-macro never reads and writes the same word in one period. The wrapper inverts
-``pclk`` for the macro's write clock. Address, data and mask launched at a rising
-edge are therefore taken at the following falling edge, with half a period
-(5 ns) of setup and of hold.
+A table is read in every cycle in which a valid pair reaches its address
+register, because the E7 valid drives ``ren_in``. The read port runs on
+``clk_dpd`` and always reads the active bank. The write port runs on ``pclk``
+and always writes the shadow bank, with a masked write of the gain half or the
+slope half, so one macro never reads and writes the same word in one period.
+The wrapper inverts ``pclk`` for the macro's write clock. Address, data and
+mask launched at a rising edge are therefore taken at the following falling
+edge, with half a period (5 ns) of setup and of hold.
 
 The kit's Verilog model of this macro has other pins and ORs its writes, so the
 project simulates it with its own two-port model, with masked writes and the
@@ -324,7 +325,7 @@ behind ``dpd_clock_gate``, with their test enable on ``scan_en``.
    :header-rows: 1
    :widths: 50 50
 
-   * - Insertion budget at SS
+   * - Insertion budget at SS (estimate)
      - ps
    * - Root mux
      - 50
@@ -343,6 +344,81 @@ slack from the address stage (E7 to E8) into the read-data stage (E8 to E9),
 which holds the slow macro access, and it eases the macros' 50 ps hold
 requirement. Because it is early it never adds to the insertion delay. Each
 offset is listed in the hand-off with its value and reason.
+
+The tree is built without inverters and with a skew bound of 40 ps. Its root
+buffers are LVT BUFx12f, and the nets that drive only tree buffers are routed
+on M6 and M7. The macro ``rclk`` pins are taken off the tree before it is built
+and then each is joined, through a BUFx6f of its own, to the nearest tree net
+that clocks it 10 to 90 ps ahead of the register mean, so their offsets can
+only be early. The buffer stands beside the driver of that tree net, so the
+net sees one small input instead of the long wire to the macro. The offset
+list is measured again on the final layout, in ``func`` at SS, and handed off
+with the views.
+
+.. list-table:: Clock tree of the final layout (run-06) at SS
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Figure (ps)
+     - run-06
+     - Limit, or source
+   * - Mean ``clk_dpd`` arrival at the registers
+     - 257.4
+     - Sign-off
+   * - Latest ``clk_dpd`` register
+     - 293.9
+     - 350, the project's clock-tree check
+   * - Skew among the 4,474 balanced ``clk_dpd`` registers
+     - 26.3
+     - 80, the project's clock-tree check
+   * - Skew, as the sign-off reports it
+     - 22.4
+     - Sign-off
+   * - Skew at the ``clk_dpd`` port registers
+     - 12.7
+     - 50, sign-off
+   * - Clock slew (TT)
+     - 32.2
+     - 60, sign-off
+   * - Macro ``rclk`` offsets
+     - -16 to -66
+     - ±100, the offset list
+
+The macro offsets of run-06 are listed below against the mean register
+arrival, in ``func`` at SS. All eight are early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Macro
+     - Offset (ps)
+     - Macro
+     - Offset (ps)
+   * - Branch 0, lane 0
+     - -16
+     - Branch 0, lane 1
+     - -62
+   * - Branch 1, lane 0
+     - -43
+     - Branch 1, lane 1
+     - -17
+   * - Branch 2, lane 0
+     - -46
+     - Branch 2, lane 1
+     - -20
+   * - Branch 3, lane 0
+     - -41
+     - Branch 3, lane 1
+     - -66
+
+The tree did not meet the skew target at first. In run-04 the balanced
+registers spread over 87.2 ps at SS, against 80 ps, and the latest of them (a
+sample history flop) arrived at 346.2 ps. The flow had hung each macro read
+clock straight on a register leaf net, and the long wire to the macro slowed
+every register on that net by up to 70 ps. Each macro read clock now hangs on
+its own BUFx6f, placed beside the driver of the tree net it taps. That brought the skew to 33.6 ps in run-05 and 26.3 ps in run-06. With
+``scan_clk`` in ``shift`` the latest register is at 294.5 ps, also at SS.
 
 
 Resets
@@ -365,14 +441,19 @@ given in the Raffia-DPD interface, section Resets.
 Scan
 ----
 
-Every flop is a muxed-D scan flop, the reset synchronizers included. The flops
-are swapped for scan flops after the floorplan, and the chains are stitched by
-location after the first global placement. There are 16 chains, 15 of
-``clk_dpd`` flops and one of ``pclk`` flops. No chain mixes the two domains,
-none holds more than 500 flops, and none ends on the first stage of a
-synchronizer. That flop would then drive a scan output besides its second
-stage, and the crossing check rejects a first stage with any other load. With 15 chains of at most 500 flops, the ``clk_dpd`` domain may
-hold up to 7,500 flops, and the first synthesis confirms that it fits.
+Every flop is a muxed-D scan flop, the reset synchronizers included. After the
+floorplan the 4,619 flops are swapped for SDFH scan flops, and after the first
+global placement they are stitched by location into 16 chains. In the final
+layout (run-06) chains 0 to 14 hold 298 or 299 ``clk_dpd`` flops each and chain 15 holds the
+145 ``pclk`` flops, so no chain mixes the two domains and none comes near the
+limit of 500 flops. No chain ends on the first stage of a synchronizer. That
+flop would then drive a scan output besides its second stage, and the crossing
+check rejects a first stage with any other load.
+
+SDFH has only an inverted output, so every flop passes its value on inverted.
+A chain with an odd number of flops therefore inverts from ``scan_in`` to
+``scan_out``, and one with an even number does not. ``scan_en`` reaches the
+flops through a buffer tree of 1 root, 5 middle and 206 leaf buffers.
 
 In the ``func`` sign-off mode ``test_mode`` and ``scan_en`` are set to 0 by case
 analysis. In the ``shift`` mode only ``test_mode`` is set, to 1, and ``scan_en``
@@ -386,16 +467,36 @@ every scan flop in ``shift``.
 Floorplan
 ---------
 
-The block is a strip with an aspect ratio of 4:1, long axis east-west, abutted
-between the DPD blocks of the neighbouring transmit paths to the north and
-south. Samples and APB enter on the west edge and samples leave on the east
-edge, so the data flows from west to east. No pin sits on the north or south
-edge. The west edge carries 185 pins (65 sample inputs, 81 APB, 3 clocks, 2
-resets, 2 test inputs and 32 scan) and the east edge 65. On the 62 um west
-edge that is one pin every 0.34 um, about one in seven M4 tracks.
+The block is a strip with an aspect ratio of 4:1 on its die outline, long axis
+east-west, abutted between the DPD blocks of the neighbouring transmit paths to
+the north and south. Its outline is fixed from RTL freeze on, and its
+derivation is given under Sizes and margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Size
+   * - Die
+     - 232.2 × 58.05 um (13,479 um²)
+   * - Core
+     - 230.04 × 55.89 um (12,857 um²), 1.08 um inside the die on every side
+   * - Rows
+     - 207 of 0.27 um
+
+Samples and APB enter on the west edge and samples leave on the east edge, so
+the data flows from west to east. No pin sits on the north or south edge. The
+west edge carries 185 pins (65 sample inputs, 81 APB, 3 clocks, 2 resets, 2
+test inputs and 32 scan) and the east edge 65. On the 58.05 um west edge that
+is one pin every 0.31 um on average, about one in six M4 tracks. The clock pins
+sit at the middle of the west edge. Lane 0's samples enter north of them and
+lane 1's south of them, and the east edge keeps the same order.
 
 The core is cut into bands from west to east, each sized from its units'
-synthesized area so that no band starts far above the 52% average.
+synthesized area so that no band starts far above the 52% average. The macro
+band was planned at 15 to 40% of the width and had to widen to 47.1%, so that
+each of the eight macros has a column of its own (see Sizes and margins).
 
 .. list-table::
    :header-rows: 1
@@ -406,34 +507,126 @@ synthesized area so that no band starts far above the 52% average.
    * - 0 to 15%
      - Input flops, magnitude, histories, trap state, APB registers, commit
        logic, table write drivers
-   * - 15 to 40%
+   * - 15 to 47.1%
      - The macros, their address and read-data flops, the sample select
    * - 32 to 95%
-     - Interpolation and complex multiply, lane 0 in the north half and lane 1
-       in the south half
+     - Interpolation and complex multiply
    * - 95 to 100%
      - Branch sum, round and saturate, output flops
 
-Lane 0's macros stand in a row on the north core edge in orientation R0 and lane
-1's on the south edge in MX, flush with the edge and in branch order from west
-to east. Both rows have their pins on the west side and their read-data pins
-nearest the centre line. The south row is shifted by half a pitch, so that no
-column holds two macros and every column keeps at least 30 um of height free
-for routing on M2 and M4.
+The plan put lane 0's multipliers in the north half and lane 1's in the south
+half. The placer split them east-west instead. In run-02 lane 0's multiply
+registers lay between 29 and 69% of the width and lane 1's between 77 and 94%
+(10th to 90th percentile of each). Timing closed with that split, so no
+placement regions were added.
 
-Signals route on M1 to M7. M8 and M9 carry power only.
+Lane 0's four macros stand on the north core edge in orientation R0 and lane
+1's four on the south edge in MX, flush with the edge and in branch order from
+west to east. Both rows have their pins on the west side and their read-data
+pins nearest the centre line. Each macro has a 2 um halo. The south row is
+shifted by half a pitch, so that no column holds two macros.
+
+.. list-table:: Macro positions, lower left corner from the die's west edge (um)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Branch
+     - Lane 0, north, R0
+     - Lane 1, south, MX
+   * - 0
+     - 35.59
+     - 44.95
+   * - 1
+     - 54.31
+     - 63.67
+   * - 2
+     - 73.03
+     - 82.39
+   * - 3
+     - 91.75
+     - 101.11
+
+Every macro column keeps 27.9 um of height free (55.89 - 28 um). The plan
+asked for 30 um, which was derived for a 62 um core from the first count, and
+the frozen outline cannot give it (see Sizes and margins). The project's
+floorplan check therefore keeps this target open. Routing is clean with
+27.9 um. In run-06 detailed routing left 0 violations, and the sign-off
+routing and DRC checks pass. The macros block only M1 to M4, so signals also
+cross over them on M5 to M7 besides passing beside them on M2 and M4.
+
+Over the macros M6 is the only horizontal signal layer, so every east-west net
+that crosses the macro band climbs to it. Global routing keeps 25% of each
+layer's capacity in reserve, and 18% on M6. Even so, global routing in run-06
+ends with 66 tracks of overflow, all on M6 and each edge over by one track.
+Detailed routing resolves them with 0 violations, but the flow's rule is to
+start detailed routing with no overflow, so this is a known weakness of the
+final layout. How the M6 straps were thinned for it is given under Power
+grid.
+
+Signals route on M2 to M7, and M8 and M9 carry power only. The requirement
+allows M1 to M7. We leave M1 to the cells, because the router's own M1 wires
+over cell vias broke the kit's rule V0.M1.AUX.3 twice in run-03. The router
+still reaches the cell pins on M1, through vias from M2.
 
 
 Power grid
 ----------
 
-Standard-cell rails run on M1 and M2. Straps run on M5 (also over each macro, to
-reach its M4 supply pins), M6 and M7, and a top mesh on M8 and M9. The block's
-supply pins are on M9 straps that cross the strip from north to south, so that
-the abutted neighbours can share them. The static IR drop must stay at or below
-3% of each rail at the power of the workload run, with 2.0 mW added for each
-macro (12 mW for six). The 3% is measured from the block's own supply pins and
-is this level's share, so the SoC grid above must budget its own drop on top.
+Standard-cell rails run on M1 and M2 along every row. Above them straps run
+north-south on M5, M7 and M9 and east-west on M6 and M8. Each strap layer
+carries VDD and VSS side by side, one pair per pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Notes
+   * - M1, M2
+     - 0.018
+     - 0.27
+     - Rails on the row edges, VDD and VSS in turn
+   * - M5
+     - 0.12
+     - 5.4
+     - Also every 2.16 um over each macro, to reach its M4 supply pins
+   * - M6
+     - 0.288
+     - 10.8
+     - Wider pitch than M5 and M7, to leave tracks for signals over the macros
+   * - M7
+     - 0.544
+     - 5.4
+     -
+   * - M8
+     - 1.6
+     - 10.8
+     - Runs to the west and east edges
+   * - M9
+     - 1.6
+     - 10.8
+     - 21 VDD and 21 VSS straps from the south edge to the north edge, the
+       block's supply pins
+
+The M9 straps cross the strip from north to south, so that the abutted
+neighbours can share them. The static IR drop must stay at or below 3% of each
+rail at the power of the workload run, with 2.0 mW assumed for each macro
+(16 mW for eight). In run-06 the workload drew 51.2 mW at TT, 1.07 mW of it
+leakage, and the drop measured from the block's own M9 pins was 1.32% on VDD
+(9.21 mV) and 1.26% on VSS (8.85 mV). Both figures rest on the assumed macro
+power, so they are estimates. The drops of the levels of a hierarchy add, and
+the requirement shares the 3% between them. The share left to the chip is
+given in the Raffia-DPD integration notes, section Supplies.
+
+The M6 pitch is set by routing rather than by the drop. With M6 straps every
+5.4 um, as on M5 and M7, and the same 25% routing reserve as the other layers,
+global routing left 866 tracks of overflow in run-05, 730 of them on M6. A
+trial at 21.6 um during run-06 brought the overflow down to 56 tracks but
+raised the drop to 3.25% on VDD and 3.04% on VSS, over the limit. At 10.8 um,
+with an 18% reserve on M6, the drop is 1.32% and 66 tracks of overflow remain
+(see Floorplan).
 
 
 Sizes and margins
@@ -489,34 +682,139 @@ cycle on each side. SLVT cells are used only where a path needs them, at most
 28% of all cells. Hold is met at SS and FF with hold buffers under 8% of the
 standard-cell area.
 
-**Outline.** A first count gives about 6,500 um² of standard cells (estimate)
-and six macros of 8.36 × 28 um (234 um² each, 1,404 um² in all). At 52%
-utilization the core needs (6,500 + 1,404) / 0.52 ≈ 15,200 um². With a 4:1
-aspect ratio that is a height of √(15,200 / 4) ≈ 62 um and a width of about
-247 um, so we plan a core of about 250 × 62 um. The outline is recomputed from
-the first synthesis, and it is fixed at RTL freeze and does not grow.
+**Outline.** The outline comes from the synthesized area of run-02: 4,792.5 um²
+of standard cells and the eight macros at their LEF area of 1,872.6 um² (8.36 ×
+28 um each), 6,665.1 um² in all. The floorplan takes the macros' LEF area,
+which is a little larger than the 1,834.6 um² of their Liberty. At 52%
+utilization the core needs 6,665.1 / 0.52 = 12,818 um². The die is 4:1 with a
+margin of 1.08 um on every side, so the core height *h* solves
+4\ *h*\ ² + 6 · 1.08 · *h* = 12,818, which gives *h* = 55.80 um. Rounded up to
+whole rows that is 207 rows of 0.27 um, a core of 230.04 × 55.89 um
+(12,857 um², 51.8% at the floorplan) and a die of 232.2 × 58.05 um. The first
+plan of about 250 × 62 um came from a first count of 6,500 um² of cells and six
+macros, before the trial synthesis. After placement the cells, taps and macros
+fill 56.6% of the core in run-02 and 57.5% in the final layout (run-06),
+because of the scan flops, buffers and taps that the layout adds.
 
-**Multiply band.** The multipliers are about 4,000 um² of the 6,500 um² in the
-first count. The band from 32 to 95% spans about 157 um, or 9,800 um², so the
-multiply logic alone starts near 40% there, below the average.
+**Multiply band.** The multipliers are most of the logic. The band from 32 to
+95% spans 144.9 um, or about 8,100 um² of the core. In the final layout
+(run-06) its cells fill 55.1% of the area that the macros leave free there,
+close to the average. The other bands come out at 51.4% (0 to 15%), 33.0%
+(15 to 40%) and 19.9% (95 to 100%), measured the same way at the planned band
+edges by the project's floorplan check.
 
-**Macro rows.** A macro is 28 um tall, so the 62 um core leaves 34 um beside a
-macro, above the 30 um that each column keeps free. With a keep-out of about
-2 um around each macro, the half-pitch shift needs a pitch of at least
-2 × (8.36 + 2) ≈ 21 um in each row. Three macros per row at that pitch, with
-the second row shifted, span about 2.5 × 21 + 8.36 ≈ 61 um, which fits the
-62.5 um of the 15 to 40% band.
+**Macro rows.** A macro is 28 um tall and the core 55.89 um, which is 0.11 um
+short of two macros. A north and a south macro can therefore never share a
+column, and every column keeps 27.9 um free instead of the 30 um that the plan
+derived for a 62 um core. The two rows stand 1.0 um apart in x, so the
+half-pitch shift needs a pitch of 2 × (8.36 + 1.0) = 18.72 um. Four macros per
+row at that pitch, with the south row shifted, span 3.5 × 18.72 + 8.36 =
+73.9 um. That is more than the 57.5 um of a band from 15 to 40%, so the band
+runs from 15 to 47.1% of the core width.
 
 **Clock.** The insertion budget of about 305 ps leaves about 45 ps below the
-350 ps limit, and the early macro offsets do not draw on it.
+350 ps limit, and the early macro offsets do not draw on it. In the final
+layout (run-06) the mean register arrival is 257.4 ps and the latest register
+293.9 ps, both inside the budget (see Clocking).
 
-**Latency.** 16 of the allowed 20 cycles are used, with 4 spare.
+**Latency.** 16 of the allowed 20 cycles are used. None of the 4 spare cycles
+was needed.
 
 **Throughput.** Two samples per ``clk_dpd`` cycle, 2 GS/s at 1.0 GHz,
 continuously and independent of ``BRANCHES``.
 
-All figures in this section come from the first count and the plan's budgets.
-None of them has yet been measured on a netlist or a layout.
+The stage and insertion budgets above are estimates from the Liberty files.
+The measured figures are below. Timing through a macro rests on its typical
+view with the 10% derate, and the IR drop on the assumed macro power, so both
+are estimates.
+
+.. list-table:: Measured against the targets
+   :header-rows: 1
+   :widths: 36 18 24 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Setup slack at SS, both modes
+     - 0 ps or more
+     - +39.3 ps in ``func``, +927 ps in ``shift``
+     - run-06, sign-off
+   * - Hold slack at FF, both modes
+     - 0 ps or more
+     - +10.3 ps (+28.1 ps at SS)
+     - run-06, sign-off
+   * - Latency
+     - 20 cycles, fixed
+     - 16 cycles in every run
+     - run-06, testbench
+   * - Throughput
+     - 2 samples per clock
+     - 2.0
+     - run-06, testbench
+   * - Trap-state update
+     - One cycle
+     - One cycle, slack +65.4 ps at SS
+     - run-06 layout, own check
+   * - Insertion delay
+     - 350 ps
+     - 293.9 ps at SS
+     - run-06 layout, own check
+   * - Skew among balanced sinks
+     - 80 ps
+     - 26.3 ps at SS
+     - run-06 layout, own check
+   * - Macro clock offsets
+     - ±100 ps
+     - -16 to -66 ps
+     - run-06 layout, offset list
+   * - Hold buffers
+     - Under 8% of cell area
+     - 0.86%
+     - run-06 layout, own check
+   * - SLVT share
+     - 28% of cells
+     - 5.46% of 37,580
+     - run-06 layout, own check
+   * - Static IR drop
+     - 3% per rail
+     - 1.32% (VDD), 1.26% (VSS)
+     - run-06, sign-off
+   * - Free height per macro column
+     - 30 um
+     - 27.9 um, open
+     - run-06 layout, own check
+   * - Utilization at the floorplan
+     - 52%
+     - 51.8%
+     - run-02
+
+
+RTL freeze
+----------
+
+The RTL is frozen at this point, with ``BRANCHES`` = 4 and the pipeline given
+above. From here on the outline is fixed and does not grow. It was derived
+from 52% utilization of the synthesized area of run-02, with a 4:1 die, as
+given under Sizes and margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Die
+     - 232.2
+     - 58.05
+   * - Core
+     - 230.04
+     - 55.89
+
+After the freeze an RTL change needs a reason from a report, a review finding
+or a failing test, and the reason is recorded with the change. The change must
+fit the frozen outline.
 
 
 Verification
@@ -538,3 +836,23 @@ prints ``FIGURE samples_per_clock`` and ``FIGURE latency_cycles``), ``lags``,
 ``commit``, ``apb``, ``dpd_reset``, ``apb_reset``, ``both_resets``,
 ``handshake_reset``, ``trap``, ``saturation``, ``vectors`` and a seeded
 ``random`` run.
+
+The final layout is that of run-06, on which the sign-off command gave SIGNOFF
+PASS with 28 checks passed and 6 not applicable. The testbench passed all
+twelve runs on the RTL, and on the synthesized and the final netlist from
+three random start states and from all ones. Coverage was 100% of lines and of
+branches. Mutation caught 29 of 30 mutants and 19 of 20 control mutants. The
+survivor of both sets inverts the write clock of one gain table, so that the
+macro takes the write at the rising ``pclk`` edge instead of the falling one.
+No zero-delay simulation can see that difference. The final netlist was proved
+equal to the synthesized one. Against the RTL, 86 of 15,108 compare points
+rest on 64 random runs of 20,000 cycles instead of a proof.
+
+The project's own checks (``make checks``) also ran on the run-06 layout. The
+clock tree, the ``scan_clk`` reach (4,619 of 4,619 scan flops), the offset
+list, the trap loop, the hold-buffer share, the SLVT share, the scan shift
+through all 16 chains and the four-state simulation after reset pass. The
+floorplan check passes on every target but one. Each macro column keeps
+27.9 um of free height against the 30 um of the plan, and that target stands
+open in ``signoff/pending``. The block is therefore not signed off in full,
+although the sign-off command passes.

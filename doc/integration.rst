@@ -1,0 +1,359 @@
+Raffia-DPD integration notes
+============================
+
+Raffia-DPD is a hard block of 232.2 × 58.05 um in ASAP7 that predistorts the
+two-lane sample stream of one transmit path at 1.0 GHz. The chip takes one copy
+per transmit path, and the copies are abutted north to south. Samples come in
+on the west edge and leave on the east edge, and APB, clocks, resets and test
+pins sit on the west edge as well. The ports and registers are specified in
+the Raffia-DPD interface, and the design and its measured figures in the
+Raffia-DPD specification. Every figure on this page comes from the final
+layout, run-06.
+
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into
+``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``raffia_dpd.gds``
+     - Layout. The kit has no layout for the gain table macro, so the eight
+       macros are empty cells named ``fakeregfile_64x64``.
+   * - ``raffia_dpd.lef``
+     - Abstract with the outline, the pins, and every layer from M1 to M9
+       blocked over the whole outline
+   * - ``raffia_dpd_ss.lib``, ``raffia_dpd_ff.lib``
+     - Timing models of the final layout at SS and at FF
+   * - ``raffia_dpd.v``
+     - Final netlist, with the scan chains stitched
+   * - ``raffia_dpd.spef``
+     - Extracted parasitics. The kit has one set of RC rules, so this one
+       extraction serves both corners.
+   * - ``raffia_dpd_func.sdc``, ``raffia_dpd_shift.sdc``
+     - Sign-off constraints of the two modes, with the files they source
+       written in
+   * - ``clock_offsets.csv``
+     - Scheduled clock offsets, each sink with its offset and reason
+
+
+Outline and pins
+----------------
+
+The die is 232.2 × 58.05 um with its origin at the south-west corner, and the
+core stands 1.08 um inside it on every side. The block was built and checked
+in R0. In MX the pins stay on the west and east edges and the M9 straps keep
+their x, while a mirror about the north-south axis would put the pins on the
+wrong edges.
+
+All signal pins are on M4 except ``dac_valid``, which is on M6. They sit in
+groups at the heights below, measured from the south edge to the lower edge of
+each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Pins
+     - Edge
+     - Count
+     - Height (um)
+   * - ``cfr_valid``, ``cfr_i0``, ``cfr_q0``
+     - West
+     - 33
+     - 40.70 to 43.78
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``
+     - West
+     - 47
+     - 31.97 to 36.38
+   * - ``scan_clk``, ``pclk``, ``clk_dpd``
+     - West
+     - 3
+     - 30.00, 28.99, 28.03
+   * - ``rst_dpd_n``, ``presetn``, ``test_mode``, ``scan_en``
+     - West
+     - 4
+     - 24.38 to 24.67
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - West
+     - 34
+     - 19.78 to 22.94
+   * - ``scan_in``, ``scan_out``
+     - West
+     - 32
+     - 16.70 to 19.68
+   * - ``cfr_i1``, ``cfr_q1``
+     - West
+     - 32
+     - 1.15 to 4.13
+   * - ``dac_i0``, ``dac_q0``
+     - East
+     - 32
+     - 52.13 to 55.10
+   * - ``dac_valid``
+     - East
+     - 1
+     - 27.90
+   * - ``dac_i1``, ``dac_q1``
+     - East
+     - 32
+     - 2.98 to 5.95
+
+The north and south edges carry no signal pin. They abut the DPD blocks of the
+neighbouring transmit paths. Because the abstract blocks every layer over the
+outline, the chip routes nothing across the block and meets it only at its
+pins.
+
+
+Supplies
+--------
+
+VDD and VSS come in on M9 straps of 1.6 um that run the whole height of the
+block, from the south edge to the north edge. Each net has 21 of them, every
+10.8 um, and the straps of the two nets alternate 5.4 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Net
+     - West edge of each M9 strap (um from the die's west edge)
+   * - VDD
+     - 9.68 + 10.8\ *k*, for *k* = 0 to 20
+   * - VSS
+     - 4.28 + 10.8\ *k*, for *k* = 0 to 20
+
+Every copy has its straps at the same x, so copies stacked at the same x share
+continuous straps with their north and south neighbours. The M8 straps also end
+on the west and east edges and are part of the supply pins, but the IR drop
+was measured with the supplies on the M9 pins alone, so the chip connects at
+M9.
+
+The sustained workload at 1.0 GHz drew 51.2 mW at TT, of which 40.7 mW is
+counted in the eight macros and 1.07 mW is leakage. The macro's power comes
+only from its Liberty and the 2.0 mW that the requirement assumes for each, so
+the power and the IR drop are estimates. The static drop, measured from the
+block's own M9 pins (the 21 straps of each net, which the abstract gives as 63
+pin shapes), was 1.32% on VDD (9.21 mV at 0.7 V) and 1.26% on VSS (8.85 mV).
+
+The drops of the chip grid and of the block add, and the requirement shares
+the 3% between the two levels. The block's own sign-off limit is the whole 3%,
+so the split is settled at the chip. With the measured 1.32%, the chip grid
+may drop about 1.68% (11.8 mV) on the way to the block's M9 pins.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 38 18 18
+
+   * - Clock
+     - Period
+     - Sinks
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+   * - ``clk_dpd``
+     - 1.0 ns
+     - 4,474 flops, 8 macro ``rclk`` pins
+     - 257.4
+     - 160.8
+   * - ``pclk``
+     - 10 ns
+     - 145 flops, 8 macro ``wclk`` pins (inverted)
+     - 185.9
+     - 106.5
+   * - ``scan_clk``
+     - 10 ns
+     - Every flop, in ``shift`` only
+     - 258.0
+     - 160.2
+
+The arrivals are the sign-off's means at the registers, from the clock pins.
+The chip's clock tree can take them as the insertion delay of the block's
+clock pins, so that the block's registers line up with the registers that they
+talk to outside (crest-factor reduction and the DAC transport on ``clk_dpd``,
+the control fabric on ``pclk``). ``clk_dpd`` and ``pclk`` are asynchronous to
+each other, and the block crosses between them only through its commit
+handshake and reset synchronizers.
+
+Just inside its pin each functional clock passes a root mux, which selects
+``scan_clk`` while ``test_mode`` is 1, so ``scan_clk`` never runs together with
+the functional clocks. The tree below the mux is built of buffers, without
+inverters.
+
+The eight macro ``rclk`` pins are scheduled early, by 16 to 66 ps against the
+register mean in ``func`` at SS. ``clock_offsets.csv`` lists each one with its
+offset and reason. The offsets lie inside the block and ask nothing of the
+chip.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 22 34
+
+   * - Reset
+     - Synchronized into
+     - Minimum length
+     - Resets
+   * - ``rst_dpd_n``
+     - ``clk_dpd``
+     - 6 ``clk_dpd`` cycles
+     - The datapath
+   * - ``presetn``
+     - ``pclk`` and ``clk_dpd``
+     - 4 ``pclk`` cycles (40 ns)
+     - The APB registers and the configuration
+
+Both resets are active low and may change at any time at the pins. Inside,
+each pin passes a two-flop synchronizer in every domain that it resets and is
+then used as a synchronous reset. Both clocks must therefore run while either
+reset is asserted, at power-up too, where both resets must be asserted for at
+least their minimum length. ``apb_pready`` is 0 while the ``pclk`` domain is in
+reset. The path from each reset pin to the first stage of its synchronizers is
+bounded to 1 ns in the block's constraints, without a hold check. What each
+reset does is given in the Raffia-DPD interface, section Resets.
+
+
+Test
+----
+
+``test_mode`` is static, 0 in functional operation and 1 in scan. While it is
+1, ``scan_clk`` clocks both domains and both internal resets are held
+inactive. ``scan_en`` selects shift and also opens every clock gate. There are
+16 chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Chains
+     - Domain
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
+     - ``clk_dpd``
+     - 298
+     - True
+   * - 3, 7, 11, 14
+     - ``clk_dpd``
+     - 299
+     - Inverted
+   * - 15
+     - ``pclk``
+     - 145
+     - Inverted
+
+The scan flops (SDFH) have only an inverted output, so a chain inverts at
+every flop. Counting from ``scan_in``, flop *k* of a chain holds the shifted
+value inverted *k* - 1 times. The order of the flops is in the final netlist.
+A simulation of the run-06 layout shifted every chain through and read it back
+over 395 cycles. ``scan_en`` drives its own buffer tree inside the block, of 1
+root, 5 middle and 206 leaf buffers.
+
+The macros are in no chain. Their write enables are scan flops, so a shift
+writes arbitrary data into the tables. After scan, both resets are applied and
+the tables and lags are loaded again.
+
+
+Constraints at the top
+----------------------
+
+The two SDC files are the constraints that the block was signed off with. A
+chip constraint on the block's ports should give the same budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 18 16 18
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``cfr_*``
+     - ``func``
+     - ``clk_dpd``
+     - 400 ps
+     -
+   * - ``dac_*``
+     - ``func``
+     - ``clk_dpd``
+     -
+     - 450 ps
+   * - ``apb_*``
+     - ``func``
+     - ``pclk``
+     - 4.0 ns
+     - 4.5 ns
+   * - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+     - ``func``
+     - ``clk_dpd``
+     - 400 ps
+     - 450 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``func``
+     - ``pclk``
+     - 400 ps
+     - 450 ps
+   * - Every port
+     - ``shift``
+     - ``scan_clk``
+     - 4.0 ns
+     - 4.5 ns
+
+The delays count from the mean clock arrival at the block's registers, not from
+the clock pin, so the block's insertion delay cancels out of them. The files
+get that arrival from the sign-off command's SDC procedure ``at_mean_arrival``,
+which a chip flow without it has to replace. Every clock has 30 ps of setup and
+8 ps of hold uncertainty. The derate is 5% on cells and wires and 10% on the
+macro arcs. The ``func`` mode sets ``test_mode`` and ``scan_en`` to 0 by case
+analysis, and the ``shift`` mode sets only ``test_mode``, to 1.
+
+Besides the reset pins, the only timing exceptions are inside the block, on the
+commit handshake. The request, the acknowledge and the committed word are each
+bounded to one ``clk_dpd`` period and have no hold check. A flat timing run of
+the chip on the final netlist and SPEF keeps these, with the block's instance
+path in front of their pin names.
+
+The Liberty models were written in ``func`` from the final layout and its
+parasitics, one corner at a time and without the ports' driving cells, because
+a driver on a clock pin would be counted into every arc. Their arcs start at
+the clock pins and include the block's tree. No port path passes through a
+macro, so the models do not rest on the macro's typical-only timing view.
+
+
+Open items
+----------
+
+The sign-off command passed on the run-06 layout, with 28 checks passed and
+6 not applicable. The block is not signed off in full, because one target of
+the project's own floorplan check stands open. Each macro column keeps
+27.9 um of free height against the 30 um of the plan. The core height follows
+from the required 52% utilization and 4:1 outline, and routing and DRC pass
+with it (see the Raffia-DPD design review, DR-20).
+
+Global routing left 66 tracks of overflow before detailed routing, all on M6
+and each edge over by one track. Detailed routing ended with 0 violations, but
+the flow's rule is to start it with no overflow, so this is a weakness of the
+layout (DR-24 in the design review).
+
+Some figures rest on models rather than measurement. Timing through the
+macros uses a typical-only view with a 10% derate, and the power and IR drop
+use the assumed macro power. The kit's DRC deck ran on 36 of the die's 144
+windows of 10 um and found no marker beyond the rules that the kit's stock
+blocks break too. The 30,935 markers in those rules were not judged. The kit
+has no LVS deck, so LVS traced the metal and vias to the cell pins without
+extracting devices. DRC and LVS both took the macros as black boxes at their
+LEF pins. The kit has no antenna rules, so no antenna check ran.
