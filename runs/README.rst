@@ -1,0 +1,81 @@
+Runs
+====
+
+One row a run that decided something. Slack is setup at SS and hold at FF, from
+sign-off with extracted parasitics where the stage reached it, else from the
+flow's placement estimate. Overflow is in global-route tracks before detailed
+routing; DRC counts the markers in rules that stock blocks keep clean. Area is
+standard-cell area without macros, taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Decided
+   * - run-01
+     - placement
+     - +18.4
+     - 0
+     - not read
+     - not routed
+     - --
+     - 4,155
+     - ``BRANCHES`` = 4
+   * - run-02
+     - placement
+     - -13.6
+     - -22.3
+     - not read
+     - not routed
+     - --
+     - 5,325
+     - RTL kept, repair closes E12
+   * - run-03
+     - GDS, whole sign-off
+     - +43.7
+     - 0
+     - +5.2
+     - 446 (319 M6)
+     - 2
+     - 5,463.5
+     - listings, M2 routing
+   * - run-04
+     - GDS, whole sign-off
+     - +28.8
+     - 0
+     - +9.0
+     - not read
+     - 0
+     - 5,454.3
+     - macro clock buffers
+   * - run-05
+     - GDS, whole sign-off
+     - +43.9
+     - 0
+     - +4.1
+     - 866 (730 M6)
+     - 0
+     - 5,456.5
+     - thinner M6 straps
+   * - run-06
+     - GDS, whole sign-off
+     - +39.3
+     - 0
+     - +10.3
+     - 66 (66 M6)
+     - 0
+     - 5,447.5
+     - final layout
+
+Each run has a short record in this folder, titled by its run name, with the
+report lines, the diagnosis and the figures before and after. ``signoff.csv``
+holds the main figures of run-06, written by the sign-off command with
+``--record``, and ``raffia_dpd_layout.png`` is the routed run-06 block drawn by
+``make final-image``.
