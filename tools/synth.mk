@@ -31,7 +31,7 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-units eqcheck eqcheck-placed FORCE
+.PHONY: synth synth-units equivalence equivalence-placed FORCE
 FORCE:
 
 synth: $(SYNTH_DIR)/raffia_dpd.v
@@ -71,7 +71,7 @@ EQ_WALL_S ?= 3600
 eq_stitched := $(if $(filter $(SYNTH_DIR)/raffia_dpd.v,$(EQ_NETLIST)),,yes)
 eq_hints := $(if $(eq_stitched),,$(SYNTH_DIR)/stages)
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 $(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
 	$(call refresh_stamp,$(EQ_NETLIST) $(synth_sources) tools/synth.mk tools/without_port.py $(synth_libs),$(SYNTH_PARAMS) $(EQ_WALL_S) $(shell eqcheck --version))
@@ -109,9 +109,9 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 
 # The placed netlist of the flow, written anew from its database, since the flow's own rule for it
 # has no prerequisites and keeps an old file
-eqcheck-placed: place
+equivalence-placed: place
 	@rm -f $(FLOW_RESULTS)/3_place.odb.v
 	@$(ORFS) 3_place.odb.v
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck EQ_NETLIST=$(FLOW_RESULTS)/3_place.odb.v
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(FLOW_RESULTS)/3_place.odb.v
 
 comma := ,
