@@ -50,6 +50,10 @@ The own checks on the same layout (make checks)::
     scan_shift         PASS, 16 chains of 145 to 299 flops shift and read back over 395 cycles
     four_state         PASS, no control output unknown over 260 clk_dpd and 26 pclk cycles after reset
 
+``make signoff`` on a clean clone of the repository, after ``make ci`` there,
+rebuilt the layout, the views and the own checks and gave SIGNOFF PASS again,
+with the record check finding the same figures (12 minutes).
+
 Not checked: DRC ran on 36 of the die's 144 windows of 10 um, as the sign-off
 command samples them; the macros have only a typical timing view, so every
 figure through a macro is an estimate.
