@@ -78,3 +78,8 @@ max = 20
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: die 232.2 x 58.05 um, 4:1, sized at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13479.25
