@@ -39,6 +39,11 @@ export POST_FLOORPLAN_TCL  = $(LAYOUT_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 2.0
+export DPD_MACRO_BAND_WEST = 0.10
+export DPD_REGIONS_TCL     = $(LAYOUT_DIR)/regions.tcl
+export DPD_HISTORY_WIDTH   = 10.0
+export DPD_EDGE_STRIP      = 6.0
+export DPD_LANE_REGIONS    = 1
 export TAPCELL_TCL         = $(LAYOUT_DIR)/tapcell.tcl
 export PDN_TCL             = $(LAYOUT_DIR)/pdn.tcl
 
@@ -52,6 +57,7 @@ export FASTROUTE_TCL         = $(LAYOUT_DIR)/fastroute.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_DIR)/regions_release.tcl
 export PRE_IO_PLACEMENT_TCL          = $(LAYOUT_DIR)/pins.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5 M7

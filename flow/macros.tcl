@@ -27,13 +27,13 @@ set branches [lsort -integer [dict keys $tables]]
 set branch_count [llength $branches]
 puts "Macros: [expr {2 * $branch_count}] gain tables in $branch_count branches"
 
-# Columns in the 15 to 40% band
+# Columns in the band from DPD_MACRO_BAND_WEST to 40% of the core width
 # Lane 1 sits half a pitch east of lane 0, so that no column holds two macros.
 set first_master [[dict get $tables [lindex $branches 0] 0] getMaster]
 set macro_width [expr {double([$first_master getWidth]) / $dbu}]
 set macro_height [expr {double([$first_master getHeight]) / $dbu}]
 set column_gap 1.0
-set band_left [expr {$core_left + 0.15 * $core_width}]
+set band_left [expr {$core_left + $::env(DPD_MACRO_BAND_WEST) * $core_width}]
 set band_right [expr {$core_left + 0.40 * $core_width}]
 set pitch [expr {($band_right - $band_left - $macro_width) / ($branch_count - 0.5)}]
 if {$pitch / 2.0 < $macro_width + $column_gap} {
@@ -83,3 +83,6 @@ foreach branch $branches {
       [expr {$lane == 0 ? $core_top - double([$box yMax]) / $dbu : double([$box yMin]) / $dbu - $core_bottom}]]
   }
 }
+
+# Placement regions around the macros
+source $::env(DPD_REGIONS_TCL)

@@ -97,7 +97,7 @@ foreach entry $::macro_clocks {
   set buffer_input [$buffer findITerm A]
 
   set chosen {}
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 9] {
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 29] {
     lassign $candidate net_name distance driver_x driver_y
     $buffer setLocation $driver_x $driver_y
     $buffer setPlacementStatus PLACED
