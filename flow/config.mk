@@ -43,7 +43,6 @@ export DPD_MACRO_BAND_WEST = 0.10
 export DPD_REGIONS_TCL     = $(LAYOUT_DIR)/regions.tcl
 export DPD_HISTORY_WIDTH   = 10.0
 export DPD_EDGE_STRIP      = 6.0
-export DPD_LANE_REGIONS    = 1
 export TAPCELL_TCL         = $(LAYOUT_DIR)/tapcell.tcl
 export PDN_TCL             = $(LAYOUT_DIR)/pdn.tcl
 

@@ -2,8 +2,7 @@
 #
 # Only the magnitudes and indices need to be near the tables. The sample history and the sample
 # select go east of the macro band beside the multipliers, so that the band is crossed by the input
-# pair and the interpolated gains rather than by the whole history. Each lane's multipliers and
-# output stages take the half of the strip beside its own macro row. The placer keeps every other
+# pair and the interpolated gains rather than by the whole history. The placer keeps every other
 # cell out of a region, so the regions guide global placement only and are removed after it
 # (regions_release.tcl), before the repairs and the clock tree add cells of no region.
 
@@ -41,11 +40,6 @@ set members [dict create \
   front   {u_apb_regs.* u_config_sync.* u_prst_sync.* u_rst_dpd_sync.* u_datapath.sample_e0*
            u_datapath.g_magnitude*.u_magnitude.* u_datapath.u_index_history.* u_datapath.u_trap_state.*} \
   history {u_datapath.u_sample_history.*}]
-if {$::env(DPD_LANE_REGIONS)} {
-  dict set regions lane0 [list $history_right $middle $east [$core yMax]]
-  dict set regions lane1 [list $history_right [$core yMin] $east $middle]
-  dict set members lane0 {u_datapath.g_branch*.g_lane?0?.u_complex_multiply.* u_datapath.g_output?0?.*}
-  dict set members lane1 {u_datapath.g_branch*.g_lane?1?.u_complex_multiply.* u_datapath.g_output?1?.*}
 }
 
 # Registers and macros
