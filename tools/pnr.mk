@@ -1,7 +1,7 @@
 # Layout with laypnr in OpenROAD-flow-scripts
 
 PNR_EXE      ?= /usr/local/bin/laypnr
-PNR_THREADS  ?= 8
+PNR_THREADS  ?= 4
 FLOW_WORK    := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/raffia_dpd/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
@@ -55,8 +55,9 @@ flow-netlist: build/synth/raffia_dpd.v
 $(eval $(call flow_stage,flow-netlist,,synth,$(ORFS) do-yosys && $(SDC_IN_PLACE) && $(ORFS) do-1_synth,1_synth.odb,floorplan place cts route final,$(wildcard constraints/*.sdc)))
 $(eval $(call flow_stage,floorplan,flow-netlist,floorplan,$(ORFS) do-floorplan,2_floorplan.odb,place cts route final,))
 $(eval $(call flow_stage,place,floorplan,place,$(ORFS) do-place,3_place.odb,cts route final,))
-$(eval $(call flow_stage,cts,place,cts,$(ORFS) do-cts,4_cts.odb,route final,))
-$(eval $(call flow_stage,route,cts,grt$(comma)route,$(ORFS) do-route,5_route.odb,final,))
+$(eval $(call flow_stage,cts,place,cts,$(ORFS) do-cts,4_cts.odb,grt route final,))
+$(eval $(call flow_stage,grt,cts,grt,$(ORFS) do-grt,5_1_grt.odb,route final,))
+$(eval $(call flow_stage,route,grt,route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,final,))
 $(eval $(call flow_stage,final,route,final,$(ORFS) do-finish do-gds,6_final.gds,,))
 
 # Placed design as DEF, for the early sign-off run and the picture
@@ -85,3 +86,9 @@ place-image: placed-def
 final-image: final
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_WORK)/final.png \
 	  openroad -no_init -no_splash -exit flow/layout_image.tcl
+
+# Nets across the macro columns by unit, after placement
+.PHONY: crossings
+crossings: place
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_crossings.tcl RUN_LOG_NAME_STEM=3_crossings \
+	  CROSSINGS_STAGE=3_place CROSSINGS_REPORT=$(FLOW_WORK)/reports/asap7/raffia_dpd/base/3_place_crossings.txt
