@@ -27,10 +27,8 @@ if {$band_left >= $band_right} {
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set history_right [expr {$band_right + round($::env(DPD_HISTORY_WIDTH) * $dbu)}]
 
-# Strips along the west and east edges stay free for the port registers and buffers
-set edge_strip [expr {round($::env(DPD_EDGE_STRIP) * $dbu)}]
-set west [expr {[$core xMin] + $edge_strip}]
-set east [expr {[$core xMax] - $edge_strip}]
+# A strip along the west edge stays free for the port buffers
+set west [expr {[$core xMin] + round($::env(DPD_EDGE_STRIP) * $dbu)}]
 
 # Region boxes in database units, and their registers by name
 set regions [dict create \
@@ -40,7 +38,6 @@ set members [dict create \
   front   {u_apb_regs.* u_config_sync.* u_prst_sync.* u_rst_dpd_sync.* u_datapath.sample_e0*
            u_datapath.g_magnitude*.u_magnitude.* u_datapath.u_index_history.* u_datapath.u_trap_state.*} \
   history {u_datapath.u_sample_history.*}]
-}
 
 # Registers and macros
 set region_of {}
