@@ -92,3 +92,9 @@ final-image: final
 crossings: place
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_crossings.tcl RUN_LOG_NAME_STEM=3_crossings \
 	  CROSSINGS_STAGE=3_place CROSSINGS_REPORT=$(FLOW_WORK)/reports/asap7/raffia_dpd/base/3_place_crossings.txt
+
+# Horizontal routing demand through the macro columns, at global route
+.PHONY: columns
+columns: grt
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_columns.tcl RUN_LOG_NAME_STEM=5_1_columns \
+	  COLUMNS_REPORT=$(FLOW_WORK)/reports/asap7/raffia_dpd/base/5_1_grt_columns.txt
