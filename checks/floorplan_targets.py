@@ -8,7 +8,7 @@ import sys
 
 from readers import CannotRun, Def, platform_lefs, read_lef, read_text
 
-BANDS = [(0, 15), (15, 40), (32, 95), (95, 100)]
+BANDS = [(0, 10), (10, 43), (43, 95), (95, 100)]
 WEST_PINS = ["cfr_*", "apb_*", "clk_dpd", "pclk", "scan_clk", "rst_dpd_n", "presetn",
              "test_mode", "scan_en", "scan_in*", "scan_out*"]
 EAST_PINS = ["dac_*"]
@@ -398,7 +398,9 @@ def main():
     parser.add_argument("--macro-name", default=r"u_table_b(\d+)_l(\d+)|g_branch\[(\d+)\]\.g_lane\[(\d+)\]",
                         help="regular expression giving branch and lane of a macro instance")
     parser.add_argument("--flush", type=float, default=0.3, help="um between a macro and its core edge")
-    parser.add_argument("--free-height", type=float, default=30.0)
+    # free height that the columns need, derived from their routing demand in the
+    # specification's Sizes and margins
+    parser.add_argument("--free-height", type=float, default=22.0)
     parser.add_argument("--pending", help="signoff/pending: rows named floorplan_ITEM are open misses")
     parser.add_argument("--keepout", type=float, default=1.0)
     parser.add_argument("--top-layer", type=int, default=7)

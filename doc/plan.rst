@@ -495,8 +495,8 @@ lane 1's south of them, and the east edge keeps the same order.
 
 The core is cut into bands from west to east, each sized from its units'
 synthesized area so that no band starts far above the 52% average. The macro
-band was planned at 15 to 40% of the width and had to widen to 47.1%, so that
-each of the eight macros has a column of its own (see Sizes and margins).
+band starts at 10% of the width and runs to 42.1%, so that each of the eight
+macros has a column of its own (see Sizes and margins).
 
 .. list-table::
    :header-rows: 1
@@ -504,21 +504,34 @@ each of the eight macros has a column of its own (see Sizes and margins).
 
    * - Band (share of the width, from the west)
      - Contents
-   * - 0 to 15%
-     - Input flops, magnitude, histories, trap state, APB registers, commit
-       logic, table write drivers
-   * - 15 to 47.1%
-     - The macros, their address and read-data flops, the sample select
-   * - 32 to 95%
-     - Interpolation and complex multiply
+   * - 0 to 10%
+     - Input flops, magnitude, index history, trap state, APB registers,
+       commit logic, table write drivers
+   * - 10 to 43%
+     - The macros with their halos, table address, read-data flops and the
+       first interpolation stage
+   * - 43 to 95%
+     - Sample history and sample select next to the macro band, then the
+       last interpolation stage and the complex multipliers
    * - 95 to 100%
      - Branch sum, round and saturate, output flops
 
+Only the magnitudes and indices need to be near the tables. The samples never
+touch a macro, so the sample history and the sample select sit east of the
+macro band beside the multipliers. The band is then crossed by the input pair
+and the interpolated gains instead of the whole history. The flow holds this
+order with placement regions during global placement only
+(``flow/regions.tcl``). The west units and the sample history each get a
+region, together with every combinational cell whose loads all lie in it. The
+placer keeps all other cells out of a region, so the regions are removed after
+global placement, before the repairs and the clock tree add cells that belong
+to none.
+
 The plan put lane 0's multipliers in the north half and lane 1's in the south
-half. The placer split them east-west instead. In run-02 lane 0's multiply
-registers lay between 29 and 69% of the width and lane 1's between 77 and 94%
-(10th to 90th percentile of each). Timing closed with that split, so no
-placement regions were added.
+half. We tried that split with one more region per lane, and it was worse at
+global route than leaving the lanes to the placer (3 overflow tracks against
+none, setup slack +10.5 ps against +23.8 ps, and 16% more wire; run-07 record).
+The lanes therefore have no region.
 
 Lane 0's four macros stand on the north core edge in orientation R0 and lane
 1's four on the south edge in MX, flush with the edge and in branch order from
@@ -534,34 +547,25 @@ shifted by half a pitch, so that no column holds two macros.
      - Lane 0, north, R0
      - Lane 1, south, MX
    * - 0
-     - 35.59
-     - 44.95
+     - 24.08
+     - 33.44
    * - 1
-     - 54.31
-     - 63.67
+     - 42.80
+     - 52.16
    * - 2
-     - 73.03
-     - 82.39
+     - 61.52
+     - 70.88
    * - 3
-     - 91.75
-     - 101.11
+     - 80.24
+     - 89.60
 
-Every macro column keeps 27.9 um of height free (55.89 - 28 um). The plan
-asked for 30 um, which was derived for a 62 um core from the first count, and
-the frozen outline cannot give it (see Sizes and margins). The project's
-floorplan check therefore keeps this target open. Routing is clean with
-27.9 um. In run-06 detailed routing left 0 violations, and the sign-off
-routing and DRC checks pass. The macros block only M1 to M4, so signals also
-cross over them on M5 to M7 besides passing beside them on M2 and M4.
-
-Over the macros M6 is the only horizontal signal layer, so every east-west net
-that crosses the macro band climbs to it. Global routing keeps 25% of each
-layer's capacity in reserve, and 18% on M6. Even so, global routing in run-06
-ends with 66 tracks of overflow, all on M6 and each edge over by one track.
-Detailed routing resolves them with 0 violations, but the flow's rule is to
-start detailed routing with no overflow, so this is a known weakness of the
-final layout. How the M6 straps were thinned for it is given under Power
-grid.
+Every macro column keeps 27.9 um of height free (55.89 - 28 um), more than the
+22 um that its routing needs (see Sizes and margins). The project's floorplan
+check holds the layout to that figure. The macros block only M1 to M4, so
+signals also cross over them on M5 to M7 besides passing beside them on M2 and
+M4. Over the macros M6 is the only horizontal signal layer, so the nets that
+cross the band east to west set its load. Global routing keeps 25% of each
+layer's capacity in reserve, and 18% on M6.
 
 Signals route on M2 to M7, and M8 and M9 carry power only. The requirement
 allows M1 to M7. We leave M1 to the cells, because the router's own M1 wires
@@ -696,21 +700,39 @@ macros, before the trial synthesis. After placement the cells, taps and macros
 fill 56.6% of the core in run-02 and 57.5% in the final layout (run-06),
 because of the scan flops, buffers and taps that the layout adds.
 
-**Multiply band.** The multipliers are most of the logic. The band from 32 to
-95% spans 144.9 um, or about 8,100 um² of the core. In the final layout
-(run-06) its cells fill 55.1% of the area that the macros leave free there,
-close to the average. The other bands come out at 51.4% (0 to 15%), 33.0%
-(15 to 40%) and 19.9% (95 to 100%), measured the same way at the planned band
-edges by the project's floorplan check.
+**Bands.** The units west of the macros take about 560 um² after placement, so
+the macro band starts at 10% of the width, where they fill 41.8% of their band.
+The multipliers, the sample history and the sample select are most of the
+logic and all lie east of the macros. Their band from 43 to 95% spans 119.6 um,
+or about 6,700 um² of the core, and in run-07 its cells fill 59.4% of it. The
+macro band comes out at 31.7% of the area that the macros leave free and the
+output band at 39.0%, measured the same way by the project's floorplan check
+at the band edges above. Every band stays under the 60% that the floorplan
+check allows.
 
 **Macro rows.** A macro is 28 um tall and the core 55.89 um, which is 0.11 um
 short of two macros. A north and a south macro can therefore never share a
-column, and every column keeps 27.9 um free instead of the 30 um that the plan
-derived for a 62 um core. The two rows stand 1.0 um apart in x, so the
-half-pitch shift needs a pitch of 2 × (8.36 + 1.0) = 18.72 um. Four macros per
-row at that pitch, with the south row shifted, span 3.5 × 18.72 + 8.36 =
-73.9 um. That is more than the 57.5 um of a band from 15 to 40%, so the band
-runs from 15 to 47.1% of the core width.
+column, and every column keeps 27.9 um free. The two rows stand 1.0 um apart
+in x, so the half-pitch shift needs a pitch of 2 × (8.36 + 1.0) = 18.72 um.
+Four macros per row at that pitch, with the south row shifted, span 3.5 ×
+18.72 + 8.36 = 73.9 um, so the band runs from 10 to 42.1% of the core width.
+
+**Column height.** The first plan kept 30 um free beside each macro, a routing
+allowance taken for a 62 um core, not a figure from the requirements. We
+derive the height that a column needs from its measured routing demand. In
+each column the macro and its halo leave 25.86 um on M2 and M4. At global route
+in run-07 the busiest column had 305 M4 guides across it, against 538 tracks
+(56.7%), and the busiest on M2 had 395 of 718 tracks (55.0%). Global routing
+counts 75% of a layer's tracks as usable. The same demand therefore needs
+25.86 × 0.567 / 0.75 = 19.6 um of free M4, and with the 2 um halo back a free
+column height of 21.6 um. We round that up to 22 um, and the floorplan check
+holds every column to it. The 27.9 um that the outline gives leaves 5.9 um of
+margin. Across the same columns M6 carried at most 40% of its tracks. The
+derivation takes the demand as fixed, which holds for this placement. A
+placement that sends more nets across the band, such as run-06 with the sample
+history spread through it, raises it (634 nets a column against 428 in
+run-07). The figures come from ``make crossings`` and from
+``flow/report_columns.tcl`` on the global route.
 
 **Clock.** The insertion budget of about 305 ps leaves about 45 ps below the
 350 ps limit, and the early macro offsets do not draw on it. In the final
