@@ -1405,6 +1405,28 @@ module raffia_dpd_tb;
     drain();
   endtask
 
+  // A read decided just before presetn acts waits through the reset, and its decision is taken
+  // again at the release edge, so it returns the reset contents
+  task automatic read_across_presetn();
+    apb_write(lag_address(0), 32'h0000_0707);
+    fork
+      begin
+        @(negedge pclk);
+        presetn = 1'b0;
+        wait_pclk(4);
+        presetn = 1'b1;
+      end
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        apb_free_time = $realtime;
+        expect_transfer(1'b0, lag_address(0), 32'd0, 1'b0, 32'd0);
+        if (apb_wait_cycles < 2) report_error("a read set up one cycle after presetn fell did not wait for the reset");
+      end
+    join
+    expect_transfer(1'b0, lag_address(0), 32'd0, 1'b0, 32'd0);
+  endtask
+
   task automatic run_both_resets();
     int switches_before;
     start_bench();
@@ -1727,7 +1749,10 @@ module raffia_dpd_tb;
       "commit": run_commit();
       "apb": run_apb();
       "dpd_reset": run_dpd_reset();
-      "apb_reset": run_apb_reset();
+      "apb_reset": begin
+        run_apb_reset();
+        read_across_presetn();
+      end
       "both_resets": run_both_resets();
       "handshake_reset": run_handshake_reset();
       "trap": run_trap();
