@@ -57,7 +57,7 @@ early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # What CI runs on every landing
-ci: model-check mutants checks-selftest place-gate place-gate-selftest equivalence-placed early floorplan-check
+ci: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed early floorplan-check
 
 # Hand-off views
 # A view is rewritten only when its content changes.

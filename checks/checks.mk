@@ -8,7 +8,8 @@ cell_models := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc
 # Scan chains are stitched after the first global placement, whose log reports them
 stitch_report := $(FLOW_LOGS)/3_1_place_gp_skip_io.log
 
-check_names := floorplan_targets clock_offsets clock_tree hold_buffers vt_share trap_loop scan_shift four_state
+check_names := floorplan_targets clock_offsets clock_tree hold_buffers vt_share trap_loop scan_shift four_state \
+               output_flops shift_timing
 
 # $(1) check, $(2) command
 # A check records its exit code and never stops the others, so that every verdict is collected.
@@ -18,7 +19,7 @@ define run_check
 	@$(2) > $(CHECKS_RUN)/$(1).log 2>&1; echo $$? > $(CHECKS_RUN)/$(1).status; cat $(CHECKS_RUN)/$(1).log
 endef
 
-.PHONY: checks $(addprefix check-,$(check_names))
+.PHONY: checks output-flops shift-timing $(addprefix check-,$(check_names))
 
 checks: $(addprefix check-,$(check_names))
 	@for name in $(check_names); do \
@@ -57,3 +58,20 @@ check-scan_shift: | final
 
 check-four_state:
 	$(call run_check,four_state,sh checks/four_state.sh $(cell_models) sim/fakeregfile_64x64.sv $(design_files))
+
+check-output_flops: synth
+	$(call run_check,output_flops,$(PYTHON) checks/output_flops.py $(SYNTH_DIR)/raffia_dpd.v)
+
+# Sample outputs straight from flops, on the synthesized netlist. Simulation cannot tell data zeroed
+# after the output flops from data zeroed ahead of them, so this rule looks at the cells.
+output-flops: synth
+	$(PYTHON) checks/output_flops.py $(SYNTH_DIR)/raffia_dpd.v
+
+check-shift_timing: synth
+	$(call run_check,shift_timing,$(PYTHON) checks/shift_timing.py $(SYNTH_DIR)/raffia_dpd.v \
+	  --sdc constraints/raffia_dpd_shift.sdc)
+
+# Hold paths of the shift mode on the synthesized netlist, long before the layout's sign-off
+# times them. A case value on scan_en at the clock gates would leave the gated flops untimed.
+shift-timing: synth
+	$(PYTHON) checks/shift_timing.py $(SYNTH_DIR)/raffia_dpd.v --sdc constraints/raffia_dpd_shift.sdc

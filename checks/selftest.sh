@@ -39,6 +39,11 @@ expect 1 python3 checks/vt_share.py "$cases/vt_share_bad.v"
 expect 0 python3 checks/vt_share.py "$cases/vt_share_good.v"
 expect 2 python3 checks/vt_share.py "$work/missing.v"
 
+# sample outputs straight from flops
+expect 1 python3 checks/output_flops.py "$cases/output_flops_bad.v"
+expect 0 python3 checks/output_flops.py "$cases/output_flops_good.v"
+expect 2 python3 checks/output_flops.py "$work/missing.v"
+
 # clock tree and trap loop in timing sessions
 timing="$cases/timing.spef --func-sdc $cases/timing_func.sdc --shift-sdc $cases/timing_shift.sdc"
 expect 1 python3 checks/clock_tree.py "$cases/timing_bad.v" $timing --offsets "$cases/clock_offsets_bad.csv"
@@ -51,6 +56,11 @@ expect 1 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef"
 expect 0 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/timing_func.sdc"
 expect 2 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/timing_func.sdc" \
   --registers "*no_such_register*"
+
+# hold paths of the shift mode behind a clock gate
+expect 1 python3 checks/shift_timing.py "$cases/shift_timing.v" --sdc "$cases/shift_timing_bad.sdc"
+expect 0 python3 checks/shift_timing.py "$cases/shift_timing.v" --sdc "$cases/shift_timing_good.sdc"
+expect 2 python3 checks/shift_timing.py "$work/missing.v" --sdc "$cases/shift_timing_good.sdc"
 
 # simulations
 expect 1 python3 checks/scan_shift.py "$cases/scan_shift_bad.v" "$cases/scan_chains.csv"

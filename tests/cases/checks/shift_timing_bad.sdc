@@ -1,0 +1,6 @@
+# shift mode of the clock-gate case with scan_en held at 1, which hides the gated flops
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_input_delay -clock scan_clk 0 [get_ports {enable d}]
+set_output_delay -clock scan_clk 0 [get_ports q]
