@@ -65,3 +65,48 @@ scheme = "reset"
 from = ["rst_dpd_n", "presetn"]
 to = ["u_rst_dpd_sync.u_sync.first_stage", "u_prst_sync.u_sync.first_stage", "u_config_sync.u_cfg_rst_sync.u_sync.first_stage"]
 reason = "reset pins are asynchronous and each reaches only the first stage of a two-flop synchronizer"
+
+# planted faults, one for each serious finding of the design review that a patch can re-create
+[[fault]]
+patch = "tests/faults/index_history_short.patch"
+fails = "bench:run/test=lags"
+
+[[fault]]
+patch = "tests/faults/trap_valid_gated.patch"
+fails = "bench:run/test=trap"
+
+[[fault]]
+patch = "tests/faults/magnitude_held.patch"
+fails = "bench:run/test=dpd_reset"
+
+[[fault]]
+patch = "tests/faults/pready_in_reset.patch"
+fails = "bench:run/test=apb_reset"
+
+[[fault]]
+patch = "tests/faults/wait_decision_stale.patch"
+fails = "bench:run/test=apb_reset"
+
+[[fault]]
+patch = "tests/faults/config_async_clear.patch"
+fails = "bench:run/test=apb_reset"
+
+[[fault]]
+patch = "tests/faults/loaded_removed.patch"
+fails = "bench:run/test=apb_reset"
+
+[[fault]]
+patch = "tests/faults/output_async_reset.patch"
+fails = "bench:run/test=dpd_reset"
+
+# no simulation can see data zeroed after the output flops, so the netlist is checked
+[[fault]]
+patch = "tests/faults/output_gate_after_flops.patch"
+command = "make output-flops"
+says = "output_flops: FAIL"
+
+# the shift mode's hold paths are timed on the synthesized netlist rather than on a layout
+[[fault]]
+patch = "tests/faults/shift_scan_en_held.patch"
+command = "make shift-timing"
+says = "shift_timing: FAIL"
