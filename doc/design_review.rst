@@ -8,7 +8,17 @@ covers it. DR-17 to DR-19 come from the review of the later changes to the
 tables, the scan modes and the output stage. DR-20 to DR-24 were found while
 the layout was built. No requirement was relaxed.
 
-Bench runs are named by their plusarg (``+test=lags`` and so on).
+Bench runs are named by their plusarg (``+test=lags`` and so on). A planted
+fault is a patch in ``tests/faults/`` that re-creates a finding. The sign-off
+faults check applies each one to a copy of the project and fails unless the
+named bench run or check catches it. The layout and timing findings (DR-5 to
+DR-8, DR-21 and DR-23) have no planted fault, because each shows only in a
+placed or routed layout, which takes minutes for every fault. They are covered
+by the floorplan check (DR-5), the clock-tree check (DR-7, DR-23), whose bad
+input in the checks' self-test breaks the insertion and skew limits, and the
+sign-off timing (DR-6, DR-8) and DRC (DR-21). The floorplan check's bad input
+leaves every band under its limit, so its band test has not yet been seen to
+fail.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +36,8 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - Serious
      - The index history runs from E2 to E10, pairs *n* - 4 to *n* + 4 as seen
        from E7.
-     - ``+test=lags`` (every lag on both lanes), ``+test=vectors``
+     - ``+test=lags`` (every lag on both lanes), ``+test=vectors``, planted
+       fault ``index_history_short``
    * - DR-2
      - After a datapath reset in full-scale traffic, E2 still held 45,056, so
        *T* jumped to index 22 and took about 3,200 cycles to decay. A held E2
@@ -34,7 +45,8 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - Serious
      - Invalid and reset pairs enter as zero, the input, magnitude and history
        registers shift every clock, and *T* decays every clock.
-     - ``+test=dpd_reset``, ``+test=trap``, four-state simulation after reset
+     - ``+test=dpd_reset``, ``+test=trap``, four-state simulation after reset,
+       planted faults ``trap_valid_gated`` and ``magnitude_held``
    * - DR-3
      - ``presetn`` released just after a ``pclk`` edge, and a write in the next
        two cycles completed while the synchronizer still held the registers
@@ -42,7 +54,8 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - Serious
      - ``apb_pready`` stays low until the ``pclk`` reset synchronizer releases,
        and a waiting transfer is decided at the release edge.
-     - ``+test=apb_reset``, ``+test=both_resets``
+     - ``+test=apb_reset``, ``+test=both_resets``, planted faults
+       ``pready_in_reset`` and ``wait_decision_stale``
    * - DR-4
      - An asynchronous clear of the ``clk_dpd`` configuration copy lands inside
        the setup window of the E7 address flops, so branches and lanes take
@@ -52,7 +65,7 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
        ``presetn``. The sample-lag pipeline follows it without a reset, and
        ``clk_dpd`` must run during ``presetn``.
      - ``+test=apb_reset`` with bank 1 and non-zero lags active,
-       ``+test=handshake_reset``
+       ``+test=handshake_reset``, planted fault ``config_async_clear``
    * - DR-5
      - About 5,100 of 6,500 um² of cells fell in a band with 6,413 um² free, 63
        to 80% at the start, while the other bands sat at 12 to 30%.
@@ -146,7 +159,7 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - A ``loaded`` bit in the configuration. Until the first COMMIT after
        ``presetn`` or power-up the block passes samples through unchanged.
      - ``+test=apb_reset``, ``+test=both_resets``, on the RTL and on both
-       netlists in the run-06 sign-off
+       netlists in the run-06 sign-off, planted fault ``loaded_removed``
    * - DR-18
      - The ``shift`` sign-off mode set ``scan_en`` to 1, which held the ICG
        test enables and passed no edge, so the shift paths of clock-gated flops
@@ -156,7 +169,9 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
        ``scan_en`` free. A check confirms that ``scan_clk`` reaches every scan
        flop's clock pin.
      - Sign-off hold in ``shift`` at FF (+10.3 ps in run-06), the ``scan_clk``
-       reach check (4,619 of 4,619 scan flops on the run-06 layout)
+       reach check (4,619 of 4,619 scan flops on the run-06 layout), the
+       shift hold-path check on the synthesized netlist, planted fault
+       ``shift_scan_en_held``
    * - DR-19
      - Zeroing ``dac_*`` after the output flops tore samples when an
        asynchronous reset arrived, and the gate used up most of the output
@@ -165,7 +180,9 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - The data is zeroed ahead of the E16 flops, both resets are synchronous
        through two flops, and ``rst_dpd_n`` lasts at least 6 cycles.
      - ``+test=dpd_reset``, ``+test=both_resets`` and the sign-off port budgets,
-       all in the run-06 sign-off
+       all in the run-06 sign-off, the output-flop check on the synthesized
+       netlist, planted faults ``output_async_reset`` and
+       ``output_gate_after_flops``
    * - DR-20
      - With the measured area, 52% utilization and a 4:1 die give a core of
        55.89 um, so a 28 um macro leaves 27.9 um free in its column, short of

@@ -837,6 +837,13 @@ prints ``FIGURE samples_per_clock`` and ``FIGURE latency_cycles``), ``lags``,
 ``handshake_reset``, ``trap``, ``saturation``, ``vectors`` and a seeded
 ``random`` run.
 
+Each serious finding of the Raffia-DPD design review that a patch can re-create
+(DR-1 to DR-4 and DR-17 to DR-19) has a planted fault in ``tests/faults/``,
+which the sign-off faults check applies to a copy of the project. All ten were
+caught in 45 s (``signoff run --only lock,design,bench,faults``), eight by the
+bench runs that the review names and two, which no simulation can see, by the
+output-flop and shift hold-path checks on the synthesized netlist.
+
 The final layout is that of run-06, on which the sign-off command gave SIGNOFF
 PASS with 28 checks passed and 6 not applicable. The testbench passed all
 twelve runs on the RTL, and on the synthesized and the final netlist from
