@@ -839,10 +839,11 @@ prints ``FIGURE samples_per_clock`` and ``FIGURE latency_cycles``), ``lags``,
 
 Each serious finding of the Raffia-DPD design review that a patch can re-create
 (DR-1 to DR-4 and DR-17 to DR-19) has a planted fault in ``tests/faults/``,
-which the sign-off faults check applies to a copy of the project. All ten were
-caught in 45 s (``signoff run --only lock,design,bench,faults``), eight by the
-bench runs that the review names and two, which no simulation can see, by the
-output-flop and shift hold-path checks on the synthesized netlist.
+which the sign-off faults check applies to a copy of the project. In two runs
+of ``signoff run --only lock,design,bench,faults`` all ten were caught, and the
+check took 45 s and 91 s. Eight are caught by the bench runs that the review
+names, and the two that no simulation can see by the output-flop and shift
+hold-path checks on the synthesized netlist.
 
 The final layout is that of run-06, on which the sign-off command gave SIGNOFF
 PASS with 28 checks passed and 6 not applicable. The testbench passed all
