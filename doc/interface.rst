@@ -17,7 +17,9 @@ Ports
 -----
 
 Sample inputs and APB sit on the west edge, sample outputs on the east edge.
-Every output comes straight from a flop.
+Every output comes straight from a flop, except ``apb_pready``. It is the
+output of the ``pclk`` reset synchronizer through the OR gate that holds it
+high while ``test_mode`` is 1.
 
 .. list-table::
    :header-rows: 1
