@@ -4,8 +4,10 @@ VIEWS_EXE     ?= /usr/local/bin/laypnr
 VIEWS_THREADS ?= 4
 VIEWS_DIR     := build/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
-final_db      := $(FLOW_RESULTS)/6_final.odb
-final_spef    := $(FLOW_RESULTS)/6_final.spef
+FINAL_RESULTS ?= $(FLOW_RESULTS)
+FINAL_STEP    ?= final
+final_db      := $(FINAL_RESULTS)/6_final.odb
+final_spef    := $(FINAL_RESULTS)/6_final.spef
 views_version := $(shell $(VIEWS_EXE) --version 2>/dev/null)
 
 # Every threshold voltage of one corner, and the macro's only (typical) view
@@ -24,7 +26,7 @@ endef
 .PHONY: offsets
 
 # Abstract
-$(VIEWS_WORK)/abstract.sha256: FORCE | final
+$(VIEWS_WORK)/abstract.sha256: FORCE | $(FINAL_STEP)
 	$(call refresh_stamp,$(final_db) flow/abstract_lef.tcl,$(views_version))
 
 $(VIEWS_DIR)/raffia_dpd.lef: $(VIEWS_WORK)/abstract.sha256
@@ -37,7 +39,7 @@ corner_name = $(subst ss,SS,$(subst ff,FF,$(1)))
 
 model_inputs = $(final_db) $(final_spef) $(VIEWS_WORK)/raffia_dpd_model.sdc /opt/signoff/sdc.tcl flow/timing_model.tcl
 
-$(VIEWS_WORK)/model_%.sha256: $(VIEWS_WORK)/raffia_dpd_model.sdc FORCE | final
+$(VIEWS_WORK)/model_%.sha256: $(VIEWS_WORK)/raffia_dpd_model.sdc FORCE | $(FINAL_STEP)
 	$(call refresh_stamp,$(model_inputs) $(call corner_libs,$(call corner_name,$*)),$(views_version))
 
 $(VIEWS_DIR)/raffia_dpd_%.lib: $(VIEWS_WORK)/model_%.sha256
@@ -50,7 +52,7 @@ offsets: $(VIEWS_WORK)/clock_offsets.csv
 
 offsets_inputs = $(final_db) $(final_spef) $(wildcard constraints/*.sdc) flow/clock_offsets.tcl $(call corner_libs,SS)
 
-$(VIEWS_WORK)/offsets.sha256: FORCE | final
+$(VIEWS_WORK)/offsets.sha256: FORCE | $(FINAL_STEP)
 	$(call refresh_stamp,$(offsets_inputs),$(views_version))
 
 $(VIEWS_WORK)/clock_offsets.csv: $(VIEWS_WORK)/offsets.sha256
