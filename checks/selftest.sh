@@ -60,5 +60,15 @@ expect 1 sh checks/four_state.sh "$cases/four_state_bad.sv"
 expect 0 sh checks/four_state.sh "$cases/four_state_good.sv"
 expect 2 sh checks/four_state.sh "$work/missing.sv"
 
+# timing ECO that changed nothing
+eco_cases=tests/cases/eco
+python3 "$eco_cases/layouts.py" "$work/eco" || exit 2
+expect 0 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/same"
+expect 1 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/moved"
+expect 1 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/shape"
+expect 0 python3 checks/eco_unchanged.py "$eco_cases/summary_changed.txt" "$work/eco/start" "$work/eco/moved"
+expect 2 python3 checks/eco_unchanged.py "$eco_cases/summary_incomplete.txt" "$work/eco/start" "$work/eco/same"
+expect 2 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/missing"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,7 @@
+# The count of resized cells is missing
+start_misses 0
+end_misses 0
+cells_added 0
+cells_removed 0
+cells_moved 0
+nets_rerouted 0
