@@ -12,6 +12,7 @@ all: views
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/views.mk
 include checks/checks.mk
 
