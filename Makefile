@@ -13,11 +13,20 @@ all: views
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
+
+# Layout that the views and the own checks read: the flow's final one (base) or the timing ECO's (eco)
+FINAL_LAYOUT ?= base
+ifeq ($(filter base eco,$(FINAL_LAYOUT)),)
+$(error FINAL_LAYOUT is base or eco, not $(FINAL_LAYOUT))
+endif
+FINAL_RESULTS := $(FLOW_WORK)/results/asap7/raffia_dpd/$(FINAL_LAYOUT)
+FINAL_STEP := $(if $(filter eco,$(FINAL_LAYOUT)),eco,final)
+
 include tools/views.mk
 include checks/checks.mk
 
 PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
-FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_DEF := $(FINAL_RESULTS)/6_final.def
 
 # Reference model and its vectors
 model-check:
@@ -73,9 +82,9 @@ HANDOFF_VIEWS := raffia_dpd.gds raffia_dpd.v raffia_dpd.lef raffia_dpd_ss.lib ra
 
 views: $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS))
 
-# The kit has one set of extraction rules, so the flow's single extraction serves both corners.
-$(VIEWS_DIR)/raffia_dpd.gds $(VIEWS_DIR)/raffia_dpd.v $(VIEWS_DIR)/raffia_dpd.spef: $(VIEWS_DIR)/raffia_dpd.%: FORCE | final
-	$(call update_view,cp $(FLOW_RESULTS)/6_final.$*)
+# The kit has one set of extraction rules, so the layout's single extraction serves both corners.
+$(VIEWS_DIR)/raffia_dpd.gds $(VIEWS_DIR)/raffia_dpd.v $(VIEWS_DIR)/raffia_dpd.spef: $(VIEWS_DIR)/raffia_dpd.%: FORCE | $(FINAL_STEP)
+	$(call update_view,cp $(FINAL_RESULTS)/6_final.$*)
 
 $(VIEWS_DIR)/raffia_dpd_%.sdc: constraints/raffia_dpd_%.sdc FORCE
 	$(call update_view,$(PYTHON) flow/inline_sdc.py $<)

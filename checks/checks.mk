@@ -30,29 +30,29 @@ checks: $(addprefix check-,$(check_names))
 	@cat $(CHECKS_RUN)/summary.txt
 	@! grep -qv ' exit 0 ' $(CHECKS_RUN)/summary.txt
 
-check-floorplan_targets: | final
+check-floorplan_targets: | $(FINAL_STEP)
 	$(call run_check,floorplan_targets,$(PYTHON) checks/floorplan_targets.py $(FINAL_DEF) flow/config.mk --pending signoff/pending)
 
 check-clock_offsets: offsets
 	$(call run_check,clock_offsets,$(PYTHON) flow/compare_offsets.py flow/clock_offsets.csv $(VIEWS_WORK)/clock_offsets.csv)
 
-check-clock_tree: | final
+check-clock_tree: | $(FINAL_STEP)
 	$(call run_check,clock_tree,$(PYTHON) checks/clock_tree.py $(FINAL_DEF) $(final_spef) \
 	  --func-sdc constraints/raffia_dpd_func.sdc --shift-sdc constraints/raffia_dpd_shift.sdc \
 	  --offsets flow/clock_offsets.csv)
 
-check-hold_buffers: | final
+check-hold_buffers: | $(FINAL_STEP)
 	$(call run_check,hold_buffers,$(PYTHON) checks/hold_buffers.py $(FINAL_DEF))
 
-check-vt_share: | final
+check-vt_share: | $(FINAL_STEP)
 	$(call run_check,vt_share,$(PYTHON) checks/vt_share.py $(FINAL_DEF))
 
-check-trap_loop: | final
+check-trap_loop: | $(FINAL_STEP)
 	$(call run_check,trap_loop,$(PYTHON) checks/trap_loop.py $(FINAL_DEF) $(final_spef) \
 	  --sdc constraints/raffia_dpd_func.sdc)
 
-check-scan_shift: | final
-	$(call run_check,scan_shift,$(PYTHON) checks/scan_shift.py $(FLOW_RESULTS)/6_final.v $(stitch_report) \
+check-scan_shift: | $(FINAL_STEP)
+	$(call run_check,scan_shift,$(PYTHON) checks/scan_shift.py $(FINAL_RESULTS)/6_final.v $(stitch_report) \
 	  --model sim/fakeregfile_64x64.sv)
 
 check-four_state:
