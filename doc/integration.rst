@@ -334,6 +334,116 @@ the clock pins and include the block's tree. No port path passes through a
 macro, so the models do not rest on the macro's typical-only timing view.
 
 
+ECO
+---
+
+The RTL, the testbench and the layout scripts are frozen, so that make always
+rebuilds the signed-off database from them. A later change is made on that
+database by a script, either a timing ECO, which mends timing and design rules
+without touching the function, or a functional ECO, which changes the logic.
+
+
+Timing ECO
+~~~~~~~~~~
+
+``make eco`` runs one round of ``flow/eco.tcl`` on the flow's final database
+(``6_final.odb``) and the flow's extraction of it. It writes a new database,
+DEF, netlist, SPEF and GDS into ``build/flow/results/asap7/raffia_dpd/eco/``.
+We start from ``6_final.odb`` rather than ``5_route.odb`` because it is the
+database that the views and sign-off read, with every supply pin connected,
+and the flow's SPEF was extracted from it. A round that changes nothing
+therefore gives back the signed-off files.
+
+The round runs these steps:
+
+1. It reads the database with the slow and fast Liberty files (the gain
+   table's typical view in both), the extraction for both corners and the
+   flow's constraints, and reports the slack at both corners and the slew,
+   capacitance and fanout violations.
+2. It removes the fill, opens an incremental global route and runs the flow's
+   design and timing repair with the flow's margins, 0 ps for setup and 10 ps
+   for hold. The repair sizes cells and inserts buffers, and only the ends that
+   miss a margin are repaired.
+3. The cells that the repair added, resized or moved are legalized while every
+   other cell is locked. The wires of every net whose pins changed or moved are
+   removed, and the incremental global route and the detailed router wire those
+   nets again, with the flow's antenna repair.
+4. It fills the rows again, connects the supplies and checks the result for
+   router violations, antenna violations, opens and unrouted nets. A new
+   extraction then gives the slack at both corners.
+
+The round prints the cells added, removed, resized and moved and the nets
+rerouted, writes them to ``6_eco_summary.txt`` in the reports of the variant,
+and fails while anything misses. When it changed nothing, ``make eco`` also
+compares its DEF, netlist, SPEF and GDS with the flow's, leaving out only the
+writer's lines and the GDS time stamps, and fails on any difference.
+
+``make eco-planted`` shows the round at work on a copy of the final database
+with a deliberate violation (``tests/cases/eco/plant_violation.tcl``). The copy
+moves the cells of the latest path at SS to RVT and those of six early paths at
+FF to SLVT. A flavour has the footprint and pins of the cell it replaces, so
+the copy keeps its wires and the flow's extraction.
+
+.. list-table:: Timing ECO rounds, slack from the flow's constraints (ps)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Start
+     - Setup at SS
+     - Hold at FF
+     - Changes
+   * - run-06, ``make eco``
+     - +27.3 before and after
+     - +10.4 before and after
+     - None, and the four outputs equal the flow's in content
+   * - Planted copy of run-06, ``make eco-planted``
+     - -78.8 (4 ends) before, +15.0 after
+     - -1.1 (2 ends) before, +10.4 after
+     - 5 hold buffers added, 4 cells resized, 13 nets rerouted, 0 router
+       violations
+
+Both rounds took about 20 s on 4 threads, GDS and comparison included. The
+flow's constraints leave ``scan_en`` free, so these slacks are not sign-off's.
+``make views FINAL_LAYOUT=eco`` and ``make checks FINAL_LAYOUT=eco`` take the
+views and the project's own checks from the ECO's layout. Sign-off reads the
+layout that its configuration names under ``[files]``.
+
+The round only sizes and buffers, and the legalizer moves only the cells that
+the repair changed. A miss that needs other cells moved or the clock tree
+changed goes back to the flow.
+
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+No functional ECO has been made on this block, so the steps below have not
+been run.
+
+The change is a patch in ``eco/``, against the RTL and, where the change needs
+a test, against the testbench. Make applies it to a copy of the sources under
+``build/`` and synthesizes the copy as it does the frozen RTL. The frozen
+files themselves stay as they are.
+
+Register names survive synthesis and layout, while gate and net names do not,
+so the new netlist is matched to the routed one register by register. For each
+register whose next state changed, its fan-in cone in the new netlist is copied
+into a copy of the routed database, back to the registers and ports that feed
+it, and the gates that no longer drive anything are removed. The block holds no
+spare cells. Spares would be placed by the flow after global placement, which
+changes the frozen layout, so the new gates take free sites near their loads
+instead (cells, taps and macros fill 57.5% of the core in run-06). The timing
+round above then legalizes and routes them and mends the timing.
+
+The ECO has its own sign-off configuration in ``signoff/``. It includes the
+same limits file, names the patched netlist as ``files.synth`` and the design
+description of the patched copy, so that equivalence and the RTL comparison
+judge the new logic. Its ``[frozen]`` table starts from the signed-off DEF and
+keeps the ports, pins, outline and clock tree, and the placement with the
+removed gates listed as exceptions. The ECO also gets its own make targets,
+which ``make signoff`` runs after the block's own build, and its own targets
+for what the change must reach.
+
+
 Open items
 ----------
 
