@@ -39,6 +39,7 @@ module raffia_dpd_tb;
 
   typedef struct packed {
     configuration_t setting;
+    bit commit;
     int earliest;
     int latest;
   } candidate_t;
@@ -65,6 +66,12 @@ module raffia_dpd_tb;
     TABLE_TRAP,
     TABLE_SATURATION
   } table_style_t;
+
+  typedef enum int {
+    RESET_APB,
+    RESET_DATAPATH,
+    RESET_BOTH
+  } reset_kind_t;
 
   // Ports
   logic clk_dpd = 1'b0;
@@ -134,6 +141,7 @@ module raffia_dpd_tb;
   logic [31:0] test_random = 32'h1234_5678;
   logic [31:0] traffic_random = 32'h8765_4321;
   bit bench_done = 1'b0;
+  bit pclk_on_clk_edge = 1'b0;
 
   // Traffic settings
   traffic_mode_t traffic_mode = TRAFFIC_IDLE;
@@ -157,7 +165,11 @@ module raffia_dpd_tb;
   logic [25:0] trap_history [HISTORY];
   logic [25:0] trap_state;
   candidate_t candidates [$];
+  real clk_edge_time = 0.0;
   int switches_seen = 0;
+  int early_landings = 0;
+  int late_landings = 0;
+  bit landings_required = 1'b0;
   bit switch_unconfirmed = 1'b0;
   configuration_t replaced_setting;
 
@@ -385,12 +397,19 @@ module raffia_dpd_tb;
   endfunction
 
   // base is the last clk_dpd edge before the change
-  function automatic void push_candidate(input configuration_t setting, input int base);
+  function automatic void push_candidate(input configuration_t setting, input int base, input bit commit);
     candidate_t entry;
     entry.setting = setting;
+    entry.commit = commit;
     entry.earliest = base + SWITCH_EARLIEST;
     entry.latest = base + SWITCH_LATEST;
     candidates.push_back(entry);
+  endfunction
+
+  // The last clk_dpd edge before the present time. When a pclk edge falls on a clk_dpd edge, the
+  // two clock models run in either order, and both orders give the same edge.
+  function automatic int edge_before_now();
+    return (clk_edge_time == $realtime) ? cycle - 1 : cycle;
   endfunction
 
   // Register map
@@ -490,7 +509,7 @@ module raffia_dpd_tb;
             if (lag_branch != LONG_TERM) committed.magnitude_lag[lag_branch] = shadow_magnitude_lag[lag_branch];
           end
           // the clk_dpd side is held in reset while presetn is low, so such a commit never arrives
-          if (presetn === 1'b1 && preset_seen_high) push_candidate(committed, cycle);
+          if (presetn === 1'b1 && preset_seen_high) push_candidate(committed, edge_before_now(), 1'b1);
         end
       end
       REGISTER_GAIN: begin
@@ -515,11 +534,32 @@ module raffia_dpd_tb;
     end
   end
 
+  // Time from time_ns to the next clk_dpd rising edge, or 0 on an edge
+  function automatic real to_clk_edge(input real time_ns);
+    longint time_ps;
+    longint period_ps;
+    longint phase_ps;
+    time_ps = longint'(time_ns * 1000.0);
+    period_ps = longint'(period_ns * 1000.0);
+    phase_ps = (time_ps - period_ps / 2) % period_ps;
+    if (phase_ps < 0) phase_ps = phase_ps + period_ps;
+    return (phase_ps == 0) ? 0.0 : real'(period_ps - phase_ps) / 1000.0;
+  endfunction
+
+  // pclk rises 0.2 ns before a clk_dpd edge, or on one while pclk_on_clk_edge is set. Its falling
+  // edges stay where they are, clear of every clk_dpd edge, since the bench drives APB and
+  // presetn there.
   initial begin : clock_apb
+    real delay;
     #(PCLK_PHASE_NS);
+    pclk = 1'b1;
+    #(PCLK_HALF_NS);
     forever begin
-      pclk = ~pclk;
-      #(PCLK_HALF_NS);
+      pclk = 1'b0;
+      delay = pclk_on_clk_edge ? to_clk_edge($realtime + PCLK_HALF_NS) : 0.0;
+      #(PCLK_HALF_NS + delay);
+      pclk = 1'b1;
+      #(PCLK_HALF_NS - delay);
     end
   end
 
@@ -541,6 +581,7 @@ module raffia_dpd_tb;
     logic [14:0] magnitude_1;
 
     cycle = cycle + 1;
+    clk_edge_time = $realtime;
 
     // rst_dpd_n synchronizer
     reset_now = (dpd_sync_second !== 1'b1);
@@ -570,7 +611,7 @@ module raffia_dpd_tb;
     if (latency_armed && valid && latency_capture < 0) latency_capture = cycle;
 
     // presetn seen by clk_dpd, this edge counts as the first after the fall
-    if (presetn !== 1'b1 && preset_seen_high) push_candidate(passthrough(), cycle - 1);
+    if (presetn !== 1'b1 && preset_seen_high) push_candidate(passthrough(), cycle - 1, 1'b0);
     preset_seen_high = (presetn === 1'b1);
   end
 
@@ -581,6 +622,7 @@ module raffia_dpd_tb;
     int line;
     int matched;
     bit expect_valid;
+    bit landing;
     bit usable;
     bit [3:0] features;
     logic [63:0] seen;
@@ -622,6 +664,7 @@ module raffia_dpd_tb;
     end
 
     // configurations allowed for this pair
+    landing = candidates.size() > 1 && candidates[1].commit && candidates[1].earliest == cycle;
     matched = -1;
     text = "";
     for (int index = 0; index < candidates.size(); index++) begin
@@ -640,6 +683,17 @@ module raffia_dpd_tb;
     if (matched < 0) begin
       report_error($sformatf("pair captured at edge %0d: dac %h, expected%s", pair, seen, text));
       return;
+    end
+
+    // Commit landing. At e13 only a word loaded at e3 shows, and an old pair that the new word
+    // would have changed means it loads at e4, which the next edge then requires.
+    if (landing) begin
+      if (matched == 1) begin
+        early_landings = early_landings + 1;
+      end else if (matched == 0) begin
+        value = expected_pair(pair, candidates[1].setting, usable, features);
+        if (usable && value !== seen) late_landings = late_landings + 1;
+      end
     end
     if (matched > 0) begin
       switches_seen = switches_seen + 1;
@@ -1037,6 +1091,26 @@ module raffia_dpd_tb;
     presetn = 1'b1;
   endtask
 
+  // rst_dpd_n rose just before edge release_edge (R). The pair presented at R + 1 is dropped and
+  // the one presented at R + 2 is the first accepted, so traffic must be valid at both.
+  task automatic check_first_pair(input int release_edge);
+    while (cycle < release_edge + 1 + LATENCY) wait_clk(1);
+    if (dac_valid !== 1'b0) report_error("pair presented at the first edge after the release is not dropped");
+    wait_clk(1);
+    if (dac_valid !== 1'b1) report_error("pair presented at the second edge after the release is not accepted");
+  endtask
+
+  // Commit landing
+  // With the late landing, pclk rises on a clk_dpd edge. In zero-delay simulation that edge
+  // samples the request toggle before it changes, as a synchronizer that resolves late would, so
+  // the copy loads at e4 instead of e3. The clock model reads the setting at a falling edge.
+  task automatic set_landing(input bit late);
+    if (pclk_on_clk_edge != late) begin
+      pclk_on_clk_edge = late;
+      wait_pclk(1);
+    end
+  endtask
+
   // Start of every run: both resets from power-up, then the ID
   task automatic start_bench();
     for (int branch = 0; branch < BRANCHES; branch++) begin
@@ -1137,9 +1211,11 @@ module raffia_dpd_tb;
     set_traffic(TRAFFIC_RANDOM, 90, 5900, 5);
     wait_clk(50);
 
-    // commits and shadow table writes while samples flow
+    // commits and shadow table writes while samples flow, landing at e3 and e4 in turn
+    landings_required = 1'b1;
     switches_before = switches_seen;
     for (int step = 0; step < 8; step++) begin
+      set_landing(step % 2 == 1);
       commit_configuration();
       wait_clk(random_int(5, 40));
       load_tables(0, 7, TABLE_RANDOM);
@@ -1149,11 +1225,13 @@ module raffia_dpd_tb;
 
     // commit right after a table write, and a commit during a gap
     write_entry(0, 3, 1900, -700, 127, -128);
+    set_landing(1'b0);
     commit_configuration();
     wait_clk(40);
     set_traffic(TRAFFIC_IDLE, 0, 0, 0);
     wait_clk(LATENCY);
     load_tables(0, 7, TABLE_RANDOM);
+    set_landing(1'b1);
     commit_configuration();
     wait_clk(LATENCY);
     set_traffic(TRAFFIC_RANDOM, 100, 5900, 5);
@@ -1269,7 +1347,6 @@ module raffia_dpd_tb;
   endtask
 
   task automatic run_dpd_reset();
-    int release_edge;
     logic [31:0] data;
     start_bench();
     load_tables(0, ENTRIES - 1, TABLE_RANDOM);
@@ -1290,13 +1367,7 @@ module raffia_dpd_tb;
         traffic_extreme_percent = 0;
         wait_clk(6);
         rst_dpd_n = 1'b1;
-        release_edge = cycle + 1;
-
-        // pair at R + 1 dropped, pair at R + 2 accepted
-        while (cycle < release_edge + 1 + LATENCY) wait_clk(1);
-        if (dac_valid !== 1'b0) report_error("pair presented one edge switches_before the first accepted one is not dropped");
-        wait_clk(1);
-        if (dac_valid !== 1'b1) report_error("pair presented at the second edge after the release is not accepted");
+        check_first_pair(cycle + 1);
       end
       begin
         expect_transfer(1'b0, ADDRESS_ID, 32'd0, 1'b0, ID_VALUE);
@@ -1451,76 +1522,75 @@ module raffia_dpd_tb;
     drain();
   endtask
 
-  // presetn falls at offset after the COMMIT edge C, or during its access phase
-  task automatic commit_then_presetn(input real offset, input bit during_access);
+  // Random start state of one case: traffic level, lags, bank
+  task automatic random_start();
+    set_traffic(TRAFFIC_RANDOM, 100, random_int(500, 5900), random_int(0, 10));
+    repeat (random_int(1, 2)) write_lag(random_int(0, BRANCHES - 1), random_int(-8, 8), random_int(-8, 8));
+    if (random_int(0, 3) == 0) commit_configuration();
+  endtask
+
+  // A COMMIT with a reset whose pins fall offset ns after the edge that ends the COMMIT's setup
+  // phase, each pin low for its minimum length, then an access in the first cycle after each reset
+  task automatic commit_with_reset(input reset_kind_t kind, input real offset);
     fork
       apb_write(ADDRESS_COMMIT, 32'h1);
       begin
-        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
-        if (!during_access) begin
-          @(posedge pclk);
-          #(offset);
-        end
-        presetn = 1'b0;
+        wait (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1 && apb_paddr === ADDRESS_COMMIT);
+        @(posedge pclk);
+        #(offset);
+        if (kind != RESET_DATAPATH) presetn = 1'b0;
+        if (kind != RESET_APB) rst_dpd_n = 1'b0;
+        fork
+          if (kind != RESET_APB) begin
+            #(6.0 * period_ns);
+            rst_dpd_n = 1'b1;
+            check_first_pair(cycle + 1);
+          end
+          if (kind != RESET_DATAPATH) begin
+            #(8.0 * PCLK_HALF_NS);
+            presetn = 1'b1;
+          end
+        join
       end
     join
-    #(8.0 * PCLK_HALF_NS);
-    presetn = 1'b1;
-    wait_ready();
-  endtask
 
-  task automatic recover_and_return();
-    write_random_lags();
-    apb_write(ADDRESS_COMMIT, 32'h1);
-    expect_status(1'b1, 1'b1, 1'b1);
-    expect_status(1'b1, 1'b0, 1'b1);
-    wait_clk(40);
-    pulse_presetn(4);
-    wait_ready();
+    // rst_dpd_n leaves the handshake alone, presetn clears it
+    if (kind == RESET_DATAPATH) begin
+      wait_commit_done();
+      expect_status(1'b1, 1'b0, model_bank);
+    end else begin
+      while (apb_pready !== 1'b1) @(negedge pclk);
+      apb_free_time = $realtime;
+      expect_status(1'b0, 1'b0, 1'b0);
+    end
   endtask
 
   task automatic run_handshake_reset();
     start_bench();
-    load_tables(0, 7, TABLE_RANDOM);
+    landings_required = 1'b1;
     set_traffic(TRAFFIC_RANDOM, 100, 5900, 5);
+
+    // both banks loaded, one commit landing at e3 and one at e4
+    load_tables(0, 7, TABLE_RANDOM);
+    set_landing(1'b0);
+    commit_configuration();
+    load_tables(0, 7, TABLE_RANDOM);
+    write_random_lags();
+    set_landing(1'b1);
+    commit_configuration();
     wait_clk(30);
 
-    // presetn at every pclk edge of the handshake, then at every clk_dpd edge
-    for (int offset = -1; offset <= 4; offset++) begin
-      write_random_lags();
-      commit_then_presetn(5.0 + 10.0 * offset, offset < 0);
-      expect_status(1'b0, 1'b0, 1'b0);
-      expect_transfer(1'b0, lag_address(0), 32'd0, 1'b0, 32'd0);
-      wait_clk(30);
-      recover_and_return();
-    end
-    for (int offset = 0; offset <= 6; offset++) begin
-      write_random_lags();
-      commit_then_presetn(0.45 + offset * period_ns, 1'b0);
-      expect_status(1'b0, 1'b0, 1'b0);
-      wait_clk(30);
-      recover_and_return();
-    end
-
-    // rst_dpd_n during a commit
-    for (int offset = 0; offset <= 5; offset++) begin
-      write_random_lags();
-      fork
-        apb_write(ADDRESS_COMMIT, 32'h1);
-        begin
-          wait (apb_psel === 1'b1 && apb_penable === 1'b1);
-          @(posedge pclk);
-          #(0.45 + offset * period_ns);
-          rst_dpd_n = 1'b0;
-          #(6.0 * period_ns);
-          rst_dpd_n = 1'b1;
+    // Each reset alone and both together, for both landings, falling in every clk_dpd cycle from
+    // the COMMIT's access phase to the pclk edge that clears pending (C + 2), then in steps of half
+    // a pclk cycle up to C + 4
+    for (int late = 0; late < 2; late++) begin
+      set_landing(late == 1);
+      for (int kind = RESET_APB; kind <= RESET_BOTH; kind++) begin
+        for (int step = -10; step <= 45; step = step + ((step < 20) ? 1 : 5)) begin
+          random_start();
+          commit_with_reset(reset_kind_t'(kind), 2.0 * PCLK_HALF_NS + 0.45 + step * period_ns);
         end
-      join
-      wait_commit_done();
-      expect_status(1'b1, 1'b0, 1'b1);
-      wait_clk(40);
-      pulse_presetn(4);
-      wait_ready();
+      end
     end
     drain();
   endtask
@@ -1714,7 +1784,7 @@ module raffia_dpd_tb;
       probe_q[lane] = 16'd0;
     end
     candidates.delete();
-    push_candidate(passthrough(), -SWITCH_LATEST);
+    push_candidate(passthrough(), -SWITCH_LATEST, 1'b0);
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) $display("seed %0d", seed);
     test_random = xorshift(32'h9E37_79B9 ^ 32'(seed));
@@ -1739,6 +1809,13 @@ module raffia_dpd_tb;
       end
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
+
+    if (landings_required) begin
+      $display("FIGURE commit_early_landings %0d", early_landings);
+      $display("FIGURE commit_late_landings %0d", late_landings);
+      if (early_landings == 0 || late_landings == 0)
+        report_error("the commits did not land at both e3 and e4");
+    end
 
     bench_done = 1'b1;
     $display("%0d clk_dpd cycles, %0d commits, %0d switches seen, %0d errors",
