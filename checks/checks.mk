@@ -8,7 +8,8 @@ cell_models := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc
 # Scan chains are stitched after the first global placement, whose log reports them
 stitch_report := $(FLOW_LOGS)/3_1_place_gp_skip_io.log
 
-check_names := floorplan_targets clock_offsets clock_tree hold_buffers vt_share trap_loop scan_shift four_state
+check_names := floorplan_targets clock_offsets clock_tree hold_buffers vt_share trap_loop scan_shift four_state \
+               four_state_netlist
 
 # $(1) check, $(2) command
 # A check records its exit code and never stops the others, so that every verdict is collected.
@@ -57,3 +58,7 @@ check-scan_shift: | final
 
 check-four_state:
 	$(call run_check,four_state,sh checks/four_state.sh $(cell_models) sim/fakeregfile_64x64.sv $(design_files))
+
+check-four_state_netlist: | final
+	$(call run_check,four_state_netlist,sh checks/four_state.sh --netlist $(FLOW_RESULTS)/6_final.v \
+	  sim/fakeregfile_64x64.sv)

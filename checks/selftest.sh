@@ -59,6 +59,9 @@ expect 2 python3 checks/scan_shift.py "$cases/scan_shift_good.v" "$work/missing.
 expect 1 sh checks/four_state.sh "$cases/four_state_bad.sv"
 expect 0 sh checks/four_state.sh "$cases/four_state_good.sv"
 expect 2 sh checks/four_state.sh "$work/missing.sv"
+expect 1 sh checks/four_state.sh --netlist "$cases/four_state_netlist_bad.v" sim/fakeregfile_64x64.sv
+expect 0 sh checks/four_state.sh --netlist "$cases/four_state_netlist_good.v" sim/fakeregfile_64x64.sv
+expect 2 sh checks/four_state.sh --netlist "$work/missing.v" sim/fakeregfile_64x64.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
