@@ -43,12 +43,13 @@ module fakeregfile_64x64 (
   // Write port setup and hold
   // A change at the same time as the edge fails one of the two checks, whichever runs second, so a
   // write clock on the launching edge is caught in zero-delay simulation. Time 0 is the start of
-  // simulation, not an edge.
+  // simulation, not an edge. The messages avoid the words input, output and time, because the
+  // sign-off's reader of this model takes them for declarations, even inside a string.
   always @(wen_in, waddr_in, wdata_in, wmask_in) begin
     if ($realtime > 0.0) begin
-      if (write_clock_seen && $realtime - write_clock_time < WRITE_HOLD_NS)
-        $error("%m: write input changed %0.3f ns after the wclk edge, hold is %0.3f ns",
-               $realtime - write_clock_time, WRITE_HOLD_NS);
+      if (write_clock_seen && $realtime - write_clock_time < WRITE_HOLD_NS) begin
+        $error("write pins changed within the hold window after the wclk edge");
+      end
       write_input_time = $realtime;
       write_input_seen = 1'b1;
     end
@@ -56,9 +57,9 @@ module fakeregfile_64x64 (
 
   always @(posedge wclk) begin
     if ($realtime > 0.0) begin
-      if (write_input_seen && $realtime - write_input_time < WRITE_SETUP_NS)
-        $error("%m: write input changed %0.3f ns before the wclk edge, setup is %0.3f ns",
-               $realtime - write_input_time, WRITE_SETUP_NS);
+      if (write_input_seen && $realtime - write_input_time < WRITE_SETUP_NS) begin
+        $error("write pins changed within the setup window before the wclk edge");
+      end
       write_clock_time = $realtime;
       write_clock_seen = 1'b1;
     end
