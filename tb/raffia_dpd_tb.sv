@@ -1582,7 +1582,7 @@ module raffia_dpd_tb;
 
     // Each reset alone and both together, for both landings, falling in every clk_dpd cycle from
     // the COMMIT's access phase to the pclk edge that clears pending (C + 2), then in steps of half
-    // a pclk cycle up to C + 4
+    // a pclk cycle up to 45 ns after C
     for (int late = 0; late < 2; late++) begin
       set_landing(late == 1);
       for (int kind = RESET_APB; kind <= RESET_BOTH; kind++) begin
