@@ -35,6 +35,7 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - Invalid and reset pairs enter as zero, the input, magnitude and history
        registers shift every clock, and *T* decays every clock.
      - ``+test=dpd_reset``, ``+test=trap``, four-state simulation after reset
+       on the RTL and the final netlist
    * - DR-3
      - ``presetn`` released just after a ``pclk`` edge, and a write in the next
        two cycles completed while the synchronizer still held the registers
@@ -42,7 +43,9 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - Serious
      - ``apb_pready`` stays low until the ``pclk`` reset synchronizer releases,
        and a waiting transfer is decided at the release edge.
-     - ``+test=apb_reset``, ``+test=both_resets``
+     - ``+test=apb_reset``, ``+test=both_resets``, ``+test=handshake_reset``
+       (a transfer set up in the first cycle after ``presetn`` in every cycle
+       of a commit handshake)
    * - DR-4
      - An asynchronous clear of the ``clk_dpd`` configuration copy lands inside
        the setup window of the E7 address flops, so branches and lanes take
@@ -52,7 +55,9 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
        ``presetn``. The sample-lag pipeline follows it without a reset, and
        ``clk_dpd`` must run during ``presetn``.
      - ``+test=apb_reset`` with bank 1 and non-zero lags active,
-       ``+test=handshake_reset``
+       ``+test=handshake_reset`` (``presetn`` alone and with ``rst_dpd_n``, in
+       every ``clk_dpd`` cycle of a commit handshake, with the commit landing
+       at both the 13th and the 14th edge)
    * - DR-5
      - About 5,100 of 6,500 um² of cells fell in a band with 6,413 um² free, 63
        to 80% at the start, while the other bands sat at 12 to 30%.
@@ -129,8 +134,9 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - The kit's model of the macro has one port, no mask and ORed writes.
      - Minor
      - The project's own two-port model with masked writes and the Liberty's
-       pin names.
-     - Sign-off macro check, gate-level simulation
+       pin names. It also checks the write port's setup and hold.
+     - Sign-off macro check, gate-level simulation, the mutant of an inverted
+       table write clock (caught since the model checks its write timing)
    * - DR-16
      - The output budget was timed from the clock pin, with 350 ps of
        insertion.
@@ -146,7 +152,8 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - A ``loaded`` bit in the configuration. Until the first COMMIT after
        ``presetn`` or power-up the block passes samples through unchanged.
      - ``+test=apb_reset``, ``+test=both_resets``, on the RTL and on both
-       netlists in the run-06 sign-off
+       netlists in the run-06 sign-off, and ``+test=handshake_reset``, whose
+       ``presetn`` cases end in pass-through
    * - DR-18
      - The ``shift`` sign-off mode set ``scan_en`` to 1, which held the ICG
        test enables and passed no edge, so the shift paths of clock-gated flops
@@ -165,7 +172,9 @@ Bench runs are named by their plusarg (``+test=lags`` and so on).
      - The data is zeroed ahead of the E16 flops, both resets are synchronous
        through two flops, and ``rst_dpd_n`` lasts at least 6 cycles.
      - ``+test=dpd_reset``, ``+test=both_resets`` and the sign-off port budgets,
-       all in the run-06 sign-off
+       all in the run-06 sign-off, and ``+test=handshake_reset`` (``rst_dpd_n``
+       at 6 cycles, alone and with ``presetn``, in every cycle of a commit
+       handshake)
    * - DR-20
      - With the measured area, 52% utilization and a 4:1 die give a core of
        55.89 um, so a 28 um macro leaves 27.9 um free in its column, short of

@@ -522,7 +522,8 @@ At the ``pclk`` edge that completes a COMMIT (edge *C*) the committed word takes
 the shadow lags, the bank bit flips, the loaded bit is set and the commit is
 pending. STATUS shows all three at once. The word then crosses into ``clk_dpd``
 through a toggle and a two-flop synchronizer. Counting ``clk_dpd`` rising edges
-from the first one after *C* (*e*\ :sub:`1`), the events are:
+from the first one after *C* (*e*\ :sub:`1`), or from one that coincides with
+*C*, the events are:
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +532,9 @@ from the first one after *C* (*e*\ :sub:`1`), the events are:
    * - Edge
      - Event
    * - *e*\ :sub:`1`, *e*\ :sub:`2`
-     - The request toggle passes the synchronizer. *e*\ :sub:`1` may miss it.
+     - The request toggle passes the synchronizer. *e*\ :sub:`1` may miss it,
+       and always does when it coincides with *C*, because the toggle changes
+       after *C*.
    * - *L* = *e*\ :sub:`3` or *e*\ :sub:`4`
      - The ``clk_dpd`` copy of the committed word loads, and the acknowledge
        toggles

@@ -837,16 +837,60 @@ prints ``FIGURE samples_per_clock`` and ``FIGURE latency_cycles``), ``lags``,
 ``handshake_reset``, ``trap``, ``saturation``, ``vectors`` and a seeded
 ``random`` run.
 
+A commit may switch the datapath at the 13th or the 14th ``clk_dpd`` edge,
+depending on when the synchronizer takes the request toggle. In zero-delay
+simulation it always takes the toggle at the first ``clk_dpd`` edge after the
+toggle changes, so with ``pclk`` rising 0.2 ns before ``clk_dpd``, as in most
+runs, every commit lands at the 13th. The ``commit`` and ``handshake_reset``
+runs therefore move ``pclk`` in turn so that it rises on a ``clk_dpd`` edge.
+That edge cannot see the toggle, the next one takes it a full period after the
+COMMIT edge, and the switch comes at the 14th edge, the timing of a
+synchronizer that resolves one cycle late. The falling ``pclk`` edges stay
+where they were, so nothing that the bench drives changes on a ``clk_dpd``
+edge. The bench tells from the output pair at the 13th edge which landing
+happened, holds it to the interface's rule for that landing, prints
+``FIGURE commit_early_landings`` and ``FIGURE commit_late_landings``, and fails
+the run unless both occurred. On the RTL the ``commit`` run saw 4 of each and
+``handshake_reset`` 83 early and 84 late. Note that no model of metastability
+is used. The late landing comes from the phase of the clocks alone.
+
+``handshake_reset`` applies ``presetn`` alone, ``rst_dpd_n`` alone and both
+together, each at its minimum length, with the pins falling in every
+``clk_dpd`` cycle from the COMMIT's access phase to the ``pclk`` edge that
+clears pending (*C* + 2), then every half ``pclk`` cycle up to 45 ns after
+*C*, on both phases. That is 216 cases in 34,087 ``clk_dpd`` cycles. Each case starts from a
+state drawn from the run's seed (traffic level, lags and bank). After
+``rst_dpd_n`` the pair presented at *R* + 2 must be the first one accepted,
+and the commit must complete and be in use. After ``presetn`` a STATUS read set
+up in the first cycle with ``apb_pready`` high must show nothing loaded or
+pending, and the outputs must return to pass-through as the interface allows.
+
+The project's model of the table macro checks the write port's timing. A
+change of ``wen_in``, ``waddr_in``, ``wdata_in`` or ``wmask_in`` within 50 ps
+before or after the rising ``wclk`` edge, the setup and hold of the macro's
+Liberty view, fails the simulation. With the correct write clock the inputs
+change half a ``pclk`` period away from it, on the netlists too, where the
+clock tree has no delay.
+
 The final layout is that of run-06, on which the sign-off command gave SIGNOFF
 PASS with 28 checks passed and 6 not applicable. The testbench passed all
 twelve runs on the RTL, and on the synthesized and the final netlist from
 three random start states and from all ones. Coverage was 100% of lines and of
 branches. Mutation caught 29 of 30 mutants and 19 of 20 control mutants. The
-survivor of both sets inverts the write clock of one gain table, so that the
-macro takes the write at the rising ``pclk`` edge instead of the falling one.
-No zero-delay simulation can see that difference. The final netlist was proved
-equal to the synthesized one. Against the RTL, 86 of 15,108 compare points
-rest on 64 random runs of 20,000 cycles instead of a proof.
+survivor of both sets inverted the write clock of one gain table, so that the
+macro took the write at the rising ``pclk`` edge instead of the falling one,
+which the zero-delay simulation of that time could not see. The final netlist
+was proved equal to the synthesized one. Against the RTL, 86 of 15,108 compare
+points rest on 64 random runs of 20,000 cycles instead of a proof.
+
+With the two commit landings, the reset sweep and the model's write timing
+check above, the sign-off's function checks (``--only
+lock,design,bench,coverage,mutants``) pass with 100% of lines and branches
+covered and catch 30 of 30 mutants and 20 of 20 control mutants. The inverted
+write clock now changes the write inputs on the write edge itself and fails the
+first table write. Its gate-level check (``--only gatesim``) passed all twelve
+runs on a synthesized and a final netlist rebuilt from the same sources as
+run-06, from three random start states and from all ones (24 of 24).
 
 The project's own checks (``make checks``) also ran on the run-06 layout. The
 clock tree, the ``scan_clk`` reach (4,619 of 4,619 scan flops), the offset
@@ -856,3 +900,10 @@ floorplan check passes on every target but one. Each macro column keeps
 27.9 um of free height against the 30 um of the plan, and that target stands
 open in ``signoff/pending``. The block is therefore not signed off in full,
 although the sign-off command passes.
+
+The four-state simulation runs on the RTL and, since run-06, on the final
+netlist as well, from X with the kit's cell models and no timing, as
+``four_state_netlist`` in ``make checks``. On the rebuild of the run-06 layout
+named above, no control output was unknown after reset in 260 ``clk_dpd`` and
+26 ``pclk`` cycles, and every other check of ``make checks`` gave the same
+figures as on run-06.
