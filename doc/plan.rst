@@ -852,7 +852,11 @@ happened, holds it to the interface's rule for that landing, prints
 ``FIGURE commit_early_landings`` and ``FIGURE commit_late_landings``, and fails
 the run unless both occurred. On the RTL the ``commit`` run saw 4 of each and
 ``handshake_reset`` 83 early and 84 late. Note that no model of metastability
-is used. The late landing comes from the phase of the clocks alone.
+is used. The late landing comes from the phase of the clocks alone. The same
+gap remains for ``presetn``, whose ``clk_dpd`` synchronizer always clears the
+copy at the third edge after the pin falls and never at the fourth. The bench
+drives the pin between ``clk_dpd`` edges, and driving it on an edge would race
+with the design, so this case stands open in ``signoff/pending``.
 
 ``handshake_reset`` applies ``presetn`` alone, ``rst_dpd_n`` alone and both
 together, each at its minimum length, with the pins falling in every
