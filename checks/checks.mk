@@ -9,7 +9,7 @@ cell_models := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc
 stitch_report := $(FLOW_LOGS)/3_1_place_gp_skip_io.log
 
 check_names := floorplan_targets clock_offsets clock_tree hold_buffers vt_share trap_loop scan_shift four_state \
-               output_flops shift_timing
+               four_state_netlist output_flops shift_timing
 
 # $(1) check, $(2) command
 # A check records its exit code and never stops the others, so that every verdict is collected.
@@ -75,3 +75,6 @@ check-shift_timing: synth
 # times them. A case value on scan_en at the clock gates would leave the gated flops untimed.
 shift-timing: synth
 	$(PYTHON) checks/shift_timing.py $(SYNTH_DIR)/raffia_dpd.v --sdc constraints/raffia_dpd_shift.sdc
+check-four_state_netlist: | $(FINAL_STEP)
+	$(call run_check,four_state_netlist,sh checks/four_state.sh --netlist $(FINAL_RESULTS)/6_final.v \
+	  sim/fakeregfile_64x64.sv)
