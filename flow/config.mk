@@ -66,7 +66,7 @@ export PLACE_DENSITY                 = 0.65
 export PRE_CTS_TCL            = $(LAYOUT_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LAYOUT_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 11
+export HOLD_SLACK_MARGIN      = 13
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl
