@@ -14,8 +14,9 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
 
-# Layout that the views and the own checks read: the flow's final one (base) or the timing ECO's (eco)
-FINAL_LAYOUT ?= base
+# Layout that the views and the own checks read: the timing ECO's (eco), which sign-off reads too,
+# or the flow's final one (base) for a comparison
+FINAL_LAYOUT ?= eco
 ifeq ($(filter base eco,$(FINAL_LAYOUT)),)
 $(error FINAL_LAYOUT is base or eco, not $(FINAL_LAYOUT))
 endif

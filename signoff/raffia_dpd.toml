@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/raffia_dpd.v"
-def = "build/flow/results/asap7/raffia_dpd/base/6_final.def"
-gds = "build/flow/results/asap7/raffia_dpd/base/6_final.gds"
+def = "build/flow/results/asap7/raffia_dpd/eco/6_final.def"
+gds = "build/flow/results/asap7/raffia_dpd/eco/6_final.gds"
 
 # sign-off modes, main mode first
 [[mode]]
