@@ -5,7 +5,7 @@ The architecture was reviewed before any design work, by working concrete cases
 through it and recomputing its budgets. Each finding below has the case that
 failed, the fix now in the Raffia-DPD specification, and the test or run that
 covers it. DR-17 to DR-19 come from the review of the later changes to the
-tables, the scan modes and the output stage. DR-20 to DR-24 were found while
+tables, the scan modes and the output stage. DR-20 to DR-25 were found while
 the layout was built. No requirement was relaxed.
 
 Bench runs are named by their plusarg (``+test=lags`` and so on). A planted
@@ -76,9 +76,10 @@ fail.
        to 80% at the start, while the other bands sat at 12 to 30%.
      - Serious
      - Bands are sized from each unit's synthesized area (first cut 0 to 15,
-       15 to 40, 32 to 95 and 95 to 100%).
+       15 to 40, 32 to 95 and 95 to 100%, since DR-25 0 to 10, 10 to 43, 43
+       to 95 and 95 to 100%).
      - Utilization figure per band after placement, in the floorplan check
-       (run-06: 51.4, 33.0, 55.1 and 19.9% from the west)
+       (run-08: 41.8, 31.7, 59.4 and 39.0% from the west)
    * - DR-6
      - History flop, 17-to-1 sample select, 40 to 150 um of wire and the
        13 × 16 multiply in one stage came to 1,105 to 1,170 ps at SS with LVT.
@@ -197,10 +198,12 @@ fail.
        the 30 um that the plan keeps for routing on M2 and M4.
      - Minor
      - No change to the outline, which the required utilization and aspect
-       ratio fix. The macros block only M1 to M4, so routes also cross them on
-       M5 to M7.
-     - Sign-off routing and DRC in run-06 (0 violations). The floorplan check
-       keeps the 30 um target open.
+       ratio fix. The 30 um was an allowance, not a requirement. The height
+       that a column needs is derived from its measured M2 and M4 demand at
+       global route: 22 um (run-07, see the specification's Sizes and
+       margins).
+     - Floorplan check against 22 um on every layout, global route with no
+       overflow and sign-off routing and DRC (run-08)
    * - DR-21
      - The router's own M1 wires over cell vias broke the kit's rule
        V0.M1.AUX.3 twice in run-03, so sign-off DRC failed.
@@ -210,11 +213,13 @@ fail.
      - Sign-off DRC and routing in run-06
    * - DR-22
      - Eight macros with the south row shifted by half a pitch need a pitch of
-       18.72 um and span 73.9 um, more than the 57.5 um of the 15 to 40% band.
+       18.72 um and span 73.9 um, more than the 57.5 um of the 15 to 40% band
+       that was first planned.
        The core is 0.11 um shorter than two macros stacked, so a north and a
        south macro cannot share a column.
      - Minor
-     - The macro band runs from 15 to 47.1% of the width, one macro per column.
+     - The macro band is widened to 73.9 um, one macro per column. Since
+       DR-25 it runs from 10 to 42.1% of the width.
      - Floorplan target check (macro rows and bands), sign-off macro check
    * - DR-23
      - The flow hung each macro read clock straight on a register leaf net.
@@ -231,7 +236,18 @@ fail.
        of overflow in run-05, 730 of them on M6.
      - Minor
      - M6 straps every 10.8 um and an 18% reserve on M6. Straps every 21.6 um
-       raised the static drop to 3.25%, over the limit. 66 tracks of overflow
-       remain on M6 before detailed routing and are listed as a weakness.
-     - Sign-off routing (0 violations), DRC and static IR drop (1.32%) in
-       run-06
+       raised the static drop to 3.25%, over the limit. The 66 tracks of
+       overflow that remained in run-06 were removed at their cause, DR-25.
+     - Sign-off routing (0 violations), DRC and static IR drop in run-08
+   * - DR-25
+     - In run-06 the placer spread the sample history from 15 to 73% of the
+       width and lane 0's multipliers from 29 to 69%, through the macro band.
+       634 nets crossed each macro column on average, and global routing left
+       66 tracks of overflow on M6 over the macros.
+     - Minor
+     - The west units and the sample history are held by placement regions
+       during global placement, west of the macros and just east of them, and
+       the macro band starts at 10% of the width. A region per lane, as first
+       planned, routed worse and was dropped.
+     - Crossing report (428 nets a column) and global route with no overflow
+       in run-07 and run-08, sign-off routing and timing in run-08
