@@ -13,6 +13,10 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,
                 $(firstword $(wildcard $(asap7_lib)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
               $(asap7_lib)/fakeregfile_64x64.lib
 
+# A view's stem is mode_corner, such as func_ss
+view_mode   = $(firstword $(subst _, ,$(1)))
+view_corner = $(subst ss,SS,$(subst ff,FF,$(lastword $(subst _, ,$(1)))))
+
 # $(1) script, $(2) log, then the settings as NAME=value
 define views_session
 	@mkdir -p $(VIEWS_WORK)
@@ -22,6 +26,8 @@ define views_session
 endef
 
 .PHONY: offsets
+# Intermediate files stay, so that an unchanged input reruns no session
+.PRECIOUS: $(VIEWS_WORK)/model_%.sha256 $(VIEWS_WORK)/model_%.sdc
 
 # Abstract
 $(VIEWS_WORK)/abstract.sha256: FORCE | final
@@ -29,20 +35,19 @@ $(VIEWS_WORK)/abstract.sha256: FORCE | final
 
 $(VIEWS_DIR)/raffia_dpd.lef: $(VIEWS_WORK)/abstract.sha256
 	$(call views_session,flow/abstract_lef.tcl,abstract,ABSTRACT_DB=$(final_db) ABSTRACT_LEF=$@)
+	@grep '^abstract:' $(VIEWS_WORK)/abstract.log
 
-# Liberty models, one session a corner
+# Liberty models, one session a mode and corner
 # With both corners loaded, the fast model would take the slow clock-to-output.
-corner_name = $(subst ss,SS,$(subst ff,FF,$(1)))
-.PRECIOUS: $(VIEWS_WORK)/model_%.sha256
+model_inputs = $(final_db) $(final_spef) $(VIEWS_WORK)/model_$(1).sdc flow/timing_model.tcl \
+               $(call corner_libs,$(call view_corner,$(1)))
 
-model_inputs = $(final_db) $(final_spef) $(VIEWS_WORK)/raffia_dpd_model.sdc /opt/signoff/sdc.tcl flow/timing_model.tcl
-
-$(VIEWS_WORK)/model_%.sha256: $(VIEWS_WORK)/raffia_dpd_model.sdc FORCE | final
-	$(call refresh_stamp,$(model_inputs) $(call corner_libs,$(call corner_name,$*)),$(views_version))
+$(VIEWS_WORK)/model_%.sha256: $(VIEWS_WORK)/model_%.sdc FORCE | final
+	$(call refresh_stamp,$(call model_inputs,$*),$(views_version))
 
 $(VIEWS_DIR)/raffia_dpd_%.lib: $(VIEWS_WORK)/model_%.sha256
-	$(call views_session,flow/timing_model.tcl,model_$*,MODEL_LIBS='$(call corner_libs,$(call corner_name,$*))' \
-	  MODEL_DB=$(final_db) MODEL_SPEF=$(final_spef) MODEL_SDC=$(VIEWS_WORK)/raffia_dpd_model.sdc \
+	$(call views_session,flow/timing_model.tcl,model_$*,MODEL_LIBS='$(call corner_libs,$(call view_corner,$*))' \
+	  MODEL_DB=$(final_db) MODEL_SPEF=$(final_spef) MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc \
 	  MODEL_NAME=raffia_dpd_$* MODEL_LIB=$@)
 
 # Clock offsets, measured in the func mode at SS
