@@ -67,20 +67,51 @@ define update_view
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: $@ written"; fi
 endef
 
-HANDOFF_VIEWS := raffia_dpd.gds raffia_dpd.v raffia_dpd.lef raffia_dpd_ss.lib raffia_dpd_ff.lib raffia_dpd.spef \
-                 raffia_dpd_func.sdc raffia_dpd_shift.sdc clock_offsets.csv
+# Each mode has a Liberty model and constraints for each corner, because the port budgets count
+# from clock arrivals that differ by corner.
+VIEW_MODES := func_ss func_ff shift_ss shift_ff
+HANDOFF_VIEWS := raffia_dpd.gds raffia_dpd.v raffia_dpd.lef raffia_dpd.spef clock_offsets.csv views_notes.rst \
+                 $(foreach view,$(VIEW_MODES),raffia_dpd_$(view).lib raffia_dpd_$(view).sdc)
 
+# A file that is no view any more, such as one of an earlier naming, is removed.
 views: $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS))
+	@for file in $(VIEWS_DIR)/*; do \
+	  case " $(HANDOFF_VIEWS) work " in *" $$(basename $$file) "*) ;; *) rm -f $$file; echo "views: $$file removed";; esac; \
+	done
 
 # The kit has one set of extraction rules, so the flow's single extraction serves both corners.
 $(VIEWS_DIR)/raffia_dpd.gds $(VIEWS_DIR)/raffia_dpd.v $(VIEWS_DIR)/raffia_dpd.spef: $(VIEWS_DIR)/raffia_dpd.%: FORCE | final
 	$(call update_view,cp $(FLOW_RESULTS)/6_final.$*)
 
-$(VIEWS_DIR)/raffia_dpd_%.sdc: constraints/raffia_dpd_%.sdc FORCE
-	$(call update_view,$(PYTHON) flow/inline_sdc.py $<)
+# Reference registers of the port budgets, measured as sign-off measures them: in OpenROAD,
+# on the final layout, one session a mode and corner
+.PRECIOUS: $(VIEWS_WORK)/arrivals_%.sha256 $(VIEWS_WORK)/arrivals_%.txt
+arrivals_inputs = $(FINAL_DEF) $(final_spef) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl flow/port_arrivals.tcl \
+                  $(synth_lefs) $(call corner_libs,$(call view_corner,$(1)))
 
-$(VIEWS_WORK)/raffia_dpd_model.sdc: constraints/raffia_dpd_func.sdc FORCE
-	$(call update_view,$(PYTHON) flow/inline_sdc.py --drop set_driving_cell $<)
+$(VIEWS_WORK)/arrivals_%.sha256: FORCE | final
+	$(call refresh_stamp,$(call arrivals_inputs,$*),$(shell openroad -version 2>/dev/null))
+
+$(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_WORK)/arrivals_%.sha256
+	@echo "openroad flow/port_arrivals.tcl, log in $(VIEWS_WORK)/arrivals_$*.log"
+	@env ARRIVALS_LEFS='$(synth_lefs)' ARRIVALS_LIBS='$(call corner_libs,$(call view_corner,$*))' \
+	  ARRIVALS_DEF=$(FINAL_DEF) ARRIVALS_SPEF=$(final_spef) ARRIVALS_SDC=constraints/raffia_dpd_$(call view_mode,$*).sdc \
+	  ARRIVALS_MODE=$(call view_mode,$*) ARRIVALS_CORNER=$(call view_corner,$*) ARRIVALS_FILE=$@ \
+	  openroad -no_init -threads 4 -exit flow/port_arrivals.tcl > $(VIEWS_WORK)/arrivals_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/arrivals_$*.log; exit 1; }
+	@grep '^arrivals:' $(VIEWS_WORK)/arrivals_$*.log
+
+# Standalone constraints, with the port budgets' reference registers written in as their arrivals
+$(VIEWS_DIR)/raffia_dpd_%.sdc: $(VIEWS_WORK)/arrivals_%.txt FORCE
+	$(call update_view,$(PYTHON) flow/inline_sdc.py constraints/raffia_dpd_$(call view_mode,$*).sdc \
+	  --arrivals $(VIEWS_WORK)/arrivals_$*.txt)
+
+$(VIEWS_WORK)/model_%.sdc: $(VIEWS_WORK)/arrivals_%.txt FORCE
+	$(call update_view,$(PYTHON) flow/inline_sdc.py constraints/raffia_dpd_$(call view_mode,$*).sdc \
+	  --arrivals $(VIEWS_WORK)/arrivals_$*.txt --drop set_driving_cell)
+
+$(VIEWS_DIR)/views_notes.rst: flow/views_notes.rst
+	$(call update_view,cp $<)
 
 # The committed offset list against the final layout
 .PHONY: offsets-check

@@ -1,4 +1,4 @@
-# Liberty model of the final layout at one corner
+# Liberty model of the final layout in one mode at one corner
 
 foreach library $::env(MODEL_LIBS) {
   read_liberty $library
@@ -6,10 +6,9 @@ foreach library $::env(MODEL_LIBS) {
 read_db $::env(MODEL_DB)
 read_spef $::env(MODEL_SPEF)
 
-# Constraints after the tree, without drivers at the ports
+# The mode's standalone constraints, without drivers at the ports
 # A driver on the clock port would be counted into every arc of the model, and
 # the integrating level times its own driver anyway.
-set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
