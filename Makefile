@@ -122,7 +122,7 @@ $(VIEWS_DIR)/clock_offsets.csv: offsets-check
 	$(call update_view,cp flow/clock_offsets.csv)
 
 # Whole sign-off from a clean checkout: the layout and its views, the own checks, then the command
-signoff: views checks
+signoff: views checks timing-models-selftest
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

@@ -8,7 +8,8 @@ cell_models := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc
 # Scan chains are stitched after the first global placement, whose log reports them
 stitch_report := $(FLOW_LOGS)/3_1_place_gp_skip_io.log
 
-check_names := floorplan_targets clock_offsets clock_tree hold_buffers vt_share trap_loop scan_shift four_state
+check_names := floorplan_targets clock_offsets clock_tree hold_buffers vt_share trap_loop scan_shift four_state \
+               timing_models
 
 # $(1) check, $(2) command
 # A check records its exit code and never stops the others, so that every verdict is collected.
@@ -18,7 +19,7 @@ define run_check
 	@$(2) > $(CHECKS_RUN)/$(1).log 2>&1; echo $$? > $(CHECKS_RUN)/$(1).status; cat $(CHECKS_RUN)/$(1).log
 endef
 
-.PHONY: checks $(addprefix check-,$(check_names))
+.PHONY: checks $(addprefix check-,$(check_names)) timing-models-selftest
 
 checks: $(addprefix check-,$(check_names))
 	@for name in $(check_names); do \
@@ -57,3 +58,20 @@ check-scan_shift: | final
 
 check-four_state:
 	$(call run_check,four_state,sh checks/four_state.sh $(cell_models) sim/fakeregfile_64x64.sv $(design_files))
+
+check-timing_models: views
+	$(call run_check,timing_models,$(PYTHON) checks/timing_models.py $(VIEWS_DIR) --pending signoff/pending)
+
+# The model check fails on a model with one arc moved by 10 ps, and cannot run without its model
+TIMING_MODELS_BAD := build/checks/timing_models_bad
+timing-models-selftest: views
+	@mkdir -p $(TIMING_MODELS_BAD)
+	$(PYTHON) tests/cases/timing_models/shift_arc.py $(VIEWS_DIR)/raffia_dpd_func_ss.lib \
+	  $(TIMING_MODELS_BAD)/raffia_dpd_func_ss.lib --pin 'cfr_i0[3]' --timing-type setup_rising --shift 10
+	! $(PYTHON) checks/timing_models.py $(VIEWS_DIR) --models func_ss --tag moved \
+	  --library func_ss=$(TIMING_MODELS_BAD)/raffia_dpd_func_ss.lib > $(TIMING_MODELS_BAD)/moved.log 2>&1
+	grep -E '^timing_models func_ss: cfr_i0\[3\] setup .* -1?[0-9]\.[0-9]+ ps FAIL$$' $(TIMING_MODELS_BAD)/moved.log
+	tail -n 1 $(TIMING_MODELS_BAD)/moved.log
+	$(PYTHON) checks/timing_models.py $(VIEWS_DIR) --models func_ss --tag missing \
+	  --library func_ss=$(TIMING_MODELS_BAD)/missing.lib > $(TIMING_MODELS_BAD)/missing.log 2>&1; \
+	  test $$? -eq 2 && tail -n 1 $(TIMING_MODELS_BAD)/missing.log
