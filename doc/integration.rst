@@ -15,7 +15,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views/``.
+``build/views/``, together with ``views_notes.rst``, which says how each view
+is made and which figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -27,18 +28,19 @@ Views
      - Layout. The kit has no layout for the gain table macro, so the eight
        macros are empty cells named ``fakeregfile_64x64``.
    * - ``raffia_dpd.lef``
-     - Abstract with the outline, the pins, and every layer from M1 to M9
-       blocked over the whole outline
-   * - ``raffia_dpd_ss.lib``, ``raffia_dpd_ff.lib``
-     - Timing models of the final layout at SS and at FF
+     - Abstract with the outline, the signal pins, the M9 supply straps as the
+       ``VDD`` and ``VSS`` pins, and M1 to M8 blocked over the whole outline
+   * - ``raffia_dpd_func_ss.lib``, ``raffia_dpd_func_ff.lib``,
+       ``raffia_dpd_shift_ss.lib``, ``raffia_dpd_shift_ff.lib``
+     - Timing models of the final layout, one for each mode at each corner
    * - ``raffia_dpd.v``
      - Final netlist, with the scan chains stitched
    * - ``raffia_dpd.spef``
      - Extracted parasitics. The kit has one set of RC rules, so this one
        extraction serves both corners.
-   * - ``raffia_dpd_func.sdc``, ``raffia_dpd_shift.sdc``
-     - Sign-off constraints of the two modes, with the files they source
-       written in
+   * - ``raffia_dpd_func_ss.sdc``, ``raffia_dpd_func_ff.sdc``,
+       ``raffia_dpd_shift_ss.sdc``, ``raffia_dpd_shift_ff.sdc``
+     - Sign-off constraints of each mode at each corner, standalone
    * - ``clock_offsets.csv``
      - Scheduled clock offsets, each sink with its offset and reason
 
@@ -107,9 +109,9 @@ each pin.
      - 2.98 to 5.95
 
 The north and south edges carry no signal pin. They abut the DPD blocks of the
-neighbouring transmit paths. Because the abstract blocks every layer over the
-outline, the chip routes nothing across the block and meets it only at its
-pins.
+neighbouring transmit paths. The abstract blocks M1 to M8 over the whole
+outline, so the chip routes no signal across the block and meets it only at
+its pins. On M9 it gives only the supply straps, which the neighbours share.
 
 
 Supplies
@@ -132,16 +134,16 @@ block, from the south edge to the north edge. Each net has 21 of them, every
 
 Every copy has its straps at the same x, so copies stacked at the same x share
 continuous straps with their north and south neighbours. The M8 straps also end
-on the west and east edges and are part of the supply pins, but the IR drop
-was measured with the supplies on the M9 pins alone, so the chip connects at
-M9.
+on the west and east edges, but the IR drop was measured with the supplies on
+the M9 pins alone, so the abstract gives M8 as an obstruction and the chip
+connects at M9.
 
 The sustained workload at 1.0 GHz drew 51.2 mW at TT, of which 40.7 mW is
 counted in the eight macros and 1.07 mW is leakage. The macro's power comes
 only from its Liberty and the 2.0 mW that the requirement assumes for each, so
 the power and the IR drop are estimates. The static drop, measured from the
-block's own M9 pins (the 21 straps of each net, which the abstract gives as 63
-pin shapes), was 1.32% on VDD (9.21 mV at 0.7 V) and 1.26% on VSS (8.85 mV).
+block's own M9 pins (the 21 straps of each net, one pin shape each in the
+abstract), was 1.32% on VDD (9.21 mV at 0.7 V) and 1.26% on VSS (8.85 mV).
 
 The drops of the chip grid and of the block add, and the requirement shares
 the 3% between the two levels. The block's own sign-off limit is the whole 3%,
@@ -314,9 +316,37 @@ chip constraint on the block's ports should give the same budgets.
      - 4.5 ns
 
 The delays count from the mean clock arrival at the block's registers, not from
-the clock pin, so the block's insertion delay cancels out of them. The files
-get that arrival from the sign-off command's SDC procedure ``at_mean_arrival``,
-which a chip flow without it has to replace. Every clock has 30 ps of setup and
+the clock pin, so the block's insertion delay cancels out of them. Sign-off
+takes a register of mean latency as the reference pin of each delay. The SDC
+files of the views give each delay against the clock at the block's pin
+instead, with that register's late arrival added to a ``-max`` delay and its
+early arrival to a ``-min`` delay, so they read alone. The arrivals differ by
+corner, so each mode has a file for each corner. These are the arrivals of
+run-06, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Mode
+     - SS, late and early
+     - FF, late and early
+   * - ``clk_dpd``
+     - ``func``
+     - 279.4, 235.0
+     - 172.2, 147.3
+   * - ``pclk``
+     - ``func``
+     - 201.2, 168.0
+     - 114.5, 96.7
+   * - ``scan_clk``
+     - ``shift``
+     - 279.9, 235.9
+     - 171.3, 147.2
+
+Timed flat with the final netlist and SPEF, the SDC files of run-06 gave every
+port the slack of sign-off's own constraints within 0.001 ps. Every clock has 30 ps of setup and
 8 ps of hold uncertainty. The derate is 5% on cells and wires and 10% on the
 macro arcs. The ``func`` mode sets ``test_mode`` and ``scan_en`` to 0 by case
 analysis, and the ``shift`` mode sets only ``test_mode``, to 1.
@@ -327,11 +357,50 @@ bounded to one ``clk_dpd`` period and have no hold check. A flat timing run of
 the chip on the final netlist and SPEF keeps these, with the block's instance
 path in front of their pin names.
 
-The Liberty models were written in ``func`` from the final layout and its
-parasitics, one corner at a time and without the ports' driving cells, because
-a driver on a clock pin would be counted into every arc. Their arcs start at
-the clock pins and include the block's tree. No port path passes through a
-macro, so the models do not rest on the macro's typical-only timing view.
+The Liberty models were written from the final layout and its parasitics, one
+mode and one corner at a time and without the ports' driving cells, because a
+driver on a clock pin would be counted into every arc. Their arcs start at the
+clock pins and include the block's tree. No port path passes through a macro,
+so the port arcs do not rest on the macro's typical-only timing view. A model
+is used with the SDC file of the same name, whose derates apply to the model's
+cell as well.
+
+The project's check of the models (``make check-timing_models``) puts each one
+into a one-cell netlist and compares the worst setup and hold slack of every
+data port with the flat block's, both with the same SDC file. On run-06 the
+largest differences were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Model
+     - Without the listed ports
+     - Listed ports
+   * - ``func`` SS
+     - 1.78 ps
+     - reset pins +162 and +226 ps, ``apb_pwrite`` hold -5.6 ps
+   * - ``func`` FF
+     - 1.67 ps
+     - reset pins +95 and +146 ps, ``apb_pwrite`` hold -3.7 ps,
+       ``apb_pwdata[4]`` setup -2.7 ps
+   * - ``shift`` SS
+     - 1.83 ps
+     - reset pins +226 ps, ``apb_pwrite`` hold -5.6 ps, ``apb_penable`` setup
+       +3.9 ps
+   * - ``shift`` FF
+     - 1.63 ps
+     - reset pins +132 and +146 ps, ``apb_pwrite`` hold -3.6 ps,
+       ``apb_pwdata[4]`` setup -2.7 ps
+
+A positive difference means the model shows more slack than the flat block.
+The reset pins are bounded by ``set_max_delay -ignore_clock_latency``, which no
+Liberty arc can carry. The model counts from the clock pin and so takes the
+clock tree's latency as margin, and a chip that bounds its reset wires in the
+same way should time them on the netlist. At the three APB ports the router's
+own timer gives the flat block the model's figure, so those differences lie
+between its timer and OpenSTA. All five ports stand as open items in
+``signoff/pending``.
 
 
 Open items
@@ -348,6 +417,10 @@ Global routing left 66 tracks of overflow before detailed routing, all on M6
 and each edge over by one track. Detailed routing ended with 0 violations, but
 the flow's rule is to start it with no overflow, so this is a weakness of the
 layout (DR-24 in the design review).
+
+The Liberty models match the flat block within 2 ps at every data port but
+five. The two reset pins and three APB ports stand open in ``signoff/pending``,
+and their figures are given under Constraints at the top.
 
 Some figures rest on models rather than measurement. Timing through the
 macros uses a typical-only view with a 10% derate, and the power and IR drop
