@@ -100,7 +100,7 @@ $(VIEWS_DIR)/raffia_dpd.gds $(VIEWS_DIR)/raffia_dpd.v $(VIEWS_DIR)/raffia_dpd.sp
 arrivals_inputs = $(FINAL_DEF) $(final_spef) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl flow/port_arrivals.tcl \
                   $(synth_lefs) $(call corner_libs,$(call view_corner,$(1)))
 
-$(VIEWS_WORK)/arrivals_%.sha256: FORCE | final
+$(VIEWS_WORK)/arrivals_%.sha256: FORCE | $(FINAL_STEP)
 	$(call refresh_stamp,$(call arrivals_inputs,$*),$(shell openroad -version 2>/dev/null))
 
 $(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_WORK)/arrivals_%.sha256
