@@ -42,6 +42,7 @@ module raffia_dpd_tb;
     bit commit;
     int earliest;
     int latest;
+    int number;
   } candidate_t;
 
   typedef enum int {
@@ -172,6 +173,30 @@ module raffia_dpd_tb;
   bit landings_required = 1'b0;
   bit switch_unconfirmed = 1'b0;
   configuration_t replaced_setting;
+  int candidates_pushed = 0;
+  candidate_t late_watch [$];
+
+  // Reset clears, counted from the first edge at or after each pin falls (e1)
+  int preset_fall_base = 0;
+  int preset_early_clears = 0;
+  int preset_late_clears = 0;
+  int dpd_fall_edge = 0;
+  int dpd_reset_before_fall = 0;
+  bit dpd_fall_watch = 1'b0;
+  int dpd_early_clears = 0;
+  int dpd_late_clears = 0;
+  int preset_fall_pclk_edge = 0;
+  bit preset_pclk_watch = 1'b0;
+  bit preset_ready_before = 1'b0;
+  int preset_pclk_early_clears = 0;
+  int preset_pclk_late_clears = 0;
+  bit clears_required = 1'b0;
+
+  // Reset pins changed at a clk_dpd edge
+  bit preset_at_edge = 1'b0;
+  bit dpd_reset_at_edge = 1'b0;
+  logic preset_edge_level = 1'b1;
+  logic dpd_reset_edge_level = 1'b1;
 
   // Tables as the model knows them, bit 0 of known for the gain and bit 1 for the slope
   logic [39:0] table_word [2][BRANCHES][ENTRIES];
@@ -179,6 +204,7 @@ module raffia_dpd_tb;
 
   // Register side of the model
   int pclk_cycle = 0;
+  real pclk_edge_time = 0.0;
   bit apb_armed = 1'b0;
   logic preset_sync_first;
   logic preset_sync_second;
@@ -403,6 +429,8 @@ module raffia_dpd_tb;
     entry.commit = commit;
     entry.earliest = base + SWITCH_EARLIEST;
     entry.latest = base + SWITCH_LATEST;
+    entry.number = candidates_pushed;
+    candidates_pushed = candidates_pushed + 1;
     candidates.push_back(entry);
   endfunction
 
@@ -410,6 +438,10 @@ module raffia_dpd_tb;
   // two clock models run in either order, and both orders give the same edge.
   function automatic int edge_before_now();
     return (clk_edge_time == $realtime) ? cycle - 1 : cycle;
+  endfunction
+
+  function automatic int pclk_edge_before_now();
+    return (pclk_edge_time == $realtime) ? pclk_cycle - 1 : pclk_cycle;
   endfunction
 
   // Register map
@@ -571,6 +603,34 @@ module raffia_dpd_tb;
     end
   end
 
+  // Reset pins changed at a clk_dpd rising edge. A clocked process makes the change, so the
+  // synchronizers' first flops take the old level at that edge, as a synchronizer that resolves late
+  // would. A task that assigns the pin after @(posedge clk_dpd) does not do this in Verilator, whose
+  // flops then take the new level at the same edge.
+  always @(posedge clk_dpd) begin : edge_pin_driver
+    if (preset_at_edge) presetn <= preset_edge_level;
+    if (dpd_reset_at_edge) rst_dpd_n <= dpd_reset_edge_level;
+    preset_at_edge = 1'b0;
+    dpd_reset_at_edge = 1'b0;
+  end
+
+  // Pin falls, for the clear counts
+  always @(presetn) begin : preset_monitor
+    if (presetn === 1'b0) begin
+      preset_fall_base = edge_before_now();
+      preset_fall_pclk_edge = pclk_edge_before_now() + 1;
+      preset_pclk_watch = 1'b1;
+    end
+  end
+
+  always @(rst_dpd_n) begin : dpd_reset_monitor
+    if (rst_dpd_n === 1'b0) begin
+      dpd_fall_edge = edge_before_now() + 1;
+      dpd_reset_before_fall = last_reset_cycle;
+      dpd_fall_watch = 1'b1;
+    end
+  end
+
   // Datapath model, one pair per clk_dpd edge
 
   always @(posedge clk_dpd) begin : datapath_model
@@ -610,8 +670,8 @@ module raffia_dpd_tb;
 
     if (latency_armed && valid && latency_capture < 0) latency_capture = cycle;
 
-    // presetn seen by clk_dpd, this edge counts as the first after the fall
-    if (presetn !== 1'b1 && preset_seen_high) push_candidate(passthrough(), cycle - 1, 1'b0);
+    // presetn seen by clk_dpd, counted from the last edge before the fall
+    if (presetn !== 1'b1 && preset_seen_high) push_candidate(passthrough(), preset_fall_base, 1'b0);
     preset_seen_high = (presetn === 1'b1);
   end
 
@@ -622,7 +682,6 @@ module raffia_dpd_tb;
     int line;
     int matched;
     bit expect_valid;
-    bit landing;
     bit usable;
     bit [3:0] features;
     logic [63:0] seen;
@@ -664,7 +723,6 @@ module raffia_dpd_tb;
     end
 
     // configurations allowed for this pair
-    landing = candidates.size() > 1 && candidates[1].commit && candidates[1].earliest == cycle;
     matched = -1;
     text = "";
     for (int index = 0; index < candidates.size(); index++) begin
@@ -685,14 +743,26 @@ module raffia_dpd_tb;
       return;
     end
 
-    // Commit landing. At e13 only a word loaded at e3 shows, and an old pair that the new word
-    // would have changed means it loads at e4, which the next edge then requires.
-    if (landing) begin
-      if (matched == 1) begin
-        early_landings = early_landings + 1;
-      end else if (matched == 0) begin
-        value = expected_pair(pair, candidates[1].setting, usable, features);
-        if (usable && value !== seen) late_landings = late_landings + 1;
+    // Landings of a commit or a presetn clear. At e13 only a copy loaded or cleared at e3 shows.
+    // One that an older setting hides there is watched, and has landed at e4 once it shows. It is
+    // dropped when a newer one shows first, as a commit does whose load a presetn clear overrides.
+    for (int index = late_watch.size() - 1; index >= 0; index--) begin
+      if (candidates[matched].number == late_watch[index].number) begin
+        if (late_watch[index].commit) late_landings = late_landings + 1;
+        else preset_late_clears = preset_late_clears + 1;
+        late_watch.delete(index);
+      end else if (candidates[matched].number > late_watch[index].number) begin
+        late_watch.delete(index);
+      end
+    end
+    for (int index = 1; index < candidates.size(); index++) begin
+      if (candidates[index].earliest != cycle) continue;
+      if (matched == index) begin
+        if (candidates[index].commit) early_landings = early_landings + 1;
+        else preset_early_clears = preset_early_clears + 1;
+      end else if (matched < index) begin
+        value = expected_pair(pair, candidates[index].setting, usable, features);
+        if (usable && value !== seen) late_watch.push_back(candidates[index]);
       end
     end
     if (matched > 0) begin
@@ -722,7 +792,19 @@ module raffia_dpd_tb;
   endfunction
 
   always @(negedge clk_dpd) begin : output_checker
+    int pair;
     if (dpd_armed) check_outputs();
+
+    // rst_dpd_n clear. The pair captured at e1 - 14 is dropped when e1 samples the pin low, and
+    // leaves right after e3 when e2 is the first edge to do so.
+    if (dpd_fall_watch && cycle == dpd_fall_edge + 2) begin
+      dpd_fall_watch = 1'b0;
+      pair = cycle - LATENCY;
+      if (dpd_armed && history_valid[pair & (HISTORY - 1)] && pair > dpd_reset_before_fall) begin
+        if (dac_valid === 1'b0) dpd_early_clears = dpd_early_clears + 1;
+        if (dac_valid === 1'b1) dpd_late_clears = dpd_late_clears + 1;
+      end
+    end
 
     // latency and throughput
     if (latency_armed && latency_capture >= 0 && latency_measured < 0 && dac_valid === 1'b1)
@@ -751,6 +833,7 @@ module raffia_dpd_tb;
     bit completing;
 
     pclk_cycle = pclk_cycle + 1;
+    pclk_edge_time = $realtime;
 
     // presetn synchronizer, apb_pready is its output
     ready_before = (preset_sync_second === 1'b1);
@@ -803,6 +886,19 @@ module raffia_dpd_tb;
   always @(negedge pclk) begin : bus_checker
     bit matches_first;
     bit matches_second;
+
+    // presetn in pclk. apb_pready falls after e2 when e1 samples the pin low, and after e3 when e2
+    // is the first edge to do so.
+    if (preset_pclk_watch && pclk_cycle == preset_fall_pclk_edge)
+      preset_ready_before = (apb_pready === 1'b1);
+    if (preset_pclk_watch && pclk_cycle == preset_fall_pclk_edge + 1) begin
+      preset_pclk_watch = 1'b0;
+      if (apb_armed && preset_ready_before) begin
+        if (apb_pready === 1'b0) preset_pclk_early_clears = preset_pclk_early_clears + 1;
+        if (apb_pready === 1'b1) preset_pclk_late_clears = preset_pclk_late_clears + 1;
+      end
+    end
+
     if (apb_armed) begin
       if (apb_pready !== expect_ready)
         report_error($sformatf("apb_pready %b, expected %b", apb_pready, expect_ready));
@@ -1089,6 +1185,26 @@ module raffia_dpd_tb;
     presetn = 1'b0;
     wait_pclk(cycles);
     presetn = 1'b1;
+  endtask
+
+  // Sets the reset pins now, or with on_edge at the next clk_dpd rising edge, and returns once they
+  // have changed. A request on an edge would race with the pin driver.
+  task automatic set_reset_pins(input bit preset, input bit dpd_reset, input logic level, input bit on_edge);
+    if (!on_edge) begin
+      if (preset) presetn = level;
+      if (dpd_reset) rst_dpd_n = level;
+      return;
+    end
+    if (to_clk_edge($realtime) == 0.0) report_error("bench: reset pins requested on a clk_dpd edge");
+    if (preset) begin
+      preset_edge_level = level;
+      preset_at_edge = 1'b1;
+    end
+    if (dpd_reset) begin
+      dpd_reset_edge_level = level;
+      dpd_reset_at_edge = 1'b1;
+    end
+    @(posedge clk_dpd);
   endtask
 
   // rst_dpd_n rose just before edge release_edge (R). The pair presented at R + 1 is dropped and
@@ -1553,24 +1669,27 @@ module raffia_dpd_tb;
 
   // A COMMIT with a reset whose pins fall offset ns after the edge that ends the COMMIT's setup
   // phase, each pin low for its minimum length, then an access in the first cycle after each reset
-  task automatic commit_with_reset(input reset_kind_t kind, input real offset);
+  // With on_edge the pins change at the first clk_dpd edge after that time, and rise the same
+  // length later, also on an edge.
+  task automatic commit_with_reset(input reset_kind_t kind, input real offset, input bit on_edge);
+    real ahead;
+    ahead = on_edge ? 0.5 * period_ns : 0.0;
     fork
       apb_write(ADDRESS_COMMIT, 32'h1);
       begin
         wait (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1 && apb_paddr === ADDRESS_COMMIT);
         @(posedge pclk);
         #(offset);
-        if (kind != RESET_DATAPATH) presetn = 1'b0;
-        if (kind != RESET_APB) rst_dpd_n = 1'b0;
+        set_reset_pins(kind != RESET_DATAPATH, kind != RESET_APB, 1'b0, on_edge);
         fork
           if (kind != RESET_APB) begin
-            #(6.0 * period_ns);
-            rst_dpd_n = 1'b1;
-            check_first_pair(cycle + 1);
+            #(6.0 * period_ns - ahead);
+            set_reset_pins(1'b0, 1'b1, 1'b1, on_edge);
+            check_first_pair(edge_before_now() + (on_edge ? 2 : 1));
           end
           if (kind != RESET_DATAPATH) begin
-            #(8.0 * PCLK_HALF_NS);
-            presetn = 1'b1;
+            #(8.0 * PCLK_HALF_NS - ahead);
+            set_reset_pins(1'b1, 1'b0, 1'b1, on_edge);
           end
         join
       end
@@ -1602,15 +1721,18 @@ module raffia_dpd_tb;
     commit_configuration();
     wait_clk(30);
 
-    // Each reset alone and both together, for both landings, falling in every clk_dpd cycle from
-    // the COMMIT's access phase to the pclk edge that clears pending (C + 2), then in steps of half
-    // a pclk cycle up to 45 ns after C
+    // Each reset alone and both together, for both commit landings, falling in every clk_dpd cycle
+    // from the COMMIT's access phase to the pclk edge that clears pending (C + 2), then in steps of
+    // half a pclk cycle up to 45 ns after C. The pins change between clk_dpd edges, then on them.
+    clears_required = 1'b1;
     for (int late = 0; late < 2; late++) begin
       set_landing(late == 1);
-      for (int kind = RESET_APB; kind <= RESET_BOTH; kind++) begin
-        for (int step = -10; step <= 45; step = step + ((step < 20) ? 1 : 5)) begin
-          random_start();
-          commit_with_reset(reset_kind_t'(kind), 2.0 * PCLK_HALF_NS + 0.45 + step * period_ns);
+      for (int on_edge = 0; on_edge < 2; on_edge++) begin
+        for (int kind = RESET_APB; kind <= RESET_BOTH; kind++) begin
+          for (int step = -10; step <= 45; step = step + ((step < 20) ? 1 : 5)) begin
+            random_start();
+            commit_with_reset(reset_kind_t'(kind), 2.0 * PCLK_HALF_NS + 0.45 + step * period_ns, on_edge == 1);
+          end
         end
       end
     end
@@ -1840,6 +1962,20 @@ module raffia_dpd_tb;
       $display("FIGURE commit_late_landings %0d", late_landings);
       if (early_landings == 0 || late_landings == 0)
         report_error("the commits did not land at both e3 and e4");
+    end
+    if (clears_required) begin
+      $display("FIGURE presetn_early_clears %0d", preset_early_clears);
+      $display("FIGURE presetn_late_clears %0d", preset_late_clears);
+      $display("FIGURE presetn_pclk_early_clears %0d", preset_pclk_early_clears);
+      $display("FIGURE presetn_pclk_late_clears %0d", preset_pclk_late_clears);
+      $display("FIGURE rst_dpd_n_early_clears %0d", dpd_early_clears);
+      $display("FIGURE rst_dpd_n_late_clears %0d", dpd_late_clears);
+      if (preset_early_clears == 0 || preset_late_clears == 0)
+        report_error("presetn did not clear the clk_dpd copy at both e3 and e4");
+      if (preset_pclk_early_clears == 0 || preset_pclk_late_clears == 0)
+        report_error("presetn was not first sampled by both the first and the second pclk edge");
+      if (dpd_early_clears == 0 || dpd_late_clears == 0)
+        report_error("rst_dpd_n was not first sampled by both the first and the second clk_dpd edge");
     end
 
     bench_done = 1'b1;
