@@ -73,6 +73,11 @@ expect 1 sh checks/four_state.sh --netlist "$cases/four_state_netlist_bad.v" sim
 expect 0 sh checks/four_state.sh --netlist "$cases/four_state_netlist_good.v" sim/fakeregfile_64x64.sv
 expect 2 sh checks/four_state.sh --netlist "$work/missing.v" sim/fakeregfile_64x64.sv
 
+# bench runs that must see both clears of every reset synchronizer
+expect 1 sh checks/bench_run.sh --patch tests/cases/bench/pins_between_edges.patch +test=handshake_reset
+expect 0 sh checks/bench_run.sh +test=handshake_reset
+expect 2 sh checks/bench_run.sh --patch "$work/missing.patch" +test=handshake_reset
+
 # timing ECO that changed nothing
 eco_cases=tests/cases/eco
 python3 "$eco_cases/layouts.py" "$work/eco" || exit 2
