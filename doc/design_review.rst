@@ -57,7 +57,8 @@ fail.
        and a waiting transfer is decided at the release edge.
      - ``+test=apb_reset``, ``+test=both_resets``, ``+test=handshake_reset``
        (a transfer set up in the first cycle after ``presetn`` in every cycle
-       of a commit handshake), planted faults ``pready_in_reset`` and
+       of a commit handshake, with ``presetn`` first sampled at both the first
+       and the second ``pclk`` edge), planted faults ``pready_in_reset`` and
        ``wait_decision_stale``
    * - DR-4
      - An asynchronous clear of the ``clk_dpd`` configuration copy lands inside
@@ -70,7 +71,8 @@ fail.
      - ``+test=apb_reset`` with bank 1 and non-zero lags active,
        ``+test=handshake_reset`` (``presetn`` alone and with ``rst_dpd_n``, in
        every ``clk_dpd`` cycle of a commit handshake, with the commit landing
-       at both the 13th and the 14th edge), planted fault ``config_async_clear``
+       at both the 13th and the 14th edge and the copy cleared at both the
+       third and the fourth edge), planted fault ``config_async_clear``
    * - DR-5
      - About 5,100 of 6,500 um² of cells fell in a band with 6,413 um² free, 63
        to 80% at the start, while the other bands sat at 12 to 30%.
@@ -189,8 +191,9 @@ fail.
      - ``+test=dpd_reset``, ``+test=both_resets`` and the sign-off port budgets,
        all in the run-06 sign-off, ``+test=handshake_reset`` (``rst_dpd_n``
        at 6 cycles, alone and with ``presetn``, in every cycle of a commit
-       handshake), the output-flop check on the synthesized netlist, planted
-       faults ``output_async_reset`` and ``output_gate_after_flops``
+       handshake, first sampled at both the first and the second edge), the
+       output-flop check on the synthesized netlist, planted faults
+       ``output_async_reset`` and ``output_gate_after_flops``
    * - DR-20
      - With the measured area, 52% utilization and a 4:1 die give a core of
        55.89 um, so a 28 um macro leaves 27.9 um free in its column, short of

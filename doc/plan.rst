@@ -868,23 +868,59 @@ runs therefore move ``pclk`` in turn so that it rises on a ``clk_dpd`` edge.
 That edge cannot see the toggle, the next one takes it a full period after the
 COMMIT edge, and the switch comes at the 14th edge, the timing of a
 synchronizer that resolves one cycle late. The falling ``pclk`` edges stay
-where they were, so nothing that the bench drives changes on a ``clk_dpd``
-edge. The bench tells from the output pair at the 13th edge which landing
-happened, holds it to the interface's rule for that landing, prints
+where they were, so the APB signals never change on a ``clk_dpd`` edge. The
+bench tells from the output pair at the 13th edge which landing happened,
+holds it to the interface's rule for that landing, prints
 ``FIGURE commit_early_landings`` and ``FIGURE commit_late_landings``, and fails
-the run unless both occurred. On the RTL the ``commit`` run saw 4 of each and
-``handshake_reset`` 83 early and 84 late. Note that no model of metastability
-is used. The late landing comes from the phase of the clocks alone. The same
-gap remains for ``presetn``, whose ``clk_dpd`` synchronizer always clears the
-copy at the third edge after the pin falls and never at the fourth. The bench
-drives the pin between ``clk_dpd`` edges, and driving it on an edge would race
-with the design, so this case stands open in ``signoff/pending``.
+the run unless both occurred. A late landing is counted once the new
+configuration shows, at the 14th edge or later, so a commit whose load a
+``presetn`` clear overrides at the same edge does not count. On the RTL the
+``commit`` run saw 4 of each and ``handshake_reset`` 169 early and 173 late.
+With the pins between edges only, as before, the same rule gives 83 early and
+82 late, where 84 late had been counted. Note that no model of metastability is
+used. The late landing comes from the phase of the clocks alone.
+
+The reset synchronizers get the same two cases. In ``handshake_reset`` every
+case runs once with the reset pins changed between ``clk_dpd`` edges and once
+with them changed at the first ``clk_dpd`` rising edge after that time, by a
+process of the bench that is clocked by ``clk_dpd``. The synchronizers' first
+flops take the old level at that edge, so the pin is first sampled one edge
+later, as by a synchronizer that resolves late. We count edges from the first
+one at or after the fall (*e*\ :sub:`1`), as for a COMMIT. The ``clk_dpd`` copy
+of the committed word then clears at *e*\ :sub:`4` instead of *e*\ :sub:`3`,
+and ``rst_dpd_n`` is first sampled at *e*\ :sub:`2` instead of *e*\ :sub:`1`.
+In the cases with ``pclk`` on a ``clk_dpd`` edge, a pin change that meets a
+``pclk`` edge is first sampled at the second ``pclk`` edge too. The bench tells
+each clear from the outputs (the first pass-through pair, ``dac_valid`` right
+after *e*\ :sub:`3` and ``apb_pready`` right after the second ``pclk`` edge),
+holds it to the interface's rule, prints ``FIGURE presetn_early_clears`` and
+``FIGURE presetn_late_clears``, the same for ``presetn_pclk`` and
+``rst_dpd_n``, and fails the run unless each reset cleared both ways. The
+counts were 56 early and 56 late for the ``clk_dpd`` copy, 282 and 6 for
+``presetn`` in ``pclk``, and 144 and 144 for ``rst_dpd_n``, on the RTL in the
+simulator and in Verilator and on the synthesized and the final netlist. The
+checks' self-test runs ``handshake_reset`` with every pin change between edges
+and sees it fail.
+
+A non-blocking assignment to the pin in a task, after ``@(posedge clk_dpd)``,
+was tried first and is not enough. The simulator passed the run with it, but
+Verilator failed it at the second case with the pins on an edge, where the
+outputs differed from the pass-through that the model required. In a small
+test Verilator's flop took the new level at that same edge. With the clocked
+process both give the same counts. Note that in zero-delay simulation the
+design sees a pin changed at an edge exactly as it sees one changed just after
+that edge. The late clears therefore check the bench's windows and the design
+against them, not a synchronizer that goes metastable. The late case in
+``pclk`` comes from only the 6 cases whose pin change meets a ``pclk`` edge.
+A minimum-length pulse that is first sampled late but released early, and so
+seen low at the fewest edges, is not reached.
 
 ``handshake_reset`` applies ``presetn`` alone, ``rst_dpd_n`` alone and both
 together, each at its minimum length, with the pins falling in every
 ``clk_dpd`` cycle from the COMMIT's access phase to the ``pclk`` edge that
 clears pending (*C* + 2), then every half ``pclk`` cycle up to 45 ns after
-*C*, on both phases. That is 216 cases in 34,087 ``clk_dpd`` cycles. Each case starts from a
+*C*, on both phases of ``pclk`` and with the pins between and on ``clk_dpd``
+edges. That is 432 cases in 66,107 ``clk_dpd`` cycles. Each case starts from a
 state drawn from the run's seed (traffic level, lags and bank). After
 ``rst_dpd_n`` the pair presented at *R* + 2 must be the first one accepted,
 and the commit must complete and be in use. After ``presetn`` a STATUS read set
@@ -917,10 +953,10 @@ which the zero-delay simulation of that time could not see. The final netlist
 was proved equal to the synthesized one. Against the RTL, 86 of 15,108 compare
 points rest on 64 random runs of 20,000 cycles instead of a proof.
 
-With the two commit landings, the reset sweep and the model's write timing
-check above, the sign-off's function checks (``--only
-lock,design,bench,coverage,mutants``) pass with 100% of lines and branches
-covered and catch 30 of 30 mutants and 20 of 20 control mutants. The inverted
+With the two commit landings, the two clears of each reset, the reset sweep
+and the model's write timing check above, the sign-off's function checks
+(``--only lock,design,bench,coverage,mutants``) pass with 100% of lines and
+branches covered and catch 30 of 30 mutants and 20 of 20 control mutants. The inverted
 write clock now changes the write inputs on the write edge itself and fails the
 first table write. Its gate-level check (``--only gatesim``) passed all twelve
 runs on a synthesized and a final netlist rebuilt from the same sources as
