@@ -118,6 +118,13 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper {*}$::env(ECO_REPAIR_TIMING_ARGS)
 
+# Setup again while ends miss
+# The hold repair can take back setup slack that the setup repair won.
+for {set round 2} {$round <= 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  puts [format "eco: repair round %d from setup WNS %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  repair_timing_helper -setup {*}$::env(ECO_REPAIR_TIMING_ARGS)
+}
+
 # Cells that the repair added, resized or moved
 set changed_cells {}
 dict for {name state} [cell_state] {
