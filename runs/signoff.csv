@@ -1,17 +1,25 @@
 name,figure,value
+raffia_dpd,bench_commit_early_landings,4
+raffia_dpd,bench_commit_late_landings,4
 raffia_dpd,bench_latency_cycles,16
+raffia_dpd,bench_presetn_early_clears,56
+raffia_dpd,bench_presetn_late_clears,56
+raffia_dpd,bench_presetn_pclk_early_clears,282
+raffia_dpd,bench_presetn_pclk_late_clears,6
+raffia_dpd,bench_rst_dpd_n_early_clears,144
+raffia_dpd,bench_rst_dpd_n_late_clears,144
 raffia_dpd,bench_samples_per_clock,2
-raffia_dpd,cell_area_um2,5447.51
+raffia_dpd,cell_area_um2,5438.76
 raffia_dpd,core_area_um2,12856.9
 raffia_dpd,die_area_um2,13479.2
 raffia_dpd,excepted_endpoints,90
 raffia_dpd,exceptions,11
-raffia_dpd,hold_slack_ns,0.010305
+raffia_dpd,hold_slack_ns,0.01204
 raffia_dpd,latency_spread_cycles,0
 raffia_dpd,max_delays_ns,1
 raffia_dpd,period_ns,1
-raffia_dpd,power_mw,51.2042
-raffia_dpd,setup_slack_ns,0.039323
+raffia_dpd,power_mw,51.1685
+raffia_dpd,setup_slack_ns,0.046221
 raffia_dpd,synth_cells,33936
 raffia_dpd,timed_endpoints,24927
-raffia_dpd,wire_length_um,246556
+raffia_dpd,wire_length_um,237524
