@@ -72,10 +72,29 @@ standard-cell area without macros, taps and fill.
      - 66 (66 M6)
      - 0
      - 5,447.5
-     - final layout
+     - M6 straps every 10.8 um
+   * - run-07
+     - GDS, whole sign-off
+     - +45.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 5,434.4
+     - unit regions, macros from 10%
+   * - run-08
+     - GDS and ECO, whole sign-off
+     - +46.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 5,438.8
+     - hold margin 13 ps, released layout
 
 Each run has a short record in this folder, titled by its run name, with the
 report lines, the diagnosis and the figures before and after. ``signoff.csv``
-holds the main figures of run-06, written by the sign-off command with
-``--record``, and ``raffia_dpd_layout.png`` is the routed run-06 block drawn by
-``make final-image``.
+holds the main figures of run-08, written by the sign-off command with
+``--record``, and ``raffia_dpd_layout.png`` is the run-08 block after the timing
+ECO, drawn by ``flow/layout_image.tcl`` from the ECO's DEF and scaled to 800
+pixels.
