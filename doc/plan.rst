@@ -355,37 +355,41 @@ net sees one small input instead of the long wire to the macro. The offset
 list is measured again on the final layout, in ``func`` at SS, and handed off
 with the views.
 
-.. list-table:: Clock tree of the final layout (run-06) at SS
+.. list-table:: Clock tree of the final layout (run-08) at SS
    :header-rows: 1
    :widths: 52 16 32
 
    * - Figure (ps)
-     - run-06
+     - run-08
      - Limit, or source
    * - Mean ``clk_dpd`` arrival at the registers
-     - 257.4
+     - 248.6
      - Sign-off
+   * - Mean of the 4,474 balanced ``clk_dpd`` registers
+     - 269.4
+     - The project's clock-tree check
    * - Latest ``clk_dpd`` register
-     - 293.9
+     - 275.9
      - 350, the project's clock-tree check
    * - Skew among the 4,474 balanced ``clk_dpd`` registers
-     - 26.3
+     - 15.4
      - 80, the project's clock-tree check
    * - Skew, as the sign-off reports it
-     - 22.4
+     - 21.7
      - Sign-off
    * - Skew at the ``clk_dpd`` port registers
-     - 12.7
+     - 5.9
      - 50, sign-off
    * - Clock slew (TT)
      - 32.2
      - 60, sign-off
    * - Macro ``rclk`` offsets
-     - -16 to -66
+     - -15 to -69
      - ±100, the offset list
 
-The macro offsets of run-06 are listed below against the mean register
-arrival, in ``func`` at SS. All eight are early.
+The macro offsets of run-08 are listed below against the mean of the balanced
+registers, in ``func`` at SS. All eight are early, and the project's clock-tree
+check measures each within 0.5 ps of its listed value.
 
 .. list-table::
    :header-rows: 1
@@ -396,29 +400,33 @@ arrival, in ``func`` at SS. All eight are early.
      - Macro
      - Offset (ps)
    * - Branch 0, lane 0
-     - -16
+     - -18
      - Branch 0, lane 1
-     - -62
+     - -15
    * - Branch 1, lane 0
-     - -43
+     - -18
      - Branch 1, lane 1
-     - -17
+     - -69
    * - Branch 2, lane 0
-     - -46
+     - -19
      - Branch 2, lane 1
-     - -20
+     - -37
    * - Branch 3, lane 0
-     - -41
+     - -37
      - Branch 3, lane 1
-     - -66
+     - -36
 
 The tree did not meet the skew target at first. In run-04 the balanced
 registers spread over 87.2 ps at SS, against 80 ps, and the latest of them (a
 sample history flop) arrived at 346.2 ps. The flow had hung each macro read
 clock straight on a register leaf net, and the long wire to the macro slowed
 every register on that net by up to 70 ps. Each macro read clock now hangs on
-its own BUFx6f, placed beside the driver of the tree net it taps. That brought the skew to 33.6 ps in run-05 and 26.3 ps in run-06. With
-``scan_clk`` in ``shift`` the latest register is at 294.5 ps, also at SS.
+its own BUFx6f, placed beside the driver of the tree net it taps. That brought
+the skew to 33.6 ps in run-05 and 26.3 ps in run-06, and the final layout
+(run-08) has 15.4 ps. With ``scan_clk`` in ``shift`` the latest register of
+run-08 is at 280.1 ps, also at SS. At FF the early offsets shrink to -6 to
+-41 ps, and the largest skew of any clock, mode and corner is 22.2 ps
+(``scan_clk`` in ``shift``).
 
 
 Resets
@@ -444,16 +452,17 @@ Scan
 Every flop is a muxed-D scan flop, the reset synchronizers included. After the
 floorplan the 4,619 flops are swapped for SDFH scan flops, and after the first
 global placement they are stitched by location into 16 chains. In the final
-layout (run-06) chains 0 to 14 hold 298 or 299 ``clk_dpd`` flops each and chain 15 holds the
-145 ``pclk`` flops, so no chain mixes the two domains and none comes near the
-limit of 500 flops. No chain ends on the first stage of a synchronizer. That
-flop would then drive a scan output besides its second stage, and the crossing
-check rejects a first stage with any other load.
+layout (run-08) chains 0 to 14 hold 298 or 299 ``clk_dpd`` flops each and chain
+15 holds the 145 ``pclk`` flops, so no chain mixes the two domains and none
+comes near the limit of 500 flops. No chain ends on the first stage of a
+synchronizer. That flop would then drive a scan output besides its second
+stage, and the crossing check rejects a first stage with any other load.
 
 SDFH has only an inverted output, so every flop passes its value on inverted.
 A chain with an odd number of flops therefore inverts from ``scan_in`` to
 ``scan_out``, and one with an even number does not. ``scan_en`` reaches the
-flops through a buffer tree of 1 root, 5 middle and 206 leaf buffers.
+flops through a buffer tree of 1 root, 5 middle and 208 leaf buffers in
+run-08.
 
 In the ``func`` sign-off mode ``test_mode`` and ``scan_en`` are set to 0 by case
 analysis. In the ``shift`` mode only ``test_mode`` is set, to 1, and ``scan_en``
@@ -617,20 +626,21 @@ carries VDD and VSS side by side, one pair per pitch.
 The M9 straps cross the strip from north to south, so that the abutted
 neighbours can share them. The static IR drop must stay at or below 3% of each
 rail at the power of the workload run, with 2.0 mW assumed for each macro
-(16 mW for eight). In run-06 the workload drew 51.2 mW at TT, 1.07 mW of it
-leakage, and the drop measured from the block's own M9 pins was 1.32% on VDD
-(9.21 mV) and 1.26% on VSS (8.85 mV). Both figures rest on the assumed macro
-power, so they are estimates. The drops of the levels of a hierarchy add, and
-the requirement shares the 3% between them. The share left to the chip is
-given in the Raffia-DPD integration notes, section Supplies.
+(16 mW for eight). In the final layout (run-08) the workload drew 51.2 mW at TT,
+1.07 mW of it leakage, and the drop measured from the block's own M9 pins was
+1.31% on VDD (9.17 mV) and 1.27% on VSS (8.86 mV). Both figures rest on the
+assumed macro power, so they are estimates. The drops of the levels of a
+hierarchy add, and the requirement shares the 3% between them. The share left
+to the chip is given in the Raffia-DPD integration notes, section Supplies.
 
 The M6 pitch is set by routing rather than by the drop. With M6 straps every
 5.4 um, as on M5 and M7, and the same 25% routing reserve as the other layers,
 global routing left 866 tracks of overflow in run-05, 730 of them on M6. A
 trial at 21.6 um during run-06 brought the overflow down to 56 tracks but
 raised the drop to 3.25% on VDD and 3.04% on VSS, over the limit. At 10.8 um,
-with an 18% reserve on M6, the drop is 1.32% and 66 tracks of overflow remain
-(see Floorplan).
+with an 18% reserve on M6, run-06 had a drop of 1.32% and 66 tracks of
+overflow. The overflow went away in run-07, when the sample history moved east
+of the macros (see Floorplan), and the same grid gives 1.31% in run-08.
 
 
 Sizes and margins
@@ -697,7 +707,7 @@ whole rows that is 207 rows of 0.27 um, a core of 230.04 × 55.89 um
 (12,857 um², 51.8% at the floorplan) and a die of 232.2 × 58.05 um. The first
 plan of about 250 × 62 um came from a first count of 6,500 um² of cells and six
 macros, before the trial synthesis. After placement the cells, taps and macros
-fill 56.6% of the core in run-02 and 57.5% in the final layout (run-06),
+fill 56.6% of the core in run-02 and 57.4% in the final layout (run-08),
 because of the scan flops, buffers and taps that the layout adds.
 
 **Bands.** The units west of the macros take about 560 um² after placement, so
@@ -736,8 +746,10 @@ run-07). The figures come from ``make crossings`` and from
 
 **Clock.** The insertion budget of about 305 ps leaves about 45 ps below the
 350 ps limit, and the early macro offsets do not draw on it. In the final
-layout (run-06) the mean register arrival is 257.4 ps and the latest register
-293.9 ps, both inside the budget (see Clocking).
+layout (run-08) the mean ``clk_dpd`` register arrival is 248.6 ps as the
+sign-off reports it and the latest register 275.9 ps at SS, both inside the
+budget (see Clocking). The latest ``scan_clk`` register in ``shift`` is at
+280.1 ps.
 
 **Latency.** 16 of the allowed 20 cycles are used. None of the 4 spare cycles
 was needed.
@@ -760,56 +772,69 @@ are estimates.
      - Run
    * - Setup slack at SS, both modes
      - 0 ps or more
-     - +39.3 ps in ``func``, +927 ps in ``shift``
-     - run-06, sign-off
+     - +46.2 ps in ``func``, +896.6 ps in ``shift``
+     - run-08, sign-off
    * - Hold slack at FF, both modes
      - 0 ps or more
-     - +10.3 ps (+28.1 ps at SS)
-     - run-06, sign-off
+     - +12.0 ps in ``func``, +12.7 ps in ``shift``
+     - run-08, sign-off
+   * - Hold slack at SS, both modes
+     - 0 ps or more
+     - +32.1 ps in each
+     - run-08, sign-off
    * - Latency
      - 20 cycles, fixed
      - 16 cycles in every run
-     - run-06, testbench
+     - run-08, testbench
    * - Throughput
      - 2 samples per clock
      - 2.0
-     - run-06, testbench
+     - run-08, testbench
    * - Trap-state update
      - One cycle
-     - One cycle, slack +65.4 ps at SS
-     - run-06 layout, own check
+     - One cycle, slack +71.4 ps at SS
+     - run-08 layout, own check
    * - Insertion delay
      - 350 ps
-     - 293.9 ps at SS
-     - run-06 layout, own check
+     - 275.9 ps (``clk_dpd``), 280.1 ps (``scan_clk``), at SS
+     - run-08 layout, own check
    * - Skew among balanced sinks
      - 80 ps
-     - 26.3 ps at SS
-     - run-06 layout, own check
+     - 15.4 ps (``clk_dpd``) at SS, 22.2 ps worst of every clock and corner
+     - run-08 layout, own check
    * - Macro clock offsets
      - ±100 ps
-     - -16 to -66 ps
-     - run-06 layout, offset list
+     - -15 to -69 ps
+     - run-08 layout, offset list
    * - Hold buffers
      - Under 8% of cell area
-     - 0.86%
-     - run-06 layout, own check
+     - 0.93%
+     - run-08 layout, own check
    * - SLVT share
      - 28% of cells
-     - 5.46% of 37,580
-     - run-06 layout, own check
+     - 4.33% of 37,672
+     - run-08 layout, own check
    * - Static IR drop
      - 3% per rail
-     - 1.32% (VDD), 1.26% (VSS)
-     - run-06, sign-off
+     - 1.31% (VDD), 1.27% (VSS)
+     - run-08, sign-off
    * - Free height per macro column
-     - 30 um
-     - 27.9 um, open
-     - run-06 layout, own check
+     - 22 um, derived above
+     - 27.9 um, met
+     - run-08 layout, own check
    * - Utilization at the floorplan
      - 52%
      - 51.8%
      - run-02
+   * - Utilization after placement
+     - 45 to 60%, the floorplan check
+     - 57.4%
+     - run-08 layout, own check
+
+The hold buffers are 621 cells of 50.43 um², 8 of them added by the timing ECO
+round of run-08, which also resized one cell. The worst hold path at FF in
+``func`` runs from ``apb_pwdata[14]`` to its APB register, and in ``shift`` it
+is a scan path inside a complex multiplier.
 
 
 RTL freeze
@@ -942,38 +967,100 @@ check took 45 s and 91 s. Eight are caught by the bench runs that the review
 names, and the two that no simulation can see by the output-flop and shift
 hold-path checks on the synthesized netlist.
 
-The final layout is that of run-06, on which the sign-off command gave SIGNOFF
-PASS with 28 checks passed and 6 not applicable. The testbench passed all
-twelve runs on the RTL, and on the synthesized and the final netlist from
-three random start states and from all ones. Coverage was 100% of lines and of
-branches. Mutation caught 29 of 30 mutants and 19 of 20 control mutants. The
-survivor of both sets inverted the write clock of one gain table, so that the
-macro took the write at the rising ``pclk`` edge instead of the falling one,
-which the zero-delay simulation of that time could not see. The final netlist
-was proved equal to the synthesized one. Against the RTL, 86 of 15,108 compare
-points rest on 64 random runs of 20,000 cycles instead of a proof.
+On the run-06 layout mutation caught 29 of 30 mutants and 19 of 20 control
+mutants. The survivor of both sets inverted the write clock of one gain table,
+so that the macro took the write at the rising ``pclk`` edge instead of the
+falling one, which the zero-delay simulation of that time could not see. With
+the model's write timing check above, the inverted write clock changes the
+write inputs on the write edge itself and fails the first table write.
 
-With the two commit landings, the two clears of each reset, the reset sweep
-and the model's write timing check above, the sign-off's function checks
-(``--only lock,design,bench,coverage,mutants``) pass with 100% of lines and
-branches covered and catch 30 of 30 mutants and 20 of 20 control mutants. The inverted
-write clock now changes the write inputs on the write edge itself and fails the
-first table write. Its gate-level check (``--only gatesim``) passed all twelve
-runs on a synthesized and a final netlist rebuilt from the same sources as
-run-06, from three random start states and from all ones (24 of 24).
+The final layout is that of run-08. It is the placement of run-07, routed with
+the flow's hold margin at 13 ps and then passed through the timing ECO round,
+which added 8 hold buffers and resized one cell. The whole sign-off of this
+layout gave SIGNOFF PASS, with 29 checks passed and 5 not applicable (frozen,
+antenna, rebuilt, levels and record). Its results are below.
 
-The project's own checks (``make checks``) also ran on the run-06 layout. The
-clock tree, the ``scan_clk`` reach (4,619 of 4,619 scan flops), the offset
-list, the trap loop, the hold-buffer share, the SLVT share, the scan shift
-through all 16 chains and the four-state simulation after reset pass. The
-floorplan check passes on every target but one. Each macro column keeps
-27.9 um of free height against the 30 um of the plan, and that target stands
-open in ``signoff/pending``. The block is therefore not signed off in full,
-although the sign-off command passes.
+.. list-table:: Sign-off of the final layout (run-08)
+   :header-rows: 1
+   :widths: 24 76
 
-The four-state simulation runs on the RTL and, since run-06, on the final
-netlist as well, from X with the kit's cell models and no timing, as
-``four_state_netlist`` in ``make checks``. On the rebuild of the run-06 layout
-named above, no control output was unknown after reset in 260 ``clk_dpd`` and
-26 ``pclk`` cycles, and every other check of ``make checks`` gave the same
-figures as on run-06.
+   * - Check
+     - Result
+   * - Testbench
+     - All twelve runs pass on the RTL. ``workload`` gives 16 cycles of
+       latency and 2.0 samples per clock. The commit landings and the reset
+       clears give the counts stated above.
+   * - Gate level
+     - All twelve runs pass on the synthesized and the final netlist, from
+       three random start states and from all ones (24 of 24)
+   * - Coverage
+     - 100% of lines (165 of 165) and of branches (52 of 52)
+   * - Mutants
+     - 30 of 30 caught, one more proved equivalent. 20 of 20 control mutants
+       caught.
+   * - Planted faults
+     - 10 of 10 caught in 107.6 s, eight by the bench runs and two by the
+       output-flop and shift hold-path checks
+   * - Equivalence, final netlist to synthesized
+     - Proved at 99 of 99 outputs, for the next state, clock and reset of
+       4,619 of 4,619 registers and at 1,152 of 1,152 macro inputs
+   * - Equivalence, final netlist to RTL
+     - Proved at 99 of 99 outputs and for the next state of 4,534 of 4,619
+       registers. 85 of 15,108 compare points rest on 64 random runs of
+       20,000 cycles, which found no difference.
+
+Both equivalence checks hold ``scan_en`` and ``test_mode`` at 0, so the 16
+scan outputs are not compared there. The scan shift simulation below covers
+the chains.
+
+The project's own checks (``make checks``) ran on the same layout. These pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Result on run-08
+   * - Floorplan
+     - Every target met, with 57.4% utilization, 27.9 um free in each macro
+       column against 22 um and chains of 145 to 299 flops
+   * - Offset list
+     - 8 sinks within 1 ps of the layout
+   * - Clock tree
+     - Passes in ``func`` and ``shift`` at SS and FF, worst insertion 280.1
+       ps and worst skew 22.2 ps. ``scan_clk`` reaches 4,619 of 4,619 scan
+       flops.
+   * - Hold buffers
+     - 0.93% of the standard-cell area
+   * - SLVT share
+     - 4.33% of 37,672 cells
+   * - Trap loop
+     - Slack 71.4 ps in one cycle at SS
+   * - Scan shift
+     - 16 chains of 145 to 299 flops shift and read back over 395 cycles
+   * - Four-state simulation
+     - No control output unknown over 260 ``clk_dpd`` and 26 ``pclk`` cycles
+       after reset, on the RTL and on the final netlist
+   * - Output flops
+     - 65 of 65 output bits come straight from a flop
+   * - Shift hold paths
+     - Of 5,755 register data pins in ``shift`` at FF, 5,303 are timed for
+       hold, 449 are held constant and 3 are fed by a reset pin. None is
+       untimed.
+
+The Liberty model check stays open. At every data port but eight, the models
+match the flat block within 1.7 ps in both modes at SS and FF. The eight stand
+open in ``signoff/pending``. The two reset pins are timed 89 to 222 ps better
+by the models, because the block bounds the reset wire by a maximum delay that
+ignores clock latency and no Liberty arc can carry such a bound. The six APB
+ports ``apb_pwrite``, ``apb_penable``, ``apb_paddr[2]``, ``apb_pwdata[4]``,
+``apb_pwdata[11]`` and ``apb_pwdata[12]`` differ by 2.0 to 7.5 ps. On run-06
+the router's own timer gave the flat block the models' figures at such ports,
+so we take the difference to lie between that timer and OpenSTA. Every model
+errs on the safe side there except at ``apb_penable`` in ``shift`` at SS, where
+it gives 4.1 ps more setup slack than the flat block. The block is therefore
+not signed off in full, although the sign-off command passes.
+
+The four-state simulation runs from X with the kit's cell models and no
+timing, on the RTL and, since run-06, on the final netlist as well
+(``four_state_netlist`` in ``make checks``).
