@@ -7,8 +7,15 @@ per transmit path, and the copies are abutted north to south. Samples come in
 on the west edge and leave on the east edge, and APB, clocks, resets and test
 pins sit on the west edge as well. The ports and registers are specified in
 the Raffia-DPD interface, and the design and its measured figures in the
-Raffia-DPD specification. Every figure on this page comes from the final
-layout, run-06.
+Raffia-DPD specification.
+
+Every figure on this page comes from the final layout, run-08. That is the
+flow's layout after one timing ECO round on the routed database (see Timing
+ECO below). The figures were read from the whole sign-off of run-08, from the
+project's own checks (``make checks``) and the hand-off views of the same
+layout, and from its DEF. Figures that pass through the gain table macros rest
+on the macro's typical-only timing view or on its assumed power, and are
+estimates.
 
 
 Views
@@ -16,102 +23,124 @@ Views
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/views/``, together with ``views_notes.rst``, which says how each view
-is made and which figures are estimates.
+is made and which figures are estimates. By default the final layout is the
+timing ECO's (``FINAL_LAYOUT=eco``), which sign-off reads too.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - File
-     - Content
+     - Content and how it is made
    * - ``raffia_dpd.gds``
-     - Layout. The kit has no layout for the gain table macro, so the eight
-       macros are empty cells named ``fakeregfile_64x64``.
+     - Layout, the ECO round's GDS. The kit has no layout for the gain table
+       macro, so the eight macros are empty cells named
+       ``fakeregfile_64x64``.
    * - ``raffia_dpd.lef``
      - Abstract with the outline, the signal pins, the M9 supply straps as the
-       ``VDD`` and ``VSS`` pins, and M1 to M8 blocked over the whole outline
+       ``VDD`` and ``VSS`` pins, and M1 to M8 blocked over the whole outline.
+       Written from the final database by ``flow/abstract_lef.tcl``.
    * - ``raffia_dpd_func_ss.lib``, ``raffia_dpd_func_ff.lib``,
        ``raffia_dpd_shift_ss.lib``, ``raffia_dpd_shift_ff.lib``
-     - Timing models of the final layout, one for each mode at each corner
+     - Timing models, one for each mode at each corner, written by
+       ``flow/timing_model.tcl`` from the final layout and its parasitics
    * - ``raffia_dpd.v``
      - Final netlist, with the scan chains stitched
    * - ``raffia_dpd.spef``
-     - Extracted parasitics. The kit has one set of RC rules, so this one
-       extraction serves both corners.
+     - Extraction of the final layout by the ECO round. The kit has one set of
+       RC rules, so this one extraction serves both corners.
    * - ``raffia_dpd_func_ss.sdc``, ``raffia_dpd_func_ff.sdc``,
        ``raffia_dpd_shift_ss.sdc``, ``raffia_dpd_shift_ff.sdc``
-     - Sign-off constraints of each mode at each corner, standalone
+     - Sign-off constraints of each mode at each corner, standalone. The clock
+       arrivals in them are measured on the final layout by
+       ``flow/port_arrivals.tcl``, and ``flow/inline_sdc.py`` writes the files.
    * - ``clock_offsets.csv``
-     - Scheduled clock offsets, each sink with its offset and reason
+     - Scheduled clock offsets, each sink with its offset and reason. Measured
+       by ``flow/clock_offsets.tcl`` and copied from ``flow/clock_offsets.csv``
+       once the measurement agrees with it within 1 ps.
 
 
 Outline and pins
 ----------------
 
 The die is 232.2 × 58.05 um with its origin at the south-west corner, and the
-core stands 1.08 um inside it on every side. The block was built and checked
-in R0. In MX the pins stay on the west and east edges and the M9 straps keep
-their x, while a mirror about the north-south axis would put the pins on the
-wrong edges.
+core stands 1.08 um inside it on every side (230.04 × 55.89 um). The block was
+built and checked in R0. In MX the pins stay on the west and east edges and the
+M9 straps keep their x, while a mirror about the north-south axis would put the
+pins on the wrong edges.
 
-All signal pins are on M4 except ``dac_valid``, which is on M6. They sit in
-groups at the heights below, measured from the south edge to the lower edge of
-each pin.
+The north and south edges carry no signal pin. They abut the DPD blocks of the
+neighbouring transmit paths. The abstract blocks M1 to M8 over the whole
+outline, so the chip routes no signal across the block and meets it only at
+its pins. On M9 it gives only the supply straps, which the neighbours share
+(see Supplies).
+
+All 250 signal pins are on M4, each 0.084 um deep and 0.024 um high, 185 on
+the west edge and 65 on the east edge. Within a group they sit every 0.096 um.
+The table gives the height of the lower edge of each pin above the south edge,
+as the final DEF places them. The abstract places every pin at the same
+rectangle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 16 32
+   :widths: 36 10 8 12 34
 
    * - Pins
      - Edge
+     - Layer
      - Count
      - Height (um)
    * - ``cfr_valid``, ``cfr_i0``, ``cfr_q0``
      - West
+     - M4
      - 33
      - 40.70 to 43.78
    * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_pwdata``
      - West
+     - M4
      - 47
      - 31.97 to 36.38
    * - ``scan_clk``, ``pclk``, ``clk_dpd``
      - West
+     - M4
      - 3
      - 30.00, 28.99, 28.03
    * - ``rst_dpd_n``, ``presetn``, ``test_mode``, ``scan_en``
      - West
+     - M4
      - 4
      - 24.38 to 24.67
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - West
+     - M4
      - 34
      - 19.78 to 22.94
    * - ``scan_in``, ``scan_out``
      - West
+     - M4
      - 32
      - 16.70 to 19.68
    * - ``cfr_i1``, ``cfr_q1``
      - West
+     - M4
      - 32
-     - 1.15 to 4.13
+     - 8.54 to 11.52
    * - ``dac_i0``, ``dac_q0``
      - East
+     - M4
      - 32
      - 52.13 to 55.10
    * - ``dac_valid``
      - East
+     - M4
      - 1
-     - 27.90
+     - 30.14
    * - ``dac_i1``, ``dac_q1``
      - East
+     - M4
      - 32
      - 2.98 to 5.95
-
-The north and south edges carry no signal pin. They abut the DPD blocks of the
-neighbouring transmit paths. The abstract blocks M1 to M8 over the whole
-outline, so the chip routes no signal across the block and meets it only at
-its pins. On M9 it gives only the supply straps, which the neighbours share.
 
 
 Supplies
@@ -119,7 +148,8 @@ Supplies
 
 VDD and VSS come in on M9 straps of 1.6 um that run the whole height of the
 block, from the south edge to the north edge. Each net has 21 of them, every
-10.8 um, and the straps of the two nets alternate 5.4 um apart.
+10.8 um, and the straps of the two nets alternate 5.4 um apart. The positions
+below are read from the final DEF and agree with the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -133,22 +163,28 @@ block, from the south edge to the north edge. Each net has 21 of them, every
      - 4.28 + 10.8\ *k*, for *k* = 0 to 20
 
 Every copy has its straps at the same x, so copies stacked at the same x share
-continuous straps with their north and south neighbours. The M8 straps also end
-on the west and east edges, but the IR drop was measured with the supplies on
-the M9 pins alone, so the abstract gives M8 as an obstruction and the chip
-connects at M9.
+continuous straps with their north and south neighbours. In the DEF each strap
+is a pin of three shapes, the whole strap and a 40 nm stub on the north and on
+the south edge, while the abstract gives one rectangle for each strap. The M8
+straps (1.6 um, five for each net, VDD at 7.68 + 10.8\ *k* um and VSS at 2.28 +
+10.8\ *k* um from the south edge) also end on the west and east edges as 40 nm
+pin stubs. The IR drop was measured with the supplies on the M9 pins alone, so
+the abstract gives M8 as an obstruction and the chip connects at M9.
 
-The sustained workload at 1.0 GHz drew 51.2 mW at TT, of which 40.7 mW is
-counted in the eight macros and 1.07 mW is leakage. The macro's power comes
-only from its Liberty and the 2.0 mW that the requirement assumes for each, so
-the power and the IR drop are estimates. The static drop, measured from the
-block's own M9 pins (the 21 straps of each net, one pin shape each in the
-abstract), was 1.32% on VDD (9.21 mV at 0.7 V) and 1.26% on VSS (8.85 mV).
+The bench's sustained workload at 1.0 GHz (7,940 ns) drew 51.2 mW at TT, of
+which 40.7 mW is counted in the eight macros, 1.97 mW in the clock network and
+1.07 mW is leakage. The macro's power comes only from its Liberty and the
+2.0 mW that the requirement assumes for each, so the power and the IR drop are
+estimates. The activity comes from a simulation without cell delays, so glitch
+power is left out.
 
-The drops of the chip grid and of the block add, and the requirement shares
-the 3% between the two levels. The block's own sign-off limit is the whole 3%,
-so the split is settled at the chip. With the measured 1.32%, the chip grid
-may drop about 1.68% (11.8 mV) on the way to the block's M9 pins.
+The static drop was measured with ideal supplies on the block's own M9 pins,
+the 21 straps of each net. It was 1.31% on VDD (9.17 mV of 0.7 V, worst at the
+macro of branch 0, lane 1) and 1.27% on VSS (8.86 mV). The drops of the chip
+grid and of the block add, and the requirement shares the 3% between the two
+levels. The block's own sign-off limit is the whole 3%, so the split is settled
+at the chip. With the measured 1.31%, the chip grid may drop about 1.69%
+(11.8 mV) on the way to the block's M9 pins.
 
 
 Clocks
@@ -166,36 +202,65 @@ Clocks
    * - ``clk_dpd``
      - 1.0 ns
      - 4,474 flops, 8 macro ``rclk`` pins
-     - 257.4
-     - 160.8
+     - 248.6
+     - 154.6
    * - ``pclk``
      - 10 ns
      - 145 flops, 8 macro ``wclk`` pins (inverted)
-     - 185.9
-     - 106.5
+     - 175.9
+     - 99.6
    * - ``scan_clk``
      - 10 ns
-     - Every flop, in ``shift`` only
-     - 258.0
-     - 160.2
+     - Every flop (4,619), in ``shift`` only
+     - 249.0
+     - 154.0
 
-The arrivals are the sign-off's means at the registers, from the clock pins.
-The chip's clock tree can take them as the insertion delay of the block's
-clock pins, so that the block's registers line up with the registers that they
-talk to outside (crest-factor reduction and the DAC transport on ``clk_dpd``,
-the control fabric on ``pclk``). ``clk_dpd`` and ``pclk`` are asynchronous to
-each other, and the block crosses between them only through its commit
-handshake and reset synchronizers.
+The arrivals are sign-off's mean clock arrivals, counted from the clock pins,
+over the registers at the ports (158 registers on ``clk_dpd``, 104 on ``pclk``,
+and every flop for ``scan_clk``). The chip's clock tree can take them as the
+insertion delay of the block's clock pins, so that the block's registers line
+up with the registers that they talk to outside (crest-factor reduction and the
+DAC transport on ``clk_dpd``, the control fabric on ``pclk``). ``clk_dpd`` and
+``pclk`` are asynchronous to each other, and the block crosses between them
+only through its commit handshake and reset synchronizers.
+
+The project's clock tree check gives the insertion delay and the skew of the
+balanced sinks, which stay well inside the 350 ps and 80 ps of the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Clock
+     - Mode
+     - Insertion and skew at SS (ps)
+     - Insertion and skew at FF (ps)
+   * - ``clk_dpd``
+     - ``func``
+     - 275.9, 15.4
+     - 171.9, 14.0
+   * - ``pclk``
+     - ``func``
+     - 194.7, 11.6
+     - 110.1, 6.5
+   * - ``scan_clk``
+     - ``shift``
+     - 280.1, 19.4
+     - 171.4, 22.2
 
 Just inside its pin each functional clock passes a root mux, which selects
 ``scan_clk`` while ``test_mode`` is 1, so ``scan_clk`` never runs together with
-the functional clocks. The tree below the mux is built of buffers, without
-inverters.
+the functional clocks. The tree below the mux is built of buffers and clock
+gates. Its only inverters are the eight in front of the macro ``wclk`` pins.
 
-The eight macro ``rclk`` pins are scheduled early, by 16 to 66 ps against the
-register mean in ``func`` at SS. ``clock_offsets.csv`` lists each one with its
-offset and reason. The offsets lie inside the block and ask nothing of the
-chip.
+The eight macro ``rclk`` pins are scheduled early, by 15 to 69 ps against the
+mean arrival of the ``clk_dpd`` registers in ``func`` at SS.
+``clock_offsets.csv`` lists each one with its offset and reason, and the clock
+tree check measured every one within 0.5 ps of the list. At FF the same pins
+come 6 to 41 ps early. The offsets lie inside the block and ask nothing of the
+chip. Their reasons rest on the macro's read timing and are estimates, while
+the offsets themselves are measured clock arrivals.
 
 
 Resets
@@ -225,16 +290,43 @@ reset is asserted, at power-up too, where both resets must be asserted for at
 least their minimum length. ``apb_pready`` is 0 while the ``pclk`` domain is in
 reset. The path from each reset pin to the first stage of its synchronizers is
 bounded to 1 ns in the block's constraints, without a hold check. What each
-reset does is given in the Raffia-DPD interface, section Resets.
+reset does, and why the minimum lengths are what they are, is given in the
+Raffia-DPD interface, section Resets.
 
 
-Test
-----
+Modes and test
+--------------
+
+The block is signed off in two modes, and ``test_mode`` and ``scan_en`` are
+the only pins that choose between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_dpd`` and ``pclk``. ``scan_clk`` is not used.
+   * - ``shift``
+     - 1
+     - 1 while shifting
+     - ``scan_clk`` clocks both domains through the root muxes
 
 ``test_mode`` is static, 0 in functional operation and 1 in scan. While it is
-1, ``scan_clk`` clocks both domains and both internal resets are held
-inactive. ``scan_en`` selects shift and also opens every clock gate. There are
-16 chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+1, both internal resets are held inactive. ``scan_en`` selects shift and also
+opens every clock gate. In ``func`` the constraints hold both pins at 0 by case
+analysis. In ``shift`` they set only ``test_mode`` to 1 and leave ``scan_en``
+free, so that the timer covers every path under ``scan_clk`` with either value.
+
+There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. We traced
+each one through the final netlist, from its ``scan_in`` pin along the scan
+inputs of its flops to its ``scan_out`` pin, and the project's scan shift
+simulation gives the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -260,20 +352,92 @@ inactive. ``scan_en`` selects shift and also opens every clock gate. There are
 The scan flops (SDFH) have only an inverted output, so a chain inverts at
 every flop. Counting from ``scan_in``, flop *k* of a chain holds the shifted
 value inverted *k* - 1 times. The order of the flops is in the final netlist.
-A simulation of the run-06 layout shifted every chain through and read it back
-over 395 cycles. ``scan_en`` drives its own buffer tree inside the block, of 1
-root, 5 middle and 206 leaf buffers.
+Chain 15 holds the APB registers and the ``presetn`` synchronizer of the
+``pclk`` domain.
+
+A scan test runs in this order:
+
+1. Set ``test_mode`` to 1. ``scan_clk`` then reaches both domains and the
+   internal resets are held off.
+2. Set ``scan_en`` to 1 and shift with ``scan_clk`` at 100 MHz or slower. The
+   longest chain fills in 299 cycles.
+3. After the test, set ``scan_en`` and ``test_mode`` to 0, run both functional
+   clocks, apply both resets for at least their minimum length, and load the
+   tables and lags again.
+
+The project's scan shift simulation on the run-08 netlist shifted every chain
+through and read it back over 395 cycles. ``scan_en`` drives its own buffer
+tree inside the block. The stitching built it of 1 root, 5 middle and 208 leaf
+buffers. In the final netlist these are all still in place, and the flow's
+repair steps have added 38 buffers and 13 pairs of inverters to it, so that 278
+cells drive the ``SE`` pins of the 4,619 scan flops and 76 clock gates.
 
 The macros are in no chain. Their write enables are scan flops, so a shift
-writes arbitrary data into the tables. After scan, both resets are applied and
-the tables and lags are loaded again.
+writes arbitrary data into the tables, which is why step 3 loads them again.
+
+
+Offsets
+-------
+
+``clock_offsets.csv`` is the list of the scheduled clock offsets. It holds the
+eight macro read clocks, each against the mean arrival of the ``clk_dpd``
+registers in ``func`` at SS. Each one moves slack from the address stage (E7 to
+E8) into the read-data stage (E8 to E9) and eases the macro hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Branch
+     - Lane
+     - Offset, listed (ps)
+     - Offset at FF, measured (ps)
+   * - 0
+     - 0
+     - -18
+     - -9.0
+   * - 0
+     - 1
+     - -15
+     - -6.2
+   * - 1
+     - 0
+     - -18
+     - -7.4
+   * - 1
+     - 1
+     - -69
+     - -41.3
+   * - 2
+     - 0
+     - -19
+     - -8.6
+   * - 2
+     - 1
+     - -37
+     - -23.3
+   * - 3
+     - 0
+     - -37
+     - -22.1
+   * - 3
+     - 1
+     - -36
+     - -20.9
+
+The sink of each row is
+``u_datapath.g_branch[b].g_lane[l].u_table.u_macro/rclk``. The FF column is
+from the clock tree check in ``func`` at FF. The macro write clocks take the
+falling ``pclk`` edge through the wrapper's inversion and are balanced with the
+``pclk`` registers, so the list leaves them out.
 
 
 Constraints at the top
 ----------------------
 
-The two SDC files are the constraints that the block was signed off with. A
-chip constraint on the block's ports should give the same budgets.
+The two SDC files of the repository are the constraints that the block was
+signed off with. A chip constraint on the block's ports should give the same
+budgets.
 
 .. list-table::
    :header-rows: 1
@@ -319,10 +483,10 @@ The delays count from the mean clock arrival at the block's registers, not from
 the clock pin, so the block's insertion delay cancels out of them. Sign-off
 takes a register of mean latency as the reference pin of each delay. The SDC
 files of the views give each delay against the clock at the block's pin
-instead, with that register's late arrival added to a ``-max`` delay and its
-early arrival to a ``-min`` delay, so they read alone. The arrivals differ by
-corner, so each mode has a file for each corner. These are the arrivals of
-run-06, in ps.
+instead, so they read alone. A ``-max`` input delay adds that register's late
+arrival and a ``-min`` input delay its early arrival, while the output delays
+subtract them. The arrivals differ by corner, so each mode has a file for each
+corner. These are the arrivals of run-08, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -334,28 +498,29 @@ run-06, in ps.
      - FF, late and early
    * - ``clk_dpd``
      - ``func``
-     - 279.4, 235.0
-     - 172.2, 147.3
+     - 269.8, 226.0
+     - 165.4, 141.6
    * - ``pclk``
      - ``func``
-     - 201.2, 168.0
-     - 114.5, 96.7
+     - 193.1, 160.2
+     - 108.4, 91.2
    * - ``scan_clk``
      - ``shift``
-     - 279.9, 235.9
-     - 171.3, 147.2
+     - 270.0, 226.9
+     - 164.7, 141.2
 
-Timed flat with the final netlist and SPEF, the SDC files of run-06 gave every
-port the slack of sign-off's own constraints within 0.001 ps. Every clock has 30 ps of setup and
-8 ps of hold uncertainty. The derate is 5% on cells and wires and 10% on the
-macro arcs. The ``func`` mode sets ``test_mode`` and ``scan_en`` to 0 by case
-analysis, and the ``shift`` mode sets only ``test_mode``, to 1.
+Timed flat with the final netlist and SPEF, the SDC files of run-08 gave every
+port the slack of sign-off's own constraints within 0.001 ps, over 468 checks
+in each mode and corner. Every clock has 30 ps of setup and 8 ps of hold
+uncertainty. The derate is 5% on cells and wires and 10% on the macro arcs.
 
 Besides the reset pins, the only timing exceptions are inside the block, on the
 commit handshake. The request, the acknowledge and the committed word are each
 bounded to one ``clk_dpd`` period and have no hold check. A flat timing run of
 the chip on the final netlist and SPEF keeps these, with the block's instance
-path in front of their pin names.
+path in front of their pin names. Around a ``func`` model the three inner pin
+patterns of these exceptions find nothing, and the timer leaves their six
+exceptions out, which changes no port path.
 
 The Liberty models were written from the final layout and its parasitics, one
 mode and one corner at a time and without the ports' driving cells, because a
@@ -367,39 +532,46 @@ cell as well.
 
 The project's check of the models (``make check-timing_models``) puts each one
 into a one-cell netlist and compares the worst setup and hold slack of every
-data port with the flat block's, both with the same SDC file. On run-06 the
+data port with the flat block's, both with the same SDC file. On run-08 the
 largest differences were these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 16 20 64
 
    * - Model
      - Without the listed ports
      - Listed ports
    * - ``func`` SS
-     - 1.78 ps
-     - reset pins +162 and +226 ps, ``apb_pwrite`` hold -5.6 ps
+     - 1.65 ps
+     - ``rst_dpd_n`` +214.8 ps, ``presetn`` +154.6 ps, ``apb_pwrite`` hold
+       -7.5 ps, ``apb_paddr[2]`` setup -4.3 ps
    * - ``func`` FF
-     - 1.67 ps
-     - reset pins +95 and +146 ps, ``apb_pwrite`` hold -3.7 ps,
-       ``apb_pwdata[4]`` setup -2.7 ps
-   * - ``shift`` SS
-     - 1.83 ps
-     - reset pins +226 ps, ``apb_pwrite`` hold -5.6 ps, ``apb_penable`` setup
-       +3.9 ps
-   * - ``shift`` FF
      - 1.63 ps
-     - reset pins +132 and +146 ps, ``apb_pwrite`` hold -3.6 ps,
-       ``apb_pwdata[4]`` setup -2.7 ps
+     - ``rst_dpd_n`` +137.3 ps, ``presetn`` +88.9 ps, ``apb_pwrite`` hold
+       -3.7 ps, setup at ``apb_pwdata[4]`` -3.0 ps, ``apb_pwdata[12]``
+       -2.8 ps, ``apb_paddr[2]`` -2.7 ps and ``apb_pwdata[11]`` -2.1 ps
+   * - ``shift`` SS
+     - 1.69 ps
+     - ``presetn`` +221.8 ps, ``rst_dpd_n`` +214.7 ps, ``apb_pwrite`` hold
+       -7.5 ps, setup at ``apb_paddr[2]`` -4.1 ps, ``apb_penable`` +4.1 ps
+       and ``apb_pwdata[11]`` -2.0 ps
+   * - ``shift`` FF
+     - 1.67 ps
+     - ``rst_dpd_n`` +137.1 ps, ``presetn`` +127.6 ps, ``apb_pwrite`` hold
+       -3.7 ps, setup at ``apb_pwdata[4]`` -3.0 ps, ``apb_pwdata[12]``
+       -2.7 ps, ``apb_paddr[2]`` -2.7 ps and ``apb_pwdata[11]`` -2.1 ps
 
 A positive difference means the model shows more slack than the flat block.
 The reset pins are bounded by ``set_max_delay -ignore_clock_latency``, which no
 Liberty arc can carry. The model counts from the clock pin and so takes the
 clock tree's latency as margin, and a chip that bounds its reset wires in the
-same way should time them on the netlist. At the three APB ports the router's
-own timer gives the flat block the model's figure, so those differences lie
-between its timer and OpenSTA. All five ports stand as open items in
+same way should time them on the netlist. The six APB ports differ by 2.0 to
+7.5 ps. All but ``apb_penable`` in the ``shift`` model at SS err on the safe
+side. On run-06 the router's own timer gave the flat block the model's figure
+at ``apb_pwrite``, ``apb_penable`` and ``apb_pwdata[4]``, so those differences
+lie between its timer and OpenSTA. For the other three ports that comparison
+was not made on run-08. All eight ports stand as open items in
 ``signoff/pending``.
 
 
@@ -415,13 +587,13 @@ without touching the function, or a functional ECO, which changes the logic.
 Timing ECO
 ~~~~~~~~~~
 
-``make eco`` runs one round of ``flow/eco.tcl`` on the flow's final database
+``make eco`` runs ``flow/eco.tcl`` on the flow's final database
 (``6_final.odb``) and the flow's extraction of it. It writes a new database,
 DEF, netlist, SPEF and GDS into ``build/flow/results/asap7/raffia_dpd/eco/``.
 We start from ``6_final.odb`` rather than ``5_route.odb`` because it is the
 database that the views and sign-off read, with every supply pin connected,
 and the flow's SPEF was extracted from it. A round that changes nothing
-therefore gives back the signed-off files.
+therefore gives back the flow's files.
 
 The round runs these steps:
 
@@ -430,9 +602,10 @@ The round runs these steps:
    flow's constraints, and reports the slack at both corners and the slew,
    capacitance and fanout violations.
 2. It removes the fill, opens an incremental global route and runs the flow's
-   design and timing repair with the flow's margins, 0 ps for setup and 10 ps
+   design and timing repair with the flow's margins, 0 ps for setup and 13 ps
    for hold. The repair sizes cells and inserts buffers, and only the ends that
-   miss a margin are repaired.
+   miss a margin are repaired. While any end still misses setup after that,
+   the setup repair runs again, at most twice more.
 3. The cells that the repair added, resized or moved are legalized while every
    other cell is locked. The wires of every net whose pins changed or moved are
    removed, and the incremental global route and the detailed router wire those
@@ -447,13 +620,21 @@ and fails while anything misses. When it changed nothing, ``make eco`` also
 compares its DEF, netlist, SPEF and GDS with the flow's, leaving out only the
 writer's lines and the GDS time stamps, and fails on any difference.
 
-``make eco-planted`` shows the round at work on a copy of the final database
-with a deliberate violation (``tests/cases/eco/plant_violation.tcl``). The copy
-moves the cells of the latest path at SS to RVT and those of six early paths at
-FF to SLVT. A flavour has the footprint and pins of the cell it replaces, so
-the copy keeps its wires and the flow's extraction.
+On run-08 the round changed the layout. After the flow's own extraction, hold
+at FF stood at +11.0 ps against the flow's 13 ps margin, although no end missed
+zero. The round added 8 hold buffers, resized 1 cell and rerouted 18 nets, and
+the router finished with 0 violations. A second round on the ECO's own layout
+changed nothing.
 
-.. list-table:: Timing ECO rounds, slack from the flow's constraints (ps)
+``make eco-planted`` shows the round at work on a copy of the flow's final
+database with a deliberate violation (``tests/cases/eco/plant_violation.tcl``).
+The copy moves the cells of the latest path at SS to RVT and those of six early
+paths at FF to SLVT, 41 cells in all. A flavour has the footprint and pins of
+the cell it replaces, so the copy keeps its wires and the flow's extraction.
+On that copy the first setup repair brought setup at SS from -347.6 ps to
+-177.6 ps, with 5 ends still missing, and the second setup round closed it.
+
+.. list-table:: Timing ECO rounds on run-08, slack by the flow's constraints (ps)
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -461,21 +642,27 @@ the copy keeps its wires and the flow's extraction.
      - Setup at SS
      - Hold at FF
      - Changes
-   * - run-06, ``make eco``
-     - +27.3 before and after
-     - +10.4 before and after
-     - None, and the four outputs equal the flow's in content
-   * - Planted copy of run-06, ``make eco-planted``
-     - -78.8 (4 ends) before, +15.0 after
-     - -1.1 (2 ends) before, +10.4 after
-     - 5 hold buffers added, 4 cells resized, 13 nets rerouted, 0 router
+   * - Flow's layout, ``make eco``
+     - +34.1 before and after
+     - +11.0 before, +13.1 after
+     - 8 hold buffers added, 1 cell resized, 18 nets rerouted, 0 router
+       violations
+   * - ECO's layout, second round
+     - +34.1 before and after
+     - +13.1 before and after
+     - None
+   * - Planted copy, ``make eco-planted``
+     - -347.6 (9 ends) before, +0.7 after
+     - +1.1 before, +13.1 after
+     - 13 hold buffers added, 19 cells resized, 54 nets rerouted, 0 router
        violations
 
-Both rounds took about 20 s on 4 threads, GDS and comparison included. The
-flow's constraints leave ``scan_en`` free, so these slacks are not sign-off's.
-``make views FINAL_LAYOUT=eco`` and ``make checks FINAL_LAYOUT=eco`` take the
-views and the project's own checks from the ECO's layout. Sign-off reads the
-layout that its configuration names under ``[files]``.
+The flow's constraints leave ``scan_en`` free, so these slacks are not
+sign-off's. Sign-off on the ECO's layout gave +46.2 ps of setup at SS and
++12.0 ps of hold at FF. ``make views`` and ``make checks`` take the ECO's
+layout by default, and ``FINAL_LAYOUT=base`` gives the flow's layout for a
+comparison. Sign-off reads the layout that its configuration names under
+``[files]``, which is the ECO's.
 
 The round only sizes and buffers, and the legalizer moves only the cells that
 the repair changed. A miss that needs other cells moved or the clock tree
@@ -500,7 +687,7 @@ into a copy of the routed database, back to the registers and ports that feed
 it, and the gates that no longer drive anything are removed. The block holds no
 spare cells. Spares would be placed by the flow after global placement, which
 changes the frozen layout, so the new gates take free sites near their loads
-instead (cells, taps and macros fill 57.5% of the core in run-06). The timing
+instead (cells, taps and macros fill 57.4% of the core in run-08). The timing
 round above then legalizes and routes them and mends the timing.
 
 The ECO has its own sign-off configuration in ``signoff/``. It includes the
@@ -516,27 +703,37 @@ for what the change must reach.
 Open items
 ----------
 
-The sign-off command passed on the run-06 layout, with 28 checks passed and
-6 not applicable. The block is not signed off in full, because one target of
-the project's own floorplan check stands open. Each macro column keeps
-27.9 um of free height against the 30 um of the plan. The core height follows
-from the required 52% utilization and 4:1 outline, and routing and DRC pass
-with it (see the Raffia-DPD design review, DR-20).
+The whole sign-off passed on the run-08 layout, with 29 checks passed. Five
+were not applicable: ``frozen`` (the configuration freezes nothing),
+``antenna`` (the kit has no antenna rules), ``rebuilt``, ``levels`` (one flat
+level) and ``record``. It ran without the command's release option, under
+which nothing may stay open.
 
-Global routing left 66 tracks of overflow before detailed routing, all on M6
-and each edge over by one track. Detailed routing ended with 0 violations, but
-the flow's rule is to start it with no overflow, so this is a weakness of the
-layout (DR-24 in the design review).
+The block is not signed off in full, because one of the project's own checks
+stands open. The Liberty models match the flat block within 2 ps at every data
+port but eight. The two reset pins and six APB ports stand open in
+``signoff/pending``, and their figures are given under Constraints at the top.
+Every other own check passed on run-08, the floorplan check among them, with
+27.9 um of free height in each macro column against the 22 um that the
+Raffia-DPD specification derives.
 
-The Liberty models match the flat block within 2 ps at every data port but
-five. The two reset pins and three APB ports stand open in ``signoff/pending``,
-and their figures are given under Constraints at the top.
+These were not checked, or rest on models rather than measurement:
 
-Some figures rest on models rather than measurement. Timing through the
-macros uses a typical-only view with a 10% derate, and the power and IR drop
-use the assumed macro power. The kit's DRC deck ran on 36 of the die's 144
-windows of 10 um and found no marker beyond the rules that the kit's stock
-blocks break too. The 30,935 markers in those rules were not judged. The kit
-has no LVS deck, so LVS traced the metal and vias to the cell pins without
-extracting devices. DRC and LVS both took the macros as black boxes at their
-LEF pins. The kit has no antenna rules, so no antenna check ran.
+* The kit's DRC deck ran on 36 of the die's 144 windows of 10 um and found no
+  marker beyond the rules that the kit's stock blocks break too. The 30,655
+  markers in those 14 rules were not judged.
+* The kit has no LVS deck, so LVS traced the metal and vias to the cell pins
+  without extracting devices. DRC and LVS both took the macros as black boxes
+  at their LEF pins.
+* The kit has no antenna rules, so sign-off ran no antenna check.
+* Timing through the macros uses a typical-only view with a 10% derate. The
+  macros' own timing and the reasons in the offset list are estimates.
+* The kit has one set of RC rules, so one extraction serves both the slow and
+  the fast corner (36.22 pF of wire at each).
+* The power and the IR drop use the assumed 2.0 mW for each macro, and the
+  power leaves out glitches.
+* Global routing ended with no overflow, but reported 0.4% of the die above
+  what detailed routing can fill, the tightest spot at 108% (x from 70.7 to
+  73.0 um, y from 18.2 to 20.5 um). Detailed routing ended with 0 violations.
+* The offset list gives each offset in ``func`` at SS only. At FF the clock
+  tree check measured the same pins 6 to 41 ps early.
