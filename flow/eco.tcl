@@ -119,7 +119,8 @@ repair_design_helper
 repair_timing_helper {*}$::env(ECO_REPAIR_TIMING_ARGS)
 
 # Setup again while ends miss
-# The hold repair can take back setup slack that the setup repair won.
+# One setup repair can stop short of closing every end (planted run: -347.6 to
+# -177.6 ps in the first round, +0.7 ps after a second).
 for {set round 2} {$round <= 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
   puts [format "eco: repair round %d from setup WNS %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   repair_timing_helper -setup {*}$::env(ECO_REPAIR_TIMING_ARGS)

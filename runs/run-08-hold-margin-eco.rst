@@ -29,9 +29,10 @@ A second round on the ECO's own layout changed nothing
 (``eco: 0 cells added, 0 removed, 0 resized, 0 moved, 0 nets rerouted``).
 On a copy with a planted violation (``make eco-planted``: a critical path moved
 to RVT and the earliest paths to SLVT), one round brought setup from -347.6 ps
-only to -177.6 ps, because the hold repair took back what the setup repair had
-won. The round now repeats setup repair while ends miss, and the planted copy
-ends at +0.7 ps setup and +13.1 ps hold with 0 routing violations.
+only to -177.6 ps: the log shows the setup repair itself ending there, with 5
+ends still missing. The round now repeats setup repair while ends miss, and on
+the planted copy the second setup round reaches +0.7 ps, ending at +13.1 ps
+hold with 0 routing violations.
 
 The whole sign-off of the ECO layout, with ``--record``::
 
@@ -63,7 +64,7 @@ setup WNS at SS / TNS, sign-off      +39.3 / 0   +46.2 / 0 ps
 hold at FF / at SS, sign-off         +10.3/+28.1 +12.0/+32.1 ps
 DRC markers                          0           0
 standard-cell area, um²              5,447.5     5,438.8
-clk_dpd insertion / skew at SS       293.9/26.3  280.1/22.2 ps
+clk_dpd insertion / skew at SS       293.9/26.3  275.9/15.4 ps
 static drop VDD / VSS                1.32/1.26%  1.31/1.27%
 ===================================  ==========  ==========
 
