@@ -99,6 +99,8 @@ def main():
     parser.add_argument("summary", help="the ECO's summary, with its counts of changes")
     parser.add_argument("start", help="results folder of the start layout")
     parser.add_argument("end", help="results folder of the ECO's layout")
+    parser.add_argument("--no-change", action="store_true",
+                        help="the start is closed, so the ECO must change nothing")
     args = parser.parse_args()
 
     try:
@@ -106,6 +108,9 @@ def main():
         total = sum(changes[key] for key in CHANGE_KEYS)
         if total > 0:
             counts = ", ".join(f"{changes[key]} {key.replace('_', ' ')}" for key in CHANGE_KEYS)
+            if args.no_change:
+                print(f"eco_unchanged: FAIL; the start is closed, but the ECO made changes ({counts})")
+                return 1
             print(f"eco_unchanged: PASS; the ECO made changes ({counts}), so its layout is not held to the start")
             return 0
         faults = []

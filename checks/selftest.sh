@@ -85,6 +85,8 @@ expect 0 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$wo
 expect 1 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/moved"
 expect 1 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/shape"
 expect 0 python3 checks/eco_unchanged.py "$eco_cases/summary_changed.txt" "$work/eco/start" "$work/eco/moved"
+expect 1 python3 checks/eco_unchanged.py --no-change "$eco_cases/summary_changed.txt" "$work/eco/start" "$work/eco/moved"
+expect 0 python3 checks/eco_unchanged.py --no-change "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/same"
 expect 2 python3 checks/eco_unchanged.py "$eco_cases/summary_incomplete.txt" "$work/eco/start" "$work/eco/same"
 expect 2 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/missing"
 
