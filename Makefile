@@ -13,6 +13,7 @@ all: views
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
+include tools/eco_closed.mk
 
 # Layout that the views and the own checks read: the timing ECO's (eco), which sign-off reads too,
 # or the flow's final one (base) for a comparison
