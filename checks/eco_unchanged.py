@@ -4,6 +4,7 @@
 import argparse
 import itertools
 import os
+import re
 import struct
 import sys
 
@@ -52,9 +53,38 @@ def content_lines(path, skipped):
         raise CannotRun(str(error))
 
 
+NAME_INDEX = re.compile(r"\*(\d+)\b")
+
+
+def spef_lines(lines):
+    """SPEF lines with each name map index replaced by its name.
+
+    The index that a writer gives a name is a handle, not content: a database written and read
+    again can number the same nets and cells otherwise.
+    """
+    names = {}
+    in_map = False
+    for number, line in lines:
+        words = line.split()
+        if words and words[0] == "*NAME_MAP":
+            in_map = True
+            yield number, line
+            continue
+        if in_map and len(words) == 2 and NAME_INDEX.fullmatch(words[0]):
+            names[words[0][1:]] = words[1]
+            yield number, f"(name map) {words[1]}"
+            continue
+        if in_map and words:
+            in_map = False
+        yield number, NAME_INDEX.sub(lambda match: names.get(match.group(1), match.group(0)), line)
+
+
 def compare_text(start, end):
     skipped = WRITER_LINES[os.path.splitext(start)[1]]
-    pairs = itertools.zip_longest(content_lines(start, skipped), content_lines(end, skipped))
+    first, second = content_lines(start, skipped), content_lines(end, skipped)
+    if start.endswith(".spef"):
+        first, second = spef_lines(first), spef_lines(second)
+    pairs = itertools.zip_longest(first, second)
     for first, second in pairs:
         if first is None or second is None or first[1] != second[1]:
             where = f"line {first[0]} of the start" if first else "the end of the start"

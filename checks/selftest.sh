@@ -84,6 +84,8 @@ python3 "$eco_cases/layouts.py" "$work/eco" || exit 2
 expect 0 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/same"
 expect 1 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/moved"
 expect 1 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/shape"
+expect 0 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/renumbered"
+expect 1 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/parasitic"
 expect 0 python3 checks/eco_unchanged.py "$eco_cases/summary_changed.txt" "$work/eco/start" "$work/eco/moved"
 expect 1 python3 checks/eco_unchanged.py --no-change "$eco_cases/summary_changed.txt" "$work/eco/start" "$work/eco/moved"
 expect 0 python3 checks/eco_unchanged.py --no-change "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/eco/same"

@@ -3,6 +3,8 @@
 
 start holds the layout of a start, same the same content from another writer on another day,
 moved the start with one cell moved in the DEF, and shape the start with one GDS corner moved.
+renumbered is the start with other numbers in the SPEF's name map, and parasitic the start with
+one net's capacitance changed in the SPEF.
 """
 
 import os
@@ -36,7 +38,7 @@ endmodule
 """
 
 
-def spef_text(writer, date):
+def spef_text(writer, date, first=1, load="0.0012"):
     return f"""*SPEF "ieee 1481-1999"
 *DESIGN "tiny"
 *DATE "{date}"
@@ -46,10 +48,16 @@ def spef_text(writer, date):
 *T_UNIT 1 NS
 *C_UNIT 1 PF
 *R_UNIT 1 OHM
-*D_NET middle 0.0012
+
+*NAME_MAP
+*{first} middle
+*{first + 1} u_first
+*{first + 2} u_second
+
+*D_NET *{first} {load}
 *CONN
-*I u_first:Y O
-*I u_second:A I
+*I *{first + 1}:Y O
+*I *{first + 2}:A I
 *END
 """
 
@@ -79,12 +87,12 @@ def gds_bytes(date, corner):
     ])
 
 
-def write_layout(folder, writer, date, cell_x, corner):
+def write_layout(folder, writer, date, cell_x, corner, first=1, load="0.0012"):
     os.makedirs(folder, exist_ok=True)
     files = {
         "6_final.def": def_text(writer, cell_x),
         "6_final.v": verilog_text(writer),
-        "6_final.spef": spef_text(writer, "-".join(str(part) for part in date[:3])),
+        "6_final.spef": spef_text(writer, "-".join(str(part) for part in date[:3]), first, load),
     }
     for name, text in files.items():
         with open(os.path.join(folder, name), "w") as handle:
@@ -104,6 +112,8 @@ def main():
     write_layout(os.path.join(out, "same"), "writer 2.1", later_day, 3000, 1000)
     write_layout(os.path.join(out, "moved"), "writer 1.0", first_day, 3054, 1000)
     write_layout(os.path.join(out, "shape"), "writer 1.0", first_day, 3000, 1008)
+    write_layout(os.path.join(out, "renumbered"), "writer 1.0", first_day, 3000, 1000, first=85594)
+    write_layout(os.path.join(out, "parasitic"), "writer 1.0", first_day, 3000, 1000, load="0.0013")
     return 0
 
 
