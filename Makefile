@@ -133,8 +133,9 @@ offsets-check: offsets
 $(VIEWS_DIR)/clock_offsets.csv: offsets-check
 	$(call update_view,cp flow/clock_offsets.csv)
 
-# Whole sign-off from a clean checkout: the layout and its views, the own checks, then the command
-signoff: views checks timing-models-selftest
+# Whole sign-off from a clean checkout: the layout and its views, the own checks, the ECO round
+# on the closed layout, then the command
+signoff: views checks timing-models-selftest eco-closed
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

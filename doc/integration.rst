@@ -623,8 +623,12 @@ writer's lines and the GDS time stamps, and fails on any difference.
 On run-08 the round changed the layout. After the flow's own extraction, hold
 at FF stood at +11.0 ps against the flow's 13 ps margin, although no end missed
 zero. The round added 8 hold buffers, resized 1 cell and rerouted 18 nets, and
-the router finished with 0 violations. A second round on the ECO's own layout
-changed nothing.
+the router finished with 0 violations. ``make eco-closed`` runs a second round
+on the ECO's own layout, and fails unless that round changes nothing and gives
+back the same DEF, netlist, SPEF and GDS (the SPEF compared by name, since
+writing and reading the database again renumbers the name map). From a clean
+checkout of the release its round changed nothing and the four files were
+equal; ``make signoff`` runs it before the sign-off.
 
 ``make eco-planted`` shows the round at work on a copy of the flow's final
 database with a deliberate violation (``tests/cases/eco/plant_violation.tcl``).
@@ -647,7 +651,7 @@ On that copy the first setup repair brought setup at SS from -347.6 ps to
      - +11.0 before, +13.1 after
      - 8 hold buffers added, 1 cell resized, 18 nets rerouted, 0 router
        violations
-   * - ECO's layout, second round
+   * - ECO's layout, ``make eco-closed``
      - +34.1 before and after
      - +13.1 before and after
      - None
