@@ -42,15 +42,23 @@ $(VIEWS_DIR)/raffia_dpd.lef: $(VIEWS_WORK)/abstract.sha256
 # Liberty models, one session a mode and corner
 # With both corners loaded, the fast model would take the slow clock-to-output.
 model_inputs = $(final_db) $(final_spef) $(VIEWS_WORK)/model_$(1).sdc flow/timing_model.tcl \
-               $(call corner_libs,$(call view_corner,$(1)))
+               flow/reset_arcs.tcl flow/reset_arcs.py $(call corner_libs,$(call view_corner,$(1)))
 
 $(VIEWS_WORK)/model_%.sha256: $(VIEWS_WORK)/model_%.sdc FORCE | $(FINAL_STEP)
 	$(call refresh_stamp,$(call model_inputs,$*),$(views_version))
 
+# The reset pins' arcs are measured in a session of their own and written into the model,
+# since laypnr's model takes the clock tree's latency off them (see flow/reset_arcs.tcl).
 $(VIEWS_DIR)/raffia_dpd_%.lib: $(VIEWS_WORK)/model_%.sha256
 	$(call views_session,flow/timing_model.tcl,model_$*,MODEL_LIBS='$(call corner_libs,$(call view_corner,$*))' \
 	  MODEL_DB=$(final_db) MODEL_SPEF=$(final_spef) MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc \
-	  MODEL_NAME=raffia_dpd_$* MODEL_LIB=$@)
+	  MODEL_NAME=raffia_dpd_$* MODEL_LIB=$(VIEWS_WORK)/model_$*_propagated.lib)
+	$(call views_session,flow/reset_arcs.tcl,reset_arcs_$*,MODEL_LIBS='$(call corner_libs,$(call view_corner,$*))' \
+	  MODEL_DB=$(final_db) MODEL_SPEF=$(final_spef) MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc \
+	  MODEL_RESET_ARCS=$(VIEWS_WORK)/reset_arcs_$*.txt)
+	@$(PYTHON) flow/reset_arcs.py $(VIEWS_WORK)/model_$*_propagated.lib $(VIEWS_WORK)/reset_arcs_$*.txt $@ \
+	  > $(VIEWS_WORK)/reset_arcs_$*.log 2>&1 || { cat $(VIEWS_WORK)/reset_arcs_$*.log; rm -f $@; exit 1; }
+	@tail -n 1 $(VIEWS_WORK)/reset_arcs_$*.log
 
 # Clock offsets, measured in the func mode at SS
 offsets: $(VIEWS_WORK)/clock_offsets.csv
