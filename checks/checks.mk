@@ -82,7 +82,8 @@ check-four_state_netlist: | $(FINAL_STEP)
 check-timing_models: views
 	$(call run_check,timing_models,$(PYTHON) checks/timing_models.py $(VIEWS_DIR) --pending signoff/pending)
 
-# The model check fails on a model with one arc moved by 10 ps, and cannot run without its model
+# The model check fails on a model with one arc moved by 10 ps and on the model before its reset
+# arcs were measured, and cannot run without its model
 TIMING_MODELS_BAD := build/checks/timing_models_bad
 timing-models-selftest: views
 	@mkdir -p $(TIMING_MODELS_BAD)
@@ -92,6 +93,9 @@ timing-models-selftest: views
 	  --library func_ss=$(TIMING_MODELS_BAD)/raffia_dpd_func_ss.lib > $(TIMING_MODELS_BAD)/moved.log 2>&1
 	grep -E '^timing_models func_ss: cfr_i0\[3\] setup .* -1?[0-9]\.[0-9]+ ps FAIL$$' $(TIMING_MODELS_BAD)/moved.log
 	tail -n 1 $(TIMING_MODELS_BAD)/moved.log
+	! $(PYTHON) checks/timing_models.py $(VIEWS_DIR) --models func_ss --tag propagated --pending signoff/pending \
+	  --library func_ss=$(VIEWS_WORK)/model_func_ss_propagated.lib > $(TIMING_MODELS_BAD)/propagated.log 2>&1
+	grep -E '^timing_models func_ss: rst_dpd_n setup .* \+[0-9]+\.[0-9]+ ps FAIL$$' $(TIMING_MODELS_BAD)/propagated.log
 	$(PYTHON) checks/timing_models.py $(VIEWS_DIR) --models func_ss --tag missing \
 	  --library func_ss=$(TIMING_MODELS_BAD)/missing.lib > $(TIMING_MODELS_BAD)/missing.log 2>&1; \
 	  test $$? -eq 2 && tail -n 1 $(TIMING_MODELS_BAD)/missing.log
