@@ -43,7 +43,9 @@ timing ECO's (``FINAL_LAYOUT=eco``), which sign-off reads too.
    * - ``raffia_dpd_func_ss.lib``, ``raffia_dpd_func_ff.lib``,
        ``raffia_dpd_shift_ss.lib``, ``raffia_dpd_shift_ff.lib``
      - Timing models, one for each mode at each corner, written by
-       ``flow/timing_model.tcl`` from the final layout and its parasitics
+       ``flow/timing_model.tcl`` from the final layout and its parasitics,
+       with the reset pins' arcs measured by ``flow/reset_arcs.tcl`` and
+       written in by ``flow/reset_arcs.py``
    * - ``raffia_dpd.v``
      - Final netlist, with the scan chains stitched
    * - ``raffia_dpd.spef``
@@ -530,10 +532,20 @@ so the port arcs do not rest on the macro's typical-only timing view. A model
 is used with the SDC file of the same name, whose derates apply to the model's
 cell as well.
 
+The reset pins are the exception. The block bounds them by
+``set_max_delay -ignore_clock_latency`` to the first stages of their
+synchronizers, and a model written with propagated clocks takes the clock
+tree's latency off their setup arcs, 89 to 222 ps at run-08. Their arcs are
+therefore measured in a session of the same mode and corner (the delay to each
+first stage plus its setup time at the slew that the tree gives its clock pin,
+for each data edge at eight input transitions) and written into the model. They
+are right under the same bound at the integrating level, and too tight by the
+latency under a plain setup or recovery check.
+
 The project's check of the models (``make check-timing_models``) puts each one
 into a one-cell netlist and compares the worst setup and hold slack of every
-data port with the flat block's, both with the same SDC file. On run-08 the
-largest differences were these.
+data port with the flat block's, both with the same SDC file. On the run-08
+layout, with the measured reset arcs, the largest differences were these.
 
 .. list-table::
    :header-rows: 1
@@ -544,34 +556,35 @@ largest differences were these.
      - Listed ports
    * - ``func`` SS
      - 1.65 ps
-     - ``rst_dpd_n`` +214.8 ps, ``presetn`` +154.6 ps, ``apb_pwrite`` hold
-       -7.5 ps, ``apb_paddr[2]`` setup -4.3 ps
+     - ``apb_pwrite`` hold -7.5 ps, ``apb_paddr[2]`` setup -4.3 ps
    * - ``func`` FF
      - 1.63 ps
-     - ``rst_dpd_n`` +137.3 ps, ``presetn`` +88.9 ps, ``apb_pwrite`` hold
-       -3.7 ps, setup at ``apb_pwdata[4]`` -3.0 ps, ``apb_pwdata[12]``
-       -2.8 ps, ``apb_paddr[2]`` -2.7 ps and ``apb_pwdata[11]`` -2.1 ps
+     - ``apb_pwrite`` hold -3.7 ps, setup at ``apb_pwdata[4]`` -3.0 ps,
+       ``apb_pwdata[12]`` -2.8 ps, ``apb_paddr[2]`` -2.7 ps and
+       ``apb_pwdata[11]`` -2.1 ps
    * - ``shift`` SS
      - 1.69 ps
-     - ``presetn`` +221.8 ps, ``rst_dpd_n`` +214.7 ps, ``apb_pwrite`` hold
-       -7.5 ps, setup at ``apb_paddr[2]`` -4.1 ps, ``apb_penable`` +4.1 ps
-       and ``apb_pwdata[11]`` -2.0 ps
+     - ``apb_pwrite`` hold -7.5 ps, setup at ``apb_paddr[2]`` -4.1 ps,
+       ``apb_penable`` +4.1 ps and ``apb_pwdata[11]`` -2.0 ps
    * - ``shift`` FF
      - 1.67 ps
-     - ``rst_dpd_n`` +137.1 ps, ``presetn`` +127.6 ps, ``apb_pwrite`` hold
-       -3.7 ps, setup at ``apb_pwdata[4]`` -3.0 ps, ``apb_pwdata[12]``
-       -2.7 ps, ``apb_paddr[2]`` -2.7 ps and ``apb_pwdata[11]`` -2.1 ps
+     - ``apb_pwrite`` hold -3.7 ps, setup at ``apb_pwdata[4]`` -3.0 ps,
+       ``apb_pwdata[12]`` -2.7 ps, ``apb_paddr[2]`` -2.7 ps and
+       ``apb_pwdata[11]`` -2.1 ps
 
 A positive difference means the model shows more slack than the flat block.
-The reset pins are bounded by ``set_max_delay -ignore_clock_latency``, which no
-Liberty arc can carry. The model counts from the clock pin and so takes the
-clock tree's latency as margin, and a chip that bounds its reset wires in the
-same way should time them on the netlist. The six APB ports differ by 2.0 to
-7.5 ps. All but ``apb_penable`` in the ``shift`` model at SS err on the safe
-side. On run-06 the router's own timer gave the flat block the model's figure
-at ``apb_pwrite``, ``apb_penable`` and ``apb_pwdata[4]``, so those differences
-lie between its timer and OpenSTA. For the other three ports that comparison
-was not made on run-08. All eight ports stand as open items in
+The reset pins came within 1.2 ps in every model (``rst_dpd_n`` -1.1 ps at SS,
+-1.2 ps at FF). The six APB ports differ by 2.0 to 7.5 ps, all but
+``apb_penable`` in the ``shift`` model at SS on the safe side. Traced on run-08,
+the router's timer, which writes the models, gives the flat block the model's
+figure within 0.2 ps at ``apb_pwrite`` and ``apb_penable``. OpenSTA differs at
+``apb_pwrite`` by taking another state-dependent arc of an AO332x1 in the APB
+decode (29.8 ps against 22.2 ps, same slew and load), and at ``apb_penable`` by
+carrying the worst slew of all arcs into a NAND2x1 output (46.0 ps against
+24.5 ps) on to the next gate. ``apb_paddr[2]`` and ``apb_pwdata[4]`` run
+through the same decode cells; the two ``apb_pwdata`` ports left were not
+traced. OpenROAD's own model writer, tried on the same layout, differed from the
+flat block by up to 48.6 ps on other ports. The six ports stand as open items in
 ``signoff/pending``.
 
 
@@ -715,8 +728,8 @@ which nothing may stay open.
 
 The block is not signed off in full, because one of the project's own checks
 stands open. The Liberty models match the flat block within 2 ps at every data
-port but eight. The two reset pins and six APB ports stand open in
-``signoff/pending``, and their figures are given under Constraints at the top.
+port but six APB ports, which stand open in ``signoff/pending``; their figures
+are given under Constraints at the top.
 Every other own check passed on run-08, the floorplan check among them, with
 27.9 um of free height in each macro column against the 22 um that the
 Raffia-DPD specification derives.
