@@ -723,8 +723,10 @@ Open items
 The whole sign-off passed on the run-08 layout, with 29 checks passed. Five
 were not applicable: ``frozen`` (the configuration freezes nothing),
 ``antenna`` (the kit has no antenna rules), ``rebuilt``, ``levels`` (one flat
-level) and ``record``. It ran without the command's release option, under
-which nothing may stay open.
+level) and ``record``. From a clean clone of release 1.0 (commit 651265b),
+``make signoff`` gave the same figures, with 30 checks passed and the
+``record`` check among them, and the command's release option, under which
+nothing of its own may stay open, gave SIGNOFF PASS with 30 checks passed.
 
 The block is not signed off in full, because one of the project's own checks
 stands open. The Liberty models match the flat block within 2 ps at every data
@@ -736,9 +738,13 @@ Raffia-DPD specification derives.
 
 These were not checked, or rest on models rather than measurement:
 
-* The kit's DRC deck ran on 36 of the die's 144 windows of 10 um and found no
-  marker beyond the rules that the kit's stock blocks break too. The 30,655
-  markers in those 14 rules were not judged.
+* The kit's DRC deck runs on 36 of the die's 144 windows in one sign-off. With
+  36 more draws of the release 1.0 layout (``--seed``), 141 of the 144 windows
+  were checked and none had a marker beyond the rules that the kit's stock
+  blocks break too; the markers in those rules (30,655 in the whole sign-off's
+  draw) were not judged. Three windows in the macro band, (3,1), (7,0) and
+  (9,0) counted in columns and rows from the south-west corner, were never drawn
+  and not checked (``runs/release-1.0.rst``).
 * The kit has no LVS deck, so LVS traced the metal and vias to the cell pins
   without extracting devices. DRC and LVS both took the macros as black boxes
   at their LEF pins.

@@ -91,10 +91,20 @@ standard-cell area without macros, taps and fill.
      - 0
      - 5,438.8
      - hold margin 13 ps, released layout
+   * - release 1.0
+     - clean-clone ``make signoff``, ``--release``
+     - +46.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 5,438.8
+     - run-08 reproduced; reset arcs measured; DRC on 141 of 144 windows
 
 Each run has a short record in this folder, titled by its run name, with the
 report lines, the diagnosis and the figures before and after. ``signoff.csv``
 holds the main figures of run-08, written by the sign-off command with
 ``--record``, and ``raffia_dpd_layout.png`` is the run-08 block after the timing
 ECO, drawn by ``flow/layout_image.tcl`` from the ECO's DEF and scaled to 800
-pixels.
+pixels. ``drc_windows.py`` tallies the DRC windows of several sign-off runs for
+the release 1.0 record.

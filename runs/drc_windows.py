@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Tally which of the die's DRC windows some sign-off runs checked.
+
+Each sign-off run of the drc check streams the windows that it draws into drc/windowN.gds. A window
+keeps every shape that touches it, so its place is read from the cell layers' extent: the centre
+of the bounding box of the given layer, on a grid of COLUMNS x ROWS windows over the die.
+
+Usage: drc_windows.py --columns 24 --rows 6 RUN_FOLDER...   (run with a Python that has klayout)
+"""
+
+import argparse
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+
+def window_place(path, layer, columns, rows):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    die = top.dbbox()
+    index = layout.find_layer(*layer)
+    if index is None:
+        raise ValueError(f"{path} has no layer {layer[0]}/{layer[1]}")
+    box = top.dbbox_per_layer(index)
+    if box.empty():
+        raise ValueError(f"{path} has no shape on layer {layer[0]}/{layer[1]}")
+    centre = box.center()
+    column = int((centre.x - die.left) / (die.width() / columns))
+    row = int((centre.y - die.bottom) / (die.height() / rows))
+    return min(column, columns - 1), min(row, rows - 1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("--columns", type=int, required=True)
+    parser.add_argument("--rows", type=int, required=True)
+    parser.add_argument("--layer", default="25/0", help="a cell layer, as LAYER/DATATYPE")
+    args = parser.parse_args()
+    layer = tuple(int(part) for part in args.layer.split("/"))
+    seen = set()
+    for run in args.runs:
+        files = sorted(glob.glob(os.path.join(run, "window*.gds")))
+        if not files:
+            print(f"drc_windows: CANNOT RUN: no window in {run}")
+            return 2
+        places = set()
+        for path in files:
+            try:
+                places.add(window_place(path, layer, args.columns, args.rows))
+            except (ValueError, RuntimeError) as error:
+                print(f"drc_windows: CANNOT RUN: {error}")
+                return 2
+        if len(places) != len(files):
+            print(f"drc_windows: CANNOT RUN: {run} has {len(files)} windows in {len(places)} places")
+            return 2
+        new = places - seen
+        seen |= places
+        print(f"{run}: {len(files)} windows, {len(new)} not seen before, {len(seen)} of "
+              f"{args.columns * args.rows} seen so far")
+    missing = sorted((column, row) for column in range(args.columns) for row in range(args.rows)
+                     if (column, row) not in seen)
+    print(f"drc_windows: {len(seen)} of {args.columns * args.rows} windows checked; not checked: "
+          + (", ".join(f"({column},{row})" for column, row in missing) or "none"))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
