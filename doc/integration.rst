@@ -325,8 +325,8 @@ opens every clock gate. In ``func`` the constraints hold both pins at 0 by case
 analysis. In ``shift`` they set only ``test_mode`` to 1 and leave ``scan_en``
 free, so that the timer covers every path under ``scan_clk`` with either value.
 
-There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. We traced
-each one through the final netlist, from its ``scan_in`` pin along the scan
+There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Each one was
+traced through the final netlist, from its ``scan_in`` pin along the scan
 inputs of its flops to its ``scan_out`` pin, and the project's scan shift
 simulation gives the same lengths.
 
@@ -603,7 +603,7 @@ Timing ECO
 ``make eco`` runs ``flow/eco.tcl`` on the flow's final database
 (``6_final.odb``) and the flow's extraction of it. It writes a new database,
 DEF, netlist, SPEF and GDS into ``build/flow/results/asap7/raffia_dpd/eco/``.
-We start from ``6_final.odb`` rather than ``5_route.odb`` because it is the
+The round starts from ``6_final.odb`` rather than ``5_route.odb`` because it is the
 database that the views and sign-off read, with every supply pin connected,
 and the flow's SPEF was extracted from it. A round that changes nothing
 therefore gives back the flow's files.

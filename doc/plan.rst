@@ -537,7 +537,7 @@ global placement, before the repairs and the clock tree add cells that belong
 to none.
 
 The plan put lane 0's multipliers in the north half and lane 1's in the south
-half. We tried that split with one more region per lane, and it was worse at
+half. That split, tried with one more region per lane, was worse at
 global route than leaving the lanes to the placer (3 overflow tracks against
 none, setup slack +10.5 ps against +23.8 ps, and 16% more wire; run-07 record).
 The lanes therefore have no region.
@@ -577,7 +577,7 @@ cross the band east to west set its load. Global routing keeps 25% of each
 layer's capacity in reserve, and 18% on M6.
 
 Signals route on M2 to M7, and M8 and M9 carry power only. The requirement
-allows M1 to M7. We leave M1 to the cells, because the router's own M1 wires
+allows M1 to M7. M1 is left to the cells, because the router's own M1 wires
 over cell vias broke the kit's rule V0.M1.AUX.3 twice in run-03. The router
 still reaches the cell pins on M1, through vias from M2.
 
@@ -646,13 +646,13 @@ of the macros (see Floorplan), and the same grid gives 1.31% in run-08.
 Sizes and margins
 -----------------
 
-**Stage budget.** At SS a stage has 1000 ps. We take off the setup uncertainty,
+**Stage budget.** At SS a stage has 1000 ps. The budget takes off the setup uncertainty,
 the setup time and the clock derate, then divide by 1.05 for the 5% data
 derate, and take off the clock-to-output of a scan flop. The clock derate is 5%
 late on the launch clock and 5% early on the capture clock, over the roughly
 230 ps of each that lies below the point where they part. Inside one band the
-two flops hang on nearby leaves and we take their skew as zero. Across bands we
-take the whole 80 ps skew limit.
+two flops hang on nearby leaves and their skew counts as zero. Across bands the
+whole 80 ps skew limit counts.
 
 .. list-table::
    :header-rows: 1
@@ -728,14 +728,14 @@ Four macros per row at that pitch, with the south row shifted, span 3.5 ×
 18.72 + 8.36 = 73.9 um, so the band runs from 10 to 42.1% of the core width.
 
 **Column height.** The first plan kept 30 um free beside each macro, a routing
-allowance taken for a 62 um core, not a figure from the requirements. We
-derive the height that a column needs from its measured routing demand. In
+allowance taken for a 62 um core, not a figure from the requirements. This section
+derives the height that a column needs from its measured routing demand. In
 each column the macro and its halo leave 25.86 um on M2 and M4. At global route
 in run-07 the busiest column had 305 M4 guides across it, against 538 tracks
 (56.7%), and the busiest on M2 had 395 of 718 tracks (55.0%). Global routing
 counts 75% of a layer's tracks as usable. The same demand therefore needs
 25.86 × 0.567 / 0.75 = 19.6 um of free M4, and with the 2 um halo back a free
-column height of 21.6 um. We round that up to 22 um, and the floorplan check
+column height of 21.6 um. Rounded up, that is 22 um, and the floorplan check
 holds every column to it. The 27.9 um that the outline gives leaves 5.9 um of
 margin. Across the same columns M6 carried at most 40% of its tracks. The
 derivation takes the demand as fixed, which holds for this placement. A
@@ -910,7 +910,7 @@ case runs once with the reset pins changed between ``clk_dpd`` edges and once
 with them changed at the first ``clk_dpd`` rising edge after that time, by a
 process of the bench that is clocked by ``clk_dpd``. The synchronizers' first
 flops take the old level at that edge, so the pin is first sampled one edge
-later, as by a synchronizer that resolves late. We count edges from the first
+later, as by a synchronizer that resolves late. Edges count from the first
 one at or after the fall (*e*\ :sub:`1`), as for a COMMIT. The ``clk_dpd`` copy
 of the committed word then clears at *e*\ :sub:`4` instead of *e*\ :sub:`3`,
 and ``rst_dpd_n`` is first sampled at *e*\ :sub:`2` instead of *e*\ :sub:`1`.

@@ -3,9 +3,9 @@ run-07: the sample history east of the macros, no global-route overflow
 
 Run-06 started detailed routing with 66 tracks of global-route overflow, all on
 M6 and all at the west end of the macro band (x = 35 to 75 um). Over the macros
-M6 is the only horizontal signal layer, so we counted the nets that cross the
-band, by unit, on the run-06 placement (``make crossings``, a cut through the
-middle of each macro column)::
+M6 is the only horizontal signal layer, so the nets that cross the
+band were counted by unit on the run-06 placement (``make crossings``, a cut
+through the middle of each macro column)::
 
     Nets across the macro columns: 634.1 a column on average, 700 at most (scan 25.1 a column)
         114.4  g_branch.g_lane.u_interpolate -> g_branch.g_lane.u_interpolate
