@@ -3,6 +3,9 @@ release 1.0: clean-clone reproduction, measured reset arcs, closed-layout ECO
 
 The layout is run-08's; nothing of the RTL, the constraints or the layout
 scripts changed. What changed is in the hand-off views and the ECO target.
+Release 1.0 is commit 5c180df. Its build inputs equal those of 651265b, the
+commit that the clean clones below were made from, since the two later commits
+change only records and documents.
 
 Clean-clone sign-off
 --------------------
