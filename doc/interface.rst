@@ -188,7 +188,9 @@ Offsets are byte addresses on ``apb_paddr``. Bits [1:0] of the address are
 ignored, so 0x001 to 0x003 decode as 0x000. Every register is 32 bits, and
 bits that the tables below do not list read as 0 and are ignored on a write.
 Out of reset the table contents are unknown and every register holds its reset
-value.
+value. Release 1.1 adds one register, TRAP at 0x00C, which is unmapped in
+release 1.0. Software tells the two releases apart by reading it, since ID is
+the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +216,11 @@ value.
      - WO
      - n/a
      - Writing bit 0 = 1 commits the shadow lags and swaps the banks
+   * - 0x00C
+     - TRAP (release 1.1)
+     - RW
+     - 0x0000_000A
+     - Shadow decay shift *k* of the trap state
    * - 0x010 + 4\ *b*
      - ``LAG_b``
      - RW
@@ -231,9 +238,9 @@ value.
      - Slope of entry *e* of branch *b* in the shadow bank
 
 Here *b* runs from 0 to ``BRANCHES``-1 and *e* from 0 to 31. Every other offset
-is unmapped. With ``BRANCHES`` = 4 the unmapped offsets are 0x00C, 0x020 to
-0x3FC and 0x800 to 0xFFC. With ``BRANCHES`` = 3, 0x01C and 0x700 to 0x7FC are
-unmapped too.
+is unmapped. With ``BRANCHES`` = 4 the unmapped offsets are 0x020 to 0x3FC and
+0x800 to 0xFFC, and 0x00C in release 1.0. With ``BRANCHES`` = 3, 0x01C and
+0x700 to 0x7FC are unmapped too.
 
 **ID** (0x000)
 
@@ -294,6 +301,24 @@ unmapped too.
 Both fields are 5-bit two's complement and read back as written (for example
 -8 reads as 0x18 in its field). A read returns the shadow value, which is not
 the one in use until the next COMMIT.
+
+**TRAP** (0x00C, release 1.1)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Content
+   * - [3:0]
+     - Shadow decay shift *k*, 6 to 13. The trap state decays by *T* >> *k*
+       each cycle, a time constant of 2\ :sup:`k` ``clk_dpd`` cycles (64 ns to
+       8.2 us at 1.0 GHz). The reset value 10 gives release 1.0's decay.
+
+TRAP behaves as the LAG registers do. A write lands in the shadow and a read
+returns the shadow, which is not the one in use until the next COMMIT. A write
+of a value outside 6 to 13 in [3:0] fails and changes nothing. The decay shift
+in use is not readable.
 
 **GAIN_b_e** (0x400 + 0x100\ *b* + 8\ *e*)
 
@@ -432,11 +457,11 @@ transfer all give the same result, so no order among them matters.
 
    * - Transfer
      - Outcome
-   * - Read of ID, STATUS or ``LAG_b``
+   * - Read of ID, STATUS, TRAP or ``LAG_b``
      - OKAY with the register's value
    * - Read of COMMIT, GAIN or SLOPE (write-only)
      - OKAY, data 0
-   * - Write of ``LAG_b``, GAIN or SLOPE, no commit pending
+   * - Write of ``LAG_b``, TRAP, GAIN or SLOPE, no commit pending
      - OKAY, written at the completing edge
    * - Write of COMMIT with bit 0 = 1, no commit pending
      - OKAY, commit starts at the completing edge (see Configuration and
@@ -452,6 +477,10 @@ transfer all give the same result, so no order among them matters.
      - PSLVERR, neither field changes
    * - Write of ``LAG_b`` for the long-term branch with any value in [12:8]
      - Not checked, the field is ignored
+   * - Write of TRAP with [3:0] outside 6 to 13 (0 to 5, 14, 15)
+     - PSLVERR, the shadow keeps its value
+   * - Write of TRAP with any value in [31:4]
+     - Not checked, the bits are ignored
    * - Read or write at an unmapped offset
      - PSLVERR, read data 0
    * - Read while a commit is pending
@@ -491,7 +520,17 @@ table word or handshake. Where the order is free, it says so.
      - The second one wins. A GAIN and a SLOPE write to one entry are both
        kept, because they touch different bits of the word.
    * - LAG write followed by a read of the same LAG, back to back
-     - The read returns the new value
+     - The read returns the new value. The same holds for TRAP.
+   * - COMMIT that changes the decay shift while the trap state decays
+     - The new shift acts on the trap state from the edge after the copy loads
+       (see Configuration and commit). The copy loads at one of two edges, and
+       the trap state carries the difference until its next jump, so both
+       trajectories are allowed. For example, with *T* = 16384.0 and *k* going
+       from 10 to 6 without jumps, *T* reads 16128.0 and then 15876.0 after the
+       earlier landing, and 16368.0 and then 16112.25 after the later one, about
+       1.5% apart for hundreds of pairs.
+   * - TRAP write while ``rst_dpd_n`` is asserted
+     - Completes normally, as any other configuration write
    * - COMMIT while ``rst_dpd_n`` is asserted
      - Completes normally. The datapath reset does not touch the configuration
        or the handshake, so the new configuration is in use when the datapath
@@ -512,7 +551,8 @@ Configuration and commit
 ------------------------
 
 The configuration that the datapath uses is one word, the committed word:
-the bank that is read, the loaded bit and the lags of every branch. Software
+the bank that is read, the loaded bit, the lags of every branch and, in release
+1.1, the decay shift *k*. Software
 builds the next configuration in the shadow bank of every table and in the
 LAG registers, then writes COMMIT. The datapath reads only the active bank and
 the write port only ever writes the other one, the shadow bank. Note that the
@@ -521,7 +561,7 @@ one, so every entry that the next configuration uses must be written before it
 is committed.
 
 At the ``pclk`` edge that completes a COMMIT (edge *C*) the committed word takes
-the shadow lags, the bank bit flips, the loaded bit is set and the commit is
+the shadow lags (and the shadow decay shift), the bank bit flips, the loaded bit is set and the commit is
 pending. STATUS shows all three at once. The word then crosses into ``clk_dpd``
 through a toggle and a two-flop synchronizer. Counting ``clk_dpd`` rising edges
 from the first one after *C* (*e*\ :sub:`1`), or from one that coincides with
@@ -548,6 +588,14 @@ from the first one after *C* (*e*\ :sub:`1`), or from one that coincides with
      - The first output pair computed with the new configuration leaves on
        ``dac_*``
 
+The trap state is the one part of the computation that spans pairs, so the new
+decay shift cannot switch with the rest. The value of *T* formed at edge *L* is
+still decayed with the old *k*, and every value formed from *L* + 1 on with the
+new one. The first pair whose trap state can show the new *k* is the one
+captured at edge *L* - 2, which leaves right after *L* + 14. The pairs
+captured from *L* - 6 to *L* - 3 use the new bank and lags with a trap state
+decayed under the old *k*.
+
 Every output pair is computed with exactly one configuration, with the bank,
 loaded bit and all lags from the same committed word. All pairs that leave
 before *L* + 10 use the old configuration and all from *L* + 10 on use the new
@@ -566,7 +614,8 @@ A GAIN or SLOPE write is held in the ``pclk`` domain at its completing edge and
 taken by both lanes' tables of the branch at the next falling edge of ``pclk``.
 It always lands in the shadow bank, the complement of STATUS[0] at that time.
 
-After ``presetn`` the committed word is bank 0, every lag 0 and loaded 0. While
+After ``presetn`` the committed word is bank 0, every lag 0, loaded 0 and the
+decay shift 10. While
 the configuration in use has loaded = 0 the tables are not read for the output.
 Branch 0 acts as a gain of exactly 1.0 and the other branches as 0, so the block
 passes the samples through unchanged (``dac_*`` = ``cfr_*``, 16 cycles later).
@@ -601,11 +650,12 @@ edges as the pin was sampled low and it is delayed by two edges.
        valid in the pipeline clears, the trap state clears to 0 and the
        ``dac_*`` flops clear. The histories keep shifting, so they fill with
        zeros.
-     - The configuration, the tables, the APB registers and the commit
-       handshake. APB transfers and commits work as usual.
+     - The configuration, the decay shift included, the tables, the APB
+       registers and the commit handshake. APB transfers and commits work as
+       usual.
    * - ``presetn`` alone
-     - In ``pclk``: the LAG registers, the committed word (bank 0, lags 0,
-       loaded 0), the pending flag, the handshake and the table write
+     - In ``pclk``: the LAG registers, TRAP (10), the committed word (bank 0,
+       lags 0, loaded 0, decay shift 10), the pending flag, the handshake and the table write
        drivers. ``apb_pready`` is 0 while it acts. In ``clk_dpd``: the copy of
        the committed word and the ``clk_dpd`` side of the handshake, through a
        synchronizer of its own.

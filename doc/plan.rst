@@ -143,6 +143,60 @@ For example a pair with *M* = 10000 sets *T* to 10,240,000, index 9 and fraction
 the decay step is zero, so a residue stays in the fraction bits while the
 integer part, and with it the index, is 0.
 
+Release 1.1 makes the decay shift a setting, so that one block serves PAs whose
+trap time constants lie between about 0.1 and 8 us. The decay becomes
+*T* - (*T* >> *k*), with *k* from 6 to 13 taken from the TRAP register through
+the commit (Raffia-DPD interface, sections Register map and Configuration and
+commit). The jump rule does not change, and at *k* = 10 every output equals
+release 1.0's bit for bit. *T* keeps its 10 fraction bits, so without jumps it
+stops at the largest value below 2\ :sup:`k`, where the step becomes zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 24 22
+
+   * - *k*
+     - Time constant
+     - *T* at rest
+     - *T*\ [25:10] at rest
+     - Index, fraction
+   * - 6
+     - 64 cycles
+     - 63
+     - 0
+     - 0, 0
+   * - 7 to 9
+     - 128 to 512 cycles
+     - 2\ :sup:`k` - 1
+     - 0
+     - 0, 0
+   * - 10
+     - 1,024 cycles
+     - 1023
+     - 0
+     - 0, 0
+   * - 11
+     - 2,048 cycles
+     - 2047
+     - 1
+     - 0, 0
+   * - 12
+     - 4,096 cycles
+     - 4095
+     - 3
+     - 0, 0
+   * - 13
+     - 8,192 cycles
+     - 8191
+     - 7
+     - 0, 1
+
+At *k* = 13 the trap level at rest is therefore not 0. Its index is 0 and its
+fraction 1, so the long-term branch keeps interpolating one step into entry 0.
+From full scale (*M* = 32767, *T* = 33,553,408) at *k* = 6 the first zero pair
+takes off 524,272, so the step reaches bit 19 of *T*. Release 1.0 subtracted
+only *T*\ [25:10], and the subtractor's upper bits change with the shift.
+
 
 Pipeline
 --------
