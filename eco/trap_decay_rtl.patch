@@ -1,6 +1,6 @@
 diff -ruN a/rtl/dpd_apb_regs.sv b/rtl/dpd_apb_regs.sv
---- a/rtl/dpd_apb_regs.sv	2026-12-23 18:40:31.912293413 +0000
-+++ b/rtl/dpd_apb_regs.sv	2026-12-23 18:44:05.592599153 +0000
+--- a/rtl/dpd_apb_regs.sv	2026-12-23 19:16:28.587036002 +0000
++++ b/rtl/dpd_apb_regs.sv	2026-12-23 19:16:41.461349057 +0000
 @@ -2,9 +2,10 @@
  //
  // Every transfer is judged at the end of its setup phase, and the error flag and read data wait in
@@ -19,7 +19,7 @@ diff -ruN a/rtl/dpd_apb_regs.sv b/rtl/dpd_apb_regs.sv
    output logic                      committed_bank,
    output logic [5*BRANCHES-1:0]     committed_sample_lag,
    output logic [5*(BRANCHES-1)-1:0] committed_mag_lag,
-+  output logic [3:0]                committed_decay_shift,
++  output logic [7:0]                committed_decay_select,
  
    output logic [BRANCHES-1:0]       tbl_wen,
    output logic [5:0]                tbl_waddr,
@@ -44,15 +44,16 @@ diff -ruN a/rtl/dpd_apb_regs.sv b/rtl/dpd_apb_regs.sv
    logic                            commit_write;
    logic                            table_write;
  
-@@ -65,6 +70,7 @@
+@@ -65,6 +70,8 @@
    logic                            table_clk;
    logic [BRANCHES-1:0][4:0]        shadow_sample_lag;
    logic [BRANCHES-2:0][4:0]        shadow_mag_lag;
 +  logic [3:0]                      shadow_decay_shift;
++  logic [7:0]                      decoded_decay_select;
    logic [23:0]                     table_data;
    logic                            slope_write;
  
-@@ -81,13 +87,15 @@
+@@ -81,13 +88,15 @@
    assign id_select = word == 10'd0;
    assign status_select = word == 10'd1;
    assign commit_select = word == 10'd2;
@@ -69,7 +70,7 @@ diff -ruN a/rtl/dpd_apb_regs.sv b/rtl/dpd_apb_regs.sv
  
    // Commit handshake
    dpd_sync #(
-@@ -102,7 +110,9 @@
+@@ -102,7 +111,9 @@
  
    // Transfer outcome
    assign lags_in_range = lag_in_range(pwdata[4:0]) & (lag_in_range(pwdata[12:8]) | lag_select[BRANCHES-1]);
@@ -80,7 +81,7 @@ diff -ruN a/rtl/dpd_apb_regs.sv b/rtl/dpd_apb_regs.sv
    assign error = ~mapped | (pwrite & write_refused);
  
    // Read data
-@@ -120,6 +130,9 @@
+@@ -120,6 +131,9 @@
      if (status_select) begin
        read_value = {29'd0, committed_loaded, pending, committed_bank};
      end
@@ -90,7 +91,7 @@ diff -ruN a/rtl/dpd_apb_regs.sv b/rtl/dpd_apb_regs.sv
      for (int b = 0; b < BRANCHES; b++) begin
        if (lag_select[b]) begin
          read_value = {19'd0, lag_readback[b]};
-@@ -145,13 +158,14 @@
+@@ -145,13 +159,14 @@
    // Access edge
    assign access_write = psel & penable & pready & pwrite & ~pslverr;
    assign lag_write = access_write & (|lag_select);
@@ -107,7 +108,7 @@ diff -ruN a/rtl/dpd_apb_regs.sv b/rtl/dpd_apb_regs.sv
      .test_enable (scan_en),
      .gated_clk   (lag_clk)
    );
-@@ -171,6 +185,11 @@
+@@ -171,6 +186,17 @@
          shadow_mag_lag[b] <= pwdata[12:8];
        end
      end
@@ -116,42 +117,48 @@ diff -ruN a/rtl/dpd_apb_regs.sv b/rtl/dpd_apb_regs.sv
 +    end else if (trap_select) begin
 +      shadow_decay_shift <= pwdata[3:0];
 +    end
++  end
++
++  // Decay shift, one-hot from k = 6
++  // The committed word carries it one-hot, so that it crosses to clk_dpd flop to flop like the rest.
++  for (genvar i = 0; i < 8; i++) begin : g_decay_decode
++    assign decoded_decay_select[i] = shadow_decay_shift == 4'(6 + i);
    end
  
    // Committed word and request toggle
-@@ -187,12 +206,14 @@
+@@ -187,12 +213,14 @@
        committed_bank <= 1'b0;
        committed_sample_lag <= '0;
        committed_mag_lag <= '0;
-+      committed_decay_shift <= 4'd10;
++      committed_decay_select <= 8'b0001_0000;
        commit_req <= 1'b0;
      end else begin
        committed_loaded <= 1'b1;
        committed_bank <= ~committed_bank;
        committed_sample_lag <= shadow_sample_lag;
        committed_mag_lag <= shadow_mag_lag;
-+      committed_decay_shift <= shadow_decay_shift;
++      committed_decay_select <= decoded_decay_select;
        commit_req <= ~commit_req;
      end
    end
-@@ -228,7 +249,8 @@
+@@ -228,7 +256,8 @@
    // Handshake invariants
    property word_held_while_pending;
      @(posedge clk) disable iff (!rst_n)
 -      pending |=> $stable({committed_loaded, committed_bank, committed_sample_lag, committed_mag_lag});
 +      pending |=> $stable({committed_loaded, committed_bank, committed_sample_lag, committed_mag_lag,
-+                           committed_decay_shift});
++                           committed_decay_select});
    endproperty
  
    property write_enable_one_cycle;
 diff -ruN a/rtl/dpd_config_sync.sv b/rtl/dpd_config_sync.sv
---- a/rtl/dpd_config_sync.sv	2026-12-23 18:40:31.912534583 +0000
-+++ b/rtl/dpd_config_sync.sv	2026-12-23 18:43:39.264295215 +0000
-@@ -18,17 +18,20 @@
+--- a/rtl/dpd_config_sync.sv	2026-12-23 19:16:28.587574277 +0000
++++ b/rtl/dpd_config_sync.sv	2026-12-23 19:16:41.461893021 +0000
+@@ -18,11 +18,13 @@
    input  logic                      committed_bank,
    input  logic [5*BRANCHES-1:0]     committed_sample_lag,
    input  logic [5*(BRANCHES-1)-1:0] committed_mag_lag,
-+  input  logic [3:0]                committed_decay_shift,
++  input  logic [7:0]                committed_decay_select,
  
    output logic                      cfg_loaded,
    output logic                      cfg_bank,
@@ -162,26 +169,7 @@ diff -ruN a/rtl/dpd_config_sync.sv b/rtl/dpd_config_sync.sv
  );
  
    logic rst_n;
-   logic req_synced;
-   logic load;
-   logic copy_clk;
-+  logic [7:0] decoded_decay_select;
- 
-   // Configuration reset
-   dpd_reset_sync u_cfg_rst_sync (
-@@ -57,6 +60,11 @@
-     end
-   end
- 
-+  // Decay shift, one-hot from k = 6
-+  for (genvar i = 0; i < 8; i++) begin : g_decay_decode
-+    assign decoded_decay_select[i] = committed_decay_shift == 4'(6 + i);
-+  end
-+
-   // Committed copy
-   dpd_clock_gate u_copy_gate (
-     .clk         (clk),
-@@ -71,11 +79,13 @@
+@@ -71,11 +73,13 @@
        cfg_bank <= 1'b0;
        cfg_sample_lag <= '0;
        cfg_mag_lag <= '0;
@@ -191,17 +179,17 @@ diff -ruN a/rtl/dpd_config_sync.sv b/rtl/dpd_config_sync.sv
        cfg_bank <= committed_bank;
        cfg_sample_lag <= committed_sample_lag;
        cfg_mag_lag <= committed_mag_lag;
-+      cfg_decay_select <= decoded_decay_select;
++      cfg_decay_select <= committed_decay_select;
      end
    end
  
-@@ -83,9 +93,17 @@
+@@ -83,9 +87,17 @@
    // disable condition because the synchronized reset is undefined for two edges after power-up.
    property word_stable_at_load;
      @(posedge clk) disable iff (!presetn || !rst_n)
 -      load |-> $stable({committed_loaded, committed_bank, committed_sample_lag, committed_mag_lag});
 +      load |-> $stable({committed_loaded, committed_bank, committed_sample_lag, committed_mag_lag,
-+                        committed_decay_shift});
++                        committed_decay_select});
 +  endproperty
 +
 +  property decay_select_one_hot;
@@ -215,8 +203,8 @@ diff -ruN a/rtl/dpd_config_sync.sv b/rtl/dpd_config_sync.sv
 +
  endmodule
 diff -ruN a/rtl/dpd_datapath.sv b/rtl/dpd_datapath.sv
---- a/rtl/dpd_datapath.sv	2026-12-23 18:40:31.912569455 +0000
-+++ b/rtl/dpd_datapath.sv	2026-12-23 18:43:39.264562161 +0000
+--- a/rtl/dpd_datapath.sv	2026-12-23 19:16:28.587643709 +0000
++++ b/rtl/dpd_datapath.sv	2026-12-23 19:16:28.597172927 +0000
 @@ -22,6 +22,7 @@
    input  logic                      cfg_bank,
    input  logic [5*BRANCHES-1:0]     cfg_sample_lag,
@@ -234,8 +222,8 @@ diff -ruN a/rtl/dpd_datapath.sv b/rtl/dpd_datapath.sv
    );
  
 diff -ruN a/rtl/dpd_trap_state.sv b/rtl/dpd_trap_state.sv
---- a/rtl/dpd_trap_state.sv	2026-12-23 18:40:31.913016073 +0000
-+++ b/rtl/dpd_trap_state.sv	2026-12-23 18:58:04.782174446 +0000
+--- a/rtl/dpd_trap_state.sv	2026-12-23 19:16:28.588711601 +0000
++++ b/rtl/dpd_trap_state.sv	2026-12-23 19:16:28.597442661 +0000
 @@ -1,38 +1,58 @@
  // Trap-state tracker for the long-term memory branch
  //
@@ -328,8 +316,8 @@ diff -ruN a/rtl/dpd_trap_state.sv b/rtl/dpd_trap_state.sv
 +
  endmodule
 diff -ruN a/rtl/raffia_dpd.sv b/rtl/raffia_dpd.sv
---- a/rtl/raffia_dpd.sv	2026-12-23 18:40:31.913070030 +0000
-+++ b/rtl/raffia_dpd.sv	2026-12-23 18:43:57.730258647 +0000
+--- a/rtl/raffia_dpd.sv	2026-12-23 19:16:28.588766982 +0000
++++ b/rtl/raffia_dpd.sv	2026-12-23 19:16:49.262594951 +0000
 @@ -2,8 +2,9 @@
  //
  // The datapath predistorts two samples per clk_dpd cycle with a fixed latency of 16 clocks, reading
@@ -346,7 +334,7 @@ diff -ruN a/rtl/raffia_dpd.sv b/rtl/raffia_dpd.sv
    logic                      committed_bank;
    logic [5*BRANCHES-1:0]     committed_sample_lag;
    logic [5*(BRANCHES-1)-1:0] committed_mag_lag;
-+  logic [3:0]                committed_decay_shift;
++  logic [7:0]                committed_decay_select;
  
    logic                      cfg_loaded;
    logic                      cfg_bank;
@@ -381,28 +369,28 @@ diff -ruN a/rtl/raffia_dpd.sv b/rtl/raffia_dpd.sv
 -    .tbl_waddr            (tbl_waddr),
 -    .tbl_wdata            (tbl_wdata),
 -    .tbl_wmask            (tbl_wmask)
-+    .clk                   (pclk_root),
-+    .rst_n                 (apb_rst_n),
-+    .scan_en               (scan_en),
-+    .paddr                 (apb_paddr),
-+    .psel                  (apb_psel),
-+    .penable               (apb_penable),
-+    .pwrite                (apb_pwrite),
-+    .pwdata                (apb_pwdata),
-+    .prdata                (apb_prdata),
-+    .pready                (apb_pready),
-+    .pslverr               (apb_pslverr),
-+    .commit_req            (commit_req),
-+    .commit_ack            (commit_ack),
-+    .committed_loaded      (committed_loaded),
-+    .committed_bank        (committed_bank),
-+    .committed_sample_lag  (committed_sample_lag),
-+    .committed_mag_lag     (committed_mag_lag),
-+    .committed_decay_shift (committed_decay_shift),
-+    .tbl_wen               (tbl_wen),
-+    .tbl_waddr             (tbl_waddr),
-+    .tbl_wdata             (tbl_wdata),
-+    .tbl_wmask             (tbl_wmask)
++    .clk                    (pclk_root),
++    .rst_n                  (apb_rst_n),
++    .scan_en                (scan_en),
++    .paddr                  (apb_paddr),
++    .psel                   (apb_psel),
++    .penable                (apb_penable),
++    .pwrite                 (apb_pwrite),
++    .pwdata                 (apb_pwdata),
++    .prdata                 (apb_prdata),
++    .pready                 (apb_pready),
++    .pslverr                (apb_pslverr),
++    .commit_req             (commit_req),
++    .commit_ack             (commit_ack),
++    .committed_loaded       (committed_loaded),
++    .committed_bank         (committed_bank),
++    .committed_sample_lag   (committed_sample_lag),
++    .committed_mag_lag      (committed_mag_lag),
++    .committed_decay_select (committed_decay_select),
++    .tbl_wen                (tbl_wen),
++    .tbl_waddr              (tbl_waddr),
++    .tbl_wdata              (tbl_wdata),
++    .tbl_wmask              (tbl_wmask)
    );
  
    // Configuration on clk_dpd
@@ -423,22 +411,22 @@ diff -ruN a/rtl/raffia_dpd.sv b/rtl/raffia_dpd.sv
 -    .cfg_bank             (cfg_bank),
 -    .cfg_sample_lag       (cfg_sample_lag),
 -    .cfg_mag_lag          (cfg_mag_lag)
-+    .clk                   (clk_dpd_root),
-+    .presetn               (presetn),
-+    .test_mode             (test_mode),
-+    .scan_en               (scan_en),
-+    .commit_req            (commit_req),
-+    .commit_ack            (commit_ack),
-+    .committed_loaded      (committed_loaded),
-+    .committed_bank        (committed_bank),
-+    .committed_sample_lag  (committed_sample_lag),
-+    .committed_mag_lag     (committed_mag_lag),
-+    .committed_decay_shift (committed_decay_shift),
-+    .cfg_loaded            (cfg_loaded),
-+    .cfg_bank              (cfg_bank),
-+    .cfg_sample_lag        (cfg_sample_lag),
-+    .cfg_mag_lag           (cfg_mag_lag),
-+    .cfg_decay_select      (cfg_decay_select)
++    .clk                    (clk_dpd_root),
++    .presetn                (presetn),
++    .test_mode              (test_mode),
++    .scan_en                (scan_en),
++    .commit_req             (commit_req),
++    .commit_ack             (commit_ack),
++    .committed_loaded       (committed_loaded),
++    .committed_bank         (committed_bank),
++    .committed_sample_lag   (committed_sample_lag),
++    .committed_mag_lag      (committed_mag_lag),
++    .committed_decay_select (committed_decay_select),
++    .cfg_loaded             (cfg_loaded),
++    .cfg_bank               (cfg_bank),
++    .cfg_sample_lag         (cfg_sample_lag),
++    .cfg_mag_lag            (cfg_mag_lag),
++    .cfg_decay_select       (cfg_decay_select)
    );
  
    // Datapath
