@@ -524,11 +524,13 @@ table word or handshake. Where the order is free, it says so.
    * - COMMIT that changes the decay shift while the trap state decays
      - The new shift acts on the trap state from the edge after the copy loads
        (see Configuration and commit). The copy loads at one of two edges, and
-       the trap state carries the difference until its next jump, so both
-       trajectories are allowed. For example, with *T* = 16384.0 and *k* going
-       from 10 to 6 without jumps, *T* reads 16128.0 and then 15876.0 after the
-       earlier landing, and 16368.0 and then 16112.25 after the later one, about
-       1.5% apart for hundreds of pairs.
+       the trap state carries the difference until a jump above both
+       trajectories or until both are at rest, so both trajectories are
+       allowed. For example, let *T* be 16384.0 in integer units (the last
+       value formed with *k* = 10 in both landings) and *k* go from 10 to 6
+       without jumps. *T* is then 16128.0 and 15876.0 after the earlier landing,
+       and 16368.0 and 16112.25 after the later one, about 1.5% apart for
+       hundreds of pairs.
    * - TRAP write while ``rst_dpd_n`` is asserted
      - Completes normally, as any other configuration write
    * - COMMIT while ``rst_dpd_n`` is asserted
@@ -659,9 +661,12 @@ edges as the pin was sampled low and it is delayed by two edges.
        drivers. ``apb_pready`` is 0 while it acts. In ``clk_dpd``: the copy of
        the committed word and the ``clk_dpd`` side of the handshake, through a
        synchronizer of its own.
-     - The sample stream. Samples keep flowing and the output switches to
-       pass-through between two output pairs, in the same window as a COMMIT.
-       The tables keep their contents.
+     - The sample stream and the trap state. Samples keep flowing and the
+       output switches to pass-through between two output pairs, in the same
+       window as a COMMIT. The tables keep their contents. In release 1.1 the
+       decay shift 10 acts on the trap state from the edge after the copy
+       clears, so, as for a COMMIT, the trap state may follow either of two
+       trajectories.
    * - Both together
      - Both of the above. When both have ended the block is in pass-through
        with zero histories and the trap state at 0.
@@ -698,6 +703,11 @@ The internal reset acts at one edge for every edge that sees the pin low, and a
 valids, the trap state and the output flops need one of those edges. Four are
 needed to fill the histories with zero pairs, because the first accepted pair
 can reach back four pairs (a lag of 8 samples). The fifth is margin.
+
+In release 1.1 the trap state reads the decay shift in the ``clk_dpd`` copy,
+which only ``presetn`` clears. At power-up ``presetn`` must therefore have been
+low for at least 4 ``clk_dpd`` cycles before ``rst_dpd_n`` rises, so that the
+copy holds a valid shift before the trap state leaves its reset.
 
 ``presetn`` must be low for at least 4 ``pclk`` cycles (40 ns, 40 ``clk_dpd``
 cycles). It then acts at three ``pclk`` edges or more, and the ``pclk`` side

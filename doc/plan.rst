@@ -147,9 +147,12 @@ Release 1.1 makes the decay shift a setting, so that one block serves PAs whose
 trap time constants lie between about 0.1 and 8 us. The decay becomes
 *T* - (*T* >> *k*), with *k* from 6 to 13 taken from the TRAP register through
 the commit (Raffia-DPD interface, sections Register map and Configuration and
-commit). The jump rule does not change, and at *k* = 10 every output equals
+commit). The jump rule does not change, and at *k* = 10 every sample output equals
 release 1.0's bit for bit. *T* keeps its 10 fraction bits, so without jumps it
-stops at the largest value below 2\ :sup:`k`, where the step becomes zero.
+stops at the largest value below 2\ :sup:`k`, where the step becomes zero. The
+table gives *T* in LSBs of 1/1024 and holds once *T* has been at 2\ :sup:`k` or
+above. A smaller *T* (after a reset, or after a last jump to *M* · 1024 below
+2\ :sup:`k`) has a zero step and stays where it is.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +160,7 @@ stops at the largest value below 2\ :sup:`k`, where the step becomes zero.
 
    * - *k*
      - Time constant
-     - *T* at rest
+     - *T* at rest (LSB)
      - *T*\ [25:10] at rest
      - Index, fraction
    * - 6
@@ -194,8 +197,26 @@ stops at the largest value below 2\ :sup:`k`, where the step becomes zero.
 At *k* = 13 the trap level at rest is therefore not 0. Its index is 0 and its
 fraction 1, so the long-term branch keeps interpolating one step into entry 0.
 From full scale (*M* = 32767, *T* = 33,553,408) at *k* = 6 the first zero pair
-takes off 524,272, so the step reaches bit 19 of *T*. Release 1.0 subtracted
-only *T*\ [25:10], and the subtractor's upper bits change with the shift.
+takes off 524,272, so the step reaches bit 18 of *T* (a 19-bit step). Release
+1.0 subtracted only *T*\ [25:10], and the subtractor's upper bits change with
+the shift.
+
+The new shift acts from the edge after the ``clk_dpd`` copy of the committed
+word loads (Raffia-DPD interface, section Configuration and commit). The pairs
+then between E3 and E6 already carry a trap state formed with the old shift,
+so unlike the bank and the lags the shift does not switch on a pair boundary.
+The model reproduces this cycle for cycle. Because the copy loads at one of two
+edges, the trap state can follow either of two trajectories after a COMMIT that
+changes the shift, and the testbench finds the landing from the first output
+pair at which the two differ.
+
+The shift select sits in the one-cycle loop. It is an AND-OR of eight shifted
+copies of *T*, fed from a second register that holds *T*\ [25:6]
+(``trap_state_copy``), loaded with the same next value and reset. The select's
+eight loads on each bit then stay off *T*'s own flops, which drive the
+compare, the subtractor and the stages to E6 as in release 1.0. The copy is
+equal to *T*\ [25:6] at every edge out of reset, which an assertion in the RTL
+checks in every testbench run.
 
 
 Pipeline
@@ -325,7 +346,9 @@ Configuration and commit
 ------------------------
 
 The configuration in use is one word: the loaded bit, the bank bit, the sample
-lag of every branch and the magnitude lag of every magnitude branch. The
+lag of every branch and the magnitude lag of every magnitude branch. Release
+1.1 adds the decay shift, which the word carries one-hot (eight bits, one for
+each *k* from 6 to 13), so that every bit of the word crosses flop to flop. The
 ``pclk`` domain holds the committed copy and the ``clk_dpd`` domain holds the
 copy that the datapath uses.
 
@@ -341,7 +364,8 @@ The new bank, loaded bit and magnitude lags take effect at the E7 select, on one
 clock edge for every branch of both lanes. The sample lags are used four stages
 later at the sample select, so they follow through a four-stage configuration
 pipeline without a reset. Every output pair is thus computed with exactly one
-configuration. The timing of the switch in both clocks is given in the
+configuration. The decay shift is the exception, because the trap state spans
+pairs (see Trap state). The timing of the switch in both clocks is given in the
 Raffia-DPD interface, section Configuration and commit.
 
 
