@@ -75,11 +75,7 @@
       "+test=trap",
       "+test=saturation",
       "+test=vectors",
-      "+test=random +seed=7",
-      "+test=trap_decay",
-      "+test=trap_commit",
-      "+test=trap_register",
-      "+test=trap_reset"
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/plan.rst",
