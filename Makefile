@@ -14,15 +14,18 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
 include tools/eco_closed.mk
+include tools/trap_decay.mk
+include tools/trap_decay_eco.mk
 
 # Layout that the views and the own checks read: the timing ECO's (eco), which sign-off reads too,
-# or the flow's final one (base) for a comparison
+# the flow's final one (base) for a comparison, or release 1.1's (trap_decay)
 FINAL_LAYOUT ?= eco
-ifeq ($(filter base eco,$(FINAL_LAYOUT)),)
-$(error FINAL_LAYOUT is base or eco, not $(FINAL_LAYOUT))
+ifeq ($(filter base eco trap_decay,$(FINAL_LAYOUT)),)
+$(error FINAL_LAYOUT is base, eco or trap_decay, not $(FINAL_LAYOUT))
 endif
 FINAL_RESULTS := $(FLOW_WORK)/results/asap7/raffia_dpd/$(FINAL_LAYOUT)
-FINAL_STEP := $(if $(filter eco,$(FINAL_LAYOUT)),eco,final)
+final_steps := base=final eco=eco trap_decay=trap-decay-eco
+FINAL_STEP := $(patsubst $(FINAL_LAYOUT)=%,%,$(filter $(FINAL_LAYOUT)=%,$(final_steps)))
 
 include tools/views.mk
 include checks/checks.mk
@@ -68,8 +71,19 @@ floorplan-check: placed-def
 early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# Release 1.1's model, and its RTL and bench through sign-off's own checks
+.PHONY: trap-decay-model-check trap-decay-function
+trap-decay-model-check: trap-decay-sources
+	$(PYTHON) $(TRAP_SRC)/model/raffia_dpd_model.py --selftest
+	$(PYTHON) $(TRAP_SRC)/model/make_vectors.py --check tests/cases/vectors
+	! $(PYTHON) $(TRAP_SRC)/model/make_vectors.py --check tests/cases/vectors_mismatch > /dev/null
+
+trap-decay-function: trap-decay-sources
+	signoff run signoff/raffia_dpd_trap_decay.toml --only lock,design,bench,coverage,mutants --out build/signoff/trap_decay_function
+
 # What CI runs on every landing
-ci: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed early floorplan-check
+ci: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed early floorplan-check \
+    trap-decay-model-check trap-decay-function
 
 # Hand-off views
 # A view is rewritten only when its content changes.
@@ -133,10 +147,32 @@ offsets-check: offsets
 $(VIEWS_DIR)/clock_offsets.csv: offsets-check
 	$(call update_view,cp flow/clock_offsets.csv)
 
-# Whole sign-off from a clean checkout: the layout and its views, the own checks, the ECO round
-# on the closed layout, then the command
-signoff: views checks timing-models-selftest eco-closed
+# Release 1.1 on its own layout: the views and the own checks, in folders of their own
+TRAP_LAYOUT := FINAL_LAYOUT=trap_decay VIEWS_DIR=$(TRAP_DIR)/views CHECKS_RUN=$(TRAP_DIR)/checks_run \
+  SYNTH_DIR=$(TRAP_SYNTH_DIR) design_files="$(trap_design_files)" stitch_report=$(TRAP_CHAINS) \
+  TIMING_MODELS_PREFIX=trap_decay_ SIGNOFF_CONFIG=signoff/raffia_dpd_trap_decay.toml
+
+.PHONY: trap-decay-views trap-decay-checks signoff-release-1.0 signoff-release-1.1
+trap-decay-views: trap-decay-eco
+	@$(MAKE) --no-print-directory views $(TRAP_LAYOUT)
+
+trap-decay-checks: trap-decay-eco
+	@$(MAKE) --no-print-directory checks $(TRAP_LAYOUT)
+
+# Whole sign-off from a clean checkout: release 1.0's layout and its views, the own checks, the ECO
+# round on the closed layout and the command, then release 1.1's ECO, views, own checks and command.
+# Each release gives its own verdict, and a failure of the first does not keep the second from running.
+signoff-release-1.0: views checks timing-models-selftest eco-closed
 	signoff run $(SIGNOFF_CONFIG)
+
+signoff-release-1.1: trap-decay-views trap-decay-checks
+	signoff run signoff/raffia_dpd_trap_decay.toml
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-release-1.1 || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

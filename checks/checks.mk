@@ -79,8 +79,11 @@ check-four_state_netlist: | $(FINAL_STEP)
 	$(call run_check,four_state_netlist,sh checks/four_state.sh --netlist $(FINAL_RESULTS)/6_final.v \
 	  sim/fakeregfile_64x64.sv)
 
+# A second layout names its open ports with a key prefix of its own
+TIMING_MODELS_PREFIX ?=
 check-timing_models: views
-	$(call run_check,timing_models,$(PYTHON) checks/timing_models.py $(VIEWS_DIR) --pending signoff/pending)
+	$(call run_check,timing_models,$(PYTHON) checks/timing_models.py $(VIEWS_DIR) --pending signoff/pending \
+	  $(if $(TIMING_MODELS_PREFIX),--key-prefix $(TIMING_MODELS_PREFIX)))
 
 # The model check fails on a model with one arc moved by 10 ps and on the model before its reset
 # arcs were measured, and cannot run without its model

@@ -15,8 +15,11 @@ SDC_WARNING = re.compile(r"^(?:\[WARNING STA-0*(\d+)\]|Warning (\d+):) (.*)$")
 INNER_PIN = re.compile(r"^pin '[^']*[./][^']*' not found\.$")
 
 
+KEY_PREFIX = ""
+
+
 def pending_key(port):
-    return "timing_models_" + re.sub(r"[^a-z0-9]+", "_", port.lower()).strip("_")
+    return KEY_PREFIX + "timing_models_" + re.sub(r"[^a-z0-9]+", "_", port.lower()).strip("_")
 
 
 def read_pending(path):
@@ -134,11 +137,15 @@ def main():
     parser.add_argument("--sdc-tolerance", type=float, default=0.1,
                         help="ps between the standalone and the sign-off constraints")
     parser.add_argument("--pending", help="signoff/pending: rows named timing_models_PORT are open misses")
+    parser.add_argument("--key-prefix", default="",
+                        help="put before the pending keys, so that a second layout has rows of its own")
     parser.add_argument("--tag", default="", help="names the logs and dumps of a run apart from the views' own")
     parser.add_argument("--jobs", type=int, default=3, help="sessions at a time, each with 4 threads")
     parser.add_argument("--timeout", type=int, default=1800, help="s")
     args = parser.parse_args()
 
+    global KEY_PREFIX
+    KEY_PREFIX = args.key_prefix
     tag = f"_{args.tag}" if args.tag else ""
     try:
         pending = read_pending(args.pending) if args.pending else {}
@@ -269,7 +276,7 @@ def main():
 
     # a listed port that meets the tolerance in every model must leave the list
     for key in sorted(pending):
-        if key.startswith("timing_models_") and not any(listed.get(key, [])):
+        if key.startswith(KEY_PREFIX + "timing_models_") and not any(listed.get(key, [])):
             failures.append(f"{key} is listed in pending but met")
     figure = "largest difference outside listed ports " + ", ".join(summary)
     if failures:
