@@ -672,6 +672,36 @@ def cone(netlist, functions, start_registers, nets):
     return cells, boundary
 
 
+def freed_cells(netlist, cut_pins):
+    """Combinational cells of a netlist that drive nothing once the given input pins are cut."""
+    used_bits = {bit for port, direction in netlist.ports.items() if direction == "output"
+                 for bit in netlist.port_bits(port)}
+    cut = set(cut_pins)
+    freed = set()
+    work = sorted({name for name, _ in cut})
+    while work:
+        candidates = set()
+        for name in work:
+            for pin, net in netlist.cells[name][1].items():
+                driver = netlist.drivers.get(netlist.resolve(net))
+                if driver and driver[0] != "port" and driver[0] not in freed:
+                    candidates.add(driver[0])
+        work = []
+        for name in sorted(candidates):
+            master, pins = netlist.cells[name]
+            cell = netlist.library[master]
+            if cell["kind"] != "comb":
+                continue
+            outputs = [netlist.resolve(net) for pin, net in pins.items()
+                       if cell["pins"].get(pin, cell["pins"].get(pin.split("[")[0])) == "output"]
+            if any(net in used_bits for net in outputs):
+                continue
+            if all((load, pin) in cut or load in freed for net in outputs for load, pin in netlist.loads.get(net, [])):
+                freed.add(name)
+                work.append(name)
+    return freed
+
+
 def clock_source(netlist, net):
     """Driver of a register's clock, through buffers."""
     for _ in range(16):
@@ -783,6 +813,18 @@ def difference(arguments):
         result["changed_endpoints"].append({"endpoint": label, "kind": kind, "target": target,
                                             "net": patched.resolve(patched_points[label]),
                                             "verdict": verdicts[label]})
+    # Cells of the start netlist that the changed endpoints leave without a load, which the round
+    # is expected to sweep
+    cut = []
+    for label in changed:
+        kind, rest = label.split(":", 1)
+        name, pin = rest.rsplit("/", 1)
+        if kind == "reg":
+            cut.append((start_registers[name], pin))
+        elif kind in ("gate", "macro"):
+            cut.append((name, pin))
+    freed = freed_cells(start, cut)
+
     result["counts"] = {
         "endpoints": len(set(start_points) | set(patched_points)),
         "equal_by_structure": structural,
@@ -794,6 +836,7 @@ def difference(arguments):
         "removed_registers": len(removed_registers),
         "cone_cells": len(cells),
         "boundary_nets": len(boundary),
+        "start_cells_freed": len(freed),
     }
     return result
 
