@@ -23,3 +23,29 @@ raffia_dpd,setup_slack_ns,0.046221
 raffia_dpd,synth_cells,33936
 raffia_dpd,timed_endpoints,24927
 raffia_dpd,wire_length_um,237524
+raffia_dpd_trap_decay,bench_commit_early_landings,6
+raffia_dpd_trap_decay,bench_commit_late_landings,6
+raffia_dpd_trap_decay,bench_latency_cycles,16
+raffia_dpd_trap_decay,bench_presetn_early_clears,56
+raffia_dpd_trap_decay,bench_presetn_late_clears,56
+raffia_dpd_trap_decay,bench_presetn_pclk_early_clears,282
+raffia_dpd_trap_decay,bench_presetn_pclk_late_clears,6
+raffia_dpd_trap_decay,bench_rst_dpd_n_early_clears,144
+raffia_dpd_trap_decay,bench_rst_dpd_n_late_clears,144
+raffia_dpd_trap_decay,bench_samples_per_clock,2
+raffia_dpd_trap_decay,bench_trap_early_landings,4
+raffia_dpd_trap_decay,bench_trap_late_landings,4
+raffia_dpd_trap_decay,cell_area_um2,5477.04
+raffia_dpd_trap_decay,core_area_um2,12856.9
+raffia_dpd_trap_decay,die_area_um2,13479.2
+raffia_dpd_trap_decay,excepted_endpoints,106
+raffia_dpd_trap_decay,exceptions,11
+raffia_dpd_trap_decay,hold_slack_ns,0.010795
+raffia_dpd_trap_decay,latency_spread_cycles,0
+raffia_dpd_trap_decay,max_delays_ns,1
+raffia_dpd_trap_decay,period_ns,1
+raffia_dpd_trap_decay,power_mw,51.2196
+raffia_dpd_trap_decay,setup_slack_ns,0.030725
+raffia_dpd_trap_decay,synth_cells,34538
+raffia_dpd_trap_decay,timed_endpoints,25127
+raffia_dpd_trap_decay,wire_length_um,240285
