@@ -6,7 +6,10 @@ through it and recomputing its budgets. Each finding below has the case that
 failed, the fix now in the Raffia-DPD specification, and the test or run that
 covers it. DR-17 to DR-19 come from the review of the later changes to the
 tables, the scan modes and the output stage. DR-20 to DR-25 were found while
-the layout was built. No requirement was relaxed.
+the layout was built. E-1 to E-5 come from the review of the plan for release
+1.1, the programmable trap decay made as an ECO, and E-6 to E-12 from the review
+of its RTL patch against the requirements and the specification. No
+requirement was relaxed.
 
 Bench runs are named by their plusarg (``+test=lags`` and so on). A planted
 fault is a patch in ``tests/faults/`` that re-creates a finding. The sign-off
@@ -254,3 +257,101 @@ fail.
        planned, routed worse and was dropped.
      - Crossing report (428 nets a column) and global route with no overflow
        in run-07 and run-08, sign-off routing and timing in run-08
+   * - E-1
+     - Release 1.0's worst loop path ends at ``trap_state[25]`` with +71.4 ps
+       at SS. An AOI22 and NAND4 select adds about 64 ps in RVT, and eight more
+       inputs on every *T* bit from 13 up slow *T*'s flops by about 33 ps, so
+       with 5% derate the loop misses by about 30 ps.
+     - Serious
+     - The loop was budgeted from the kit's tables before the patch. The select
+       reads a copy of *T*\ [25:6], so that *T*'s own load stays as it was, and
+       the ECO carries over the patched synthesis's subtractor with it. The
+       trial of the patched RTL gave +130.8 ps at placement and +120.6 ps at
+       global route.
+     - Trap-loop record of the trial, trap-loop check on the ECO layout
+   * - E-2
+     - Release 1.0 subtracts *T*\ [25:10], so synthesis kept no subtrahend
+       bit above 15. At *k* = 6 and *T* = 2\ :sup:`24` the step is 2\ :sup:`18`,
+       and a select that fed only the old 16 bits would leave *T* unchanged in
+       place of 16128.0.
+     - Serious
+     - The whole next-state cone of *T* is replaced by the ECO, the subtractor
+       included, and counted in its cell goals.
+     - ``equiv`` and ``rtl`` on the ECO netlist, ``+test=trap`` (*k* = 6 from
+       full scale)
+   * - E-3
+     - With *k* going from 10 to 6 at *T* = 16384.0, the earlier landing gives
+       16128.0 then 15876.0 and the later 16368.0 then 16112.25, about 1.5%
+       apart until a jump above both.
+     - Minor
+     - The interface allows both trajectories, and the testbench finds the
+       landing from the first output pair at which they differ.
+     - ``+test=commit`` (changes of *k* on both landings)
+   * - E-4
+     - Steps are at least 1 LSB above 8192, so at *k* = 13 *T* stops at 8191,
+       index 0 and fraction 1, not at 0.
+     - Minor
+     - The specification and the model give the rest value at each *k*.
+     - ``+test=trap`` (decay to rest at *k* = 6 and *k* = 13)
+   * - E-5
+     - If the shadow's clock gate is enabled by LAG writes only, a TRAP write
+       of 6 completes OKAY, no edge reaches the flops, TRAP reads back 10 and
+       the next COMMIT carries 10.
+     - Minor
+     - The TRAP write joins the gate's enable.
+     - ``+test=apb`` (TRAP write and read-back), planted fault
+       ``trap_write_ungated``, ``equiv``
+   * - E-6
+     - The patch decoded the committed shift into the one-hot copy on the
+       crossing, so eight bits crossed to ``clk_dpd`` through 4-input logic.
+       A COMMIT from 6 to 13 passes through other codes on the way.
+     - Minor
+     - The committed word holds the shift one-hot in ``pclk``, so that it
+       crosses flop to flop like the rest of the word.
+     - Sign-off ``crossings`` on the ECO netlist
+   * - E-7
+     - The trap state reads the copy of the shift, which only ``presetn``
+       clears. With ``rst_dpd_n`` released first at power-up and ``presetn``
+       100 ns later, *T* decays by an undefined shift and differs from the
+       model until a jump above it.
+     - Minor
+     - The interface asks that ``presetn`` has been low for 4 ``clk_dpd``
+       cycles before ``rst_dpd_n`` rises at power-up. Clearing *T* on
+       ``presetn`` would change release 1.0's outputs at *k* = 10.
+     - Every testbench run (both resets at the start, assertions on the
+       one-hot select)
+   * - E-8
+     - The plan said *T* is one register, while the patch keeps *T*\ [25:6]
+       twice, and the RTL comment claimed that *T* keeps its old load.
+     - Minor
+     - The specification describes the copy and its assertion, and the
+       comment says what the copy saves.
+     - Assertion ``copy_equals_state`` in every run, ``equiv``
+   * - E-9
+     - With *k* = 6 in use and ``presetn`` alone, the copy clears at the third
+       or fourth ``clk_dpd`` edge, so the decay after it follows one of two
+       trajectories, which the interface did not state.
+     - Minor
+     - The interface states that ``presetn`` leaves *T* and that both
+       trajectories are allowed.
+     - ``+test=both_resets`` (each reset in mid-decay)
+   * - E-10
+     - The interface said that the trajectories differ until the next jump. A
+       pair with *M* = 16000 after them makes only one of them jump.
+     - Minor
+     - They differ until a jump above both or until both are at rest.
+     - ``+test=commit``
+   * - E-11
+     - The rest table held only once *T* had reached 2\ :sup:`k`. After a last
+       jump to *M* = 3 at *k* = 13, *T* stays at 3072.
+     - Minor
+     - The specification states the condition.
+     - ``+test=trap``
+   * - E-12
+     - The plan said that the step reaches bit 19. Since *T* < 2\ :sup:`25`,
+       *T* >> 6 < 2\ :sup:`19`, so the step has 19 bits and its top one is bit
+       18. The plan also said that every output equals release 1.0's at
+       *k* = 10, which does not hold at 0x00C.
+     - Minor
+     - Corrected to bit 18 and to every sample output.
+     - Review of the specification

@@ -689,32 +689,70 @@ changed goes back to the flow.
 Functional ECO
 ~~~~~~~~~~~~~~
 
-No functional ECO has been made on this block, so the steps below have not
-been run.
-
-The change is a patch in ``eco/``, against the RTL and, where the change needs
-a test, against the testbench. Make applies it to a copy of the sources under
-``build/`` and synthesizes the copy as it does the frozen RTL. The frozen
-files themselves stay as they are.
+Release 1.1, the programmable trap decay, is the block's first functional
+ECO. Its change is three patches in ``eco/``, against the RTL, the reference
+model and the testbench. Make applies them to a copy of the sources under
+``build/trap_decay/src`` and synthesizes the copy as it does the frozen RTL, so
+that the frozen files stay as they are and ``make`` still rebuilds release 1.0.
 
 Register names survive synthesis and layout, while gate and net names do not,
-so the new netlist is matched to the routed one register by register. For each
-register whose next state changed, its fan-in cone in the new netlist is copied
-into a copy of the routed database, back to the registers and ports that feed
-it, and the gates that no longer drive anything are removed. The block holds no
-spare cells. Spares would be placed by the flow after global placement, which
-changes the frozen layout, so the new gates take free sites near their loads
-instead (cells, taps and macros fill 57.4% of the core in run-08). The timing
-round above then legalizes and routes them and mends the timing.
+so the new netlist is matched to the routed one register by register.
+``eco/netlist_difference.py`` compares every endpoint of the two synthesized
+netlists (register inputs, clock-gate enables, macro inputs and outputs) as a
+function of the registers, ports and macros that feed it, by structure, then by
+random simulation, and proves the rest by SAT. No endpoint may stay undecided.
+The changed endpoints and the new registers give the cone to copy, back to the
+registers and ports that feed it. ``eco/trap_decay_eco.tcl`` then works on a
+copy of release 1.0's routed database:
 
-The ECO has its own sign-off configuration in ``signoff/``. It includes the
-same limits file, names the patched netlist as ``files.synth`` and the design
-description of the patched copy, so that equivalence and the RTL comparison
-judge the new logic. Its ``[frozen]`` table starts from the signed-off DEF and
-keeps the ports, pins, outline and clock tree, and the placement with the
-removed gates listed as exceptions. The ECO also gets its own make targets,
-which ``make signoff`` runs after the block's own build, and its own targets
-for what the change must reach.
+1. It creates the cone's cells and nets. Each new flop is a scan flop on an
+   existing leaf of its clock gate's tree (or of its neighbours' ungated
+   tree), takes the scan enable of a neighbour, and is stitched into an
+   existing chain of its clock between two neighbouring flops, never at a
+   chain end. A new flop with more than eight loads is an SDFHx4, since the
+   platform keeps scan flops from the resizer.
+2. It moves each changed endpoint onto the new cone and removes the cells that
+   are left without a load.
+3. It places the new cells in free sites next to their placed neighbours, and
+   legalizes them with every start cell locked, so that no start cell moves.
+4. It wires the changed nets by incremental global and detailed routing, with
+   antenna repair, fills, connects the supplies, extracts, and writes the
+   database, DEF, netlist, SPEF and a table of the chains.
+
+Release 1.0's timing round follows unchanged and repairs setup and hold at both
+corners. ``make trap-decay-eco`` runs the three steps, ``make
+trap-decay-views`` writes release 1.1's views into ``build/trap_decay/views``
+and ``make trap-decay-checks`` runs the own checks on its layout. The ECO has
+its own sign-off configuration, ``signoff/raffia_dpd_trap_decay.toml``. It
+includes the same limits file, names the patched synthesis as ``files.synth``
+and the design description of the patched copy, starts ``[frozen]`` at release
+1.0's routed DEF (ports, pins, pin order, outline, placement and clock tree
+kept, with the removed cells and the new flops as exceptions), and bounds the
+ECO's size by goals. The figures of the round are in ``runs/`` (run-09).
+
+
+Release 1.1 at the boundary
+---------------------------
+
+Release 1.1 has the same ports, pins, outline and constraints as release 1.0,
+and its views take the place of release 1.0's one for one. Software tells the
+two releases apart by reading TRAP (0x00C), which gives PSLVERR in release 1.0
+and 0x0000_000A after reset in release 1.1 (Raffia-DPD interface, section
+Register map). Two things change for the chip:
+
+* At power-up ``presetn`` must have been low for at least 4 ``clk_dpd`` cycles
+  before ``rst_dpd_n`` rises, because the trap state reads the decay shift,
+  which only ``presetn`` clears.
+* The scan chains are longer. Chains 5, 7 and 11 hold 303, 314 and 307 flops,
+  chain 15 holds 157, and the others are as in release 1.0. Chains 5, 11 and 15
+  invert from ``scan_in`` to ``scan_out`` and chain 7 does not. The longest
+  chain fills in 314 cycles.
+
+The block's timing at its ports is within the figures above. Setup at SS is
++30.7 ps and hold at FF +10.8 ps at sign-off (run-09), against +46.2 and +12.0
+ps in release 1.0. The Liberty models of release 1.1 match the flat block
+within 2 ps at every data port but ``apb_penable`` in the shift model at SS,
+which is 3.7 ps optimistic, as in release 1.0.
 
 
 Open items
