@@ -1145,3 +1145,72 @@ off in full, although the sign-off command passes.
 The four-state simulation runs from X with the kit's cell models and no
 timing, on the RTL and, since run-06, on the final netlist as well
 (``four_state_netlist`` in ``make checks``).
+
+
+Release 1.1
+-----------
+
+Release 1.1 makes the decay shift of the trap state a register setting (see
+Trap state and the Raffia-DPD interface, section Register map). The request
+came after RTL freeze and release, so it is made as an ECO on release 1.0's
+routed database, and release 1.0 still builds from the frozen RTL and scripts.
+
+**Loop budget.** The shift select enters the one-cycle trap loop, which had
++71.4 ps at SS in release 1.0. We budgeted it from the kit's SS tables before
+the patch was written (trial record in ``runs/``). A one-hot AND-OR select in
+front of release 1.0's ripple subtractor costs about 62 ps in SLVT and 105 ps in
+RVT, the four more full bits of the subtractor about 60 ps, and eight more loads
+on every bit of *T* from 13 up another 22 to 32 ps. Eight decayed candidates in
+parallel, merged into the final select, take the select out of the front of the
+subtractor but need about 460 cells against 125, and load *T* with eight
+subtractors. The select is therefore fed from the copy of *T*\ [25:6] and the
+whole next-state cone of *T* comes from the patched synthesis, which rebuilt
+the subtractor with a lookahead. The trial of the patched RTL through placement
+gave +130.8 ps in the loop at placement and +120.6 ps at global route, against
++72.2 and +66.1 ps for release 1.0. The one-hot copy flops drive 13 to 24 loads
+each, and the ECO makes them SDFHx4.
+
+**ECO.** The RTL, the model and the testbench change by patches, which make
+applies to a copy of the sources. The copy is synthesized as the reference. A
+proved difference of the two synthesized netlists gives 32 changed endpoints
+(the 26 bits of *T*, four bits of the APB read data, the error flag and the
+enable of the LAG shadow's clock gate) and 40 new flops (the shadow shift, the
+one-hot committed word and copy, and the copy of *T*), with a cone of 393 cells.
+The functional round copies that cone into the routed block, sweeps the 179
+cells left without a load, places the new cells without moving a start cell and
+routes the changed nets. Release 1.0's timing round then repairs both corners.
+The round and its figures are in the Raffia-DPD integration notes, section
+Functional ECO, and in ``runs/`` (run-09).
+
+.. list-table:: Release 1.1 on its ECO layout (run-09)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup at SS, sign-off
+     - +46.2 ps
+     - +30.7 ps
+   * - Hold at FF, sign-off
+     - +12.0 ps
+     - +10.8 ps
+   * - Trap loop at SS
+     - +71.4 ps
+     - +12.8 ps
+   * - Cells added, removed, moved
+     - --
+     - 441, 179, 0
+   * - Nets rerouted
+     - --
+     - 838
+   * - Standard-cell area
+     - 5,438.8 um²
+     - 5,477 um²
+   * - Scan chains
+     - 145 to 299 flops
+     - 157 to 314 flops
+
+The loop keeps positive slack in the ECO layout, but much less than in the
+trial, because the new cone sits in the free sites around the trap state
+rather than being placed with the whole block. The range of *k* stays 6 to 13.
