@@ -58,3 +58,21 @@ $(trap_results)/6_final.gds: $(TRAP_ECO_WORK)/inputs.sha256
 	$(call eco_round,$(TRAP_VARIANT),$(trap_patch_results)/6_final.odb,$(trap_patch_results)/6_final.spef)
 
 trap-decay-eco: $(trap_results)/6_final.gds
+
+# The ECO netlist against the patched RTL by eqcheck, and against the patched synthesis by the
+# difference, which may find only the scan outputs changed, since the chains are stitched in layout
+.PHONY: trap-decay-equivalence trap-decay-netlist-difference
+trap-decay-equivalence: trap-decay-eco
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(trap_results)/6_final.v SYNTH_DIR=$(TRAP_SYNTH_DIR) \
+	  design_files="$(trap_design_files)"
+
+trap-decay-netlist-difference: trap-decay-eco
+	@$(PYTHON) eco/netlist_difference.py $(TRAP_PATCHED_NETLIST) $(trap_results)/6_final.v $(addprefix --lib ,$(synth_libs)) \
+	  --json $(TRAP_ECO_WORK)/netlist_difference.json --tcl $(TRAP_ECO_WORK)/netlist_difference.tcl \
+	  > $(TRAP_ECO_WORK)/netlist_difference.log 2>&1 || { tail -5 $(TRAP_ECO_WORK)/netlist_difference.log; exit 1; }
+	@grep -E '^difference: (endpoints|undecided_endpoints|changed_endpoints|new_registers|removed_registers) ' \
+	  $(TRAP_ECO_WORK)/netlist_difference.log
+	@if grep -E '^difference: (changed|undecided|removed|new register) ' $(TRAP_ECO_WORK)/netlist_difference.log \
+	  | grep -qv '^difference: changed port:scan_out\['; then \
+	  echo "trap-decay-netlist-difference: FAIL, the ECO netlist differs from the patched synthesis"; exit 1; fi
+	@echo "trap-decay-netlist-difference: PASS, only the scan outputs differ"
