@@ -27,6 +27,13 @@ FINAL_RESULTS := $(FLOW_WORK)/results/asap7/raffia_dpd/$(FINAL_LAYOUT)
 final_steps := base=final eco=eco trap_decay=trap-decay-eco
 FINAL_STEP := $(patsubst $(FINAL_LAYOUT)=%,%,$(filter $(FINAL_LAYOUT)=%,$(final_steps)))
 
+# Release 1.1's settings reach this make on its command line. They must not reach the flow's own
+# make as command-line variables, which its variable file lists and the stage digests count, or
+# every stage of release 1.0 would run again. As environment variables the flow leaves them out.
+ifeq ($(FINAL_LAYOUT),trap_decay)
+MAKEOVERRIDES :=
+endif
+
 include tools/views.mk
 include checks/checks.mk
 
@@ -165,7 +172,7 @@ trap-decay-checks: trap-decay-eco
 signoff-release-1.0: views checks timing-models-selftest eco-closed
 	signoff run $(SIGNOFF_CONFIG)
 
-signoff-release-1.1: trap-decay-views trap-decay-checks
+signoff-release-1.1: trap-decay-views trap-decay-checks trap-decay-netlist-difference trap-decay-equivalence
 	signoff run signoff/raffia_dpd_trap_decay.toml
 
 signoff:
