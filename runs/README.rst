@@ -100,11 +100,48 @@ standard-cell area without macros, taps and fill.
      - 0
      - 5,438.8
      - run-08 reproduced; reset arcs measured; DRC on 141 of 144 windows
+   * - trial-trap-decay-loop
+     - global route, patched RTL (not a deliverable)
+     - +15.2 (trap loop +120.6)
+     - 0
+     - not read
+     - 0
+     - --
+     - not read
+     - select from a copy of *T*, cone from the patched synthesis
+   * - run-09, round 1
+     - ECO and timing round
+     - -141 (flow)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - cone placed from its placed neighbours outwards
+   * - run-09, round 2
+     - ECO and timing round
+     - -35 (flow, trap loop)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - new flops of more than eight loads as SDFHx4
+   * - run-09
+     - ECO, whole sign-off
+     - +30.7 (trap loop +12.8)
+     - 0
+     - +10.8
+     - not reported
+     - 0
+     - 5,477
+     - release 1.1 layout
 
 Each run has a short record in this folder, titled by its run name, with the
 report lines, the diagnosis and the figures before and after. ``signoff.csv``
-holds the main figures of run-08, written by the sign-off command with
-``--record``, and ``raffia_dpd_layout.png`` is the run-08 block after the timing
+holds the main figures of run-08 and, under the name ``raffia_dpd_trap_decay``,
+those of run-09, written by the sign-off command with ``--record``, and ``raffia_dpd_layout.png`` is the run-08 block after the timing
 ECO, drawn by ``flow/layout_image.tcl`` from the ECO's DEF and scaled to 800
 pixels. ``drc_windows.py`` tallies the DRC windows of several sign-off runs for
-the release 1.0 record.
+the release 1.0 record. ``raffia_dpd_trap_decay_layout.png`` is the release 1.1
+block (run-09), drawn the same way from its ECO's DEF.
