@@ -85,7 +85,11 @@ interpolators, which the patch does not touch. The patched synthesis rebuilt
 those 8 by 8 multipliers in another structure, while the ECO netlist keeps
 release 1.0's. The difference above proved the same registers equal between
 the two synthesized netlists, and the RTL comparison (``rtl``) passed on the
-ECO netlist.
+ECO netlist. The check had run out of its time-outs, so the configuration now
+sets ``patience = 4``, and ``signoff run --only equiv`` then proved every
+register::
+
+    PASS  equiv        6 of 6 items passed, 2558 s
 
 The own checks on the ECO layout (``make trap-decay-checks``)::
 
