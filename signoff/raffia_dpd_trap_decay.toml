@@ -2,9 +2,10 @@
 include = "signoff/raffia_dpd.limits.toml"
 design = "eco/design.json"
 
-# the equivalence of the untouched interpolators, which the patched synthesis built anew, needs
-# longer than the default time-outs
-patience = 4
+# the equivalence of the untouched interpolators, which the patched synthesis built anew, stopped
+# after about 11 minutes with the default time-outs and needed 2,558 s with patience = 4, so the
+# time-outs are doubled again
+patience = 8
 
 [files]
 synth = "build/trap_decay/synth/raffia_dpd.v"
