@@ -798,3 +798,22 @@ These were not checked, or rest on models rather than measurement:
   73.0 um, y from 18.2 to 20.5 um). Detailed routing ended with 0 violations.
 * The offset list gives each offset in ``func`` at SS only. At FF the clock
   tree check measured the same pins 6 to 41 ps early.
+
+For release 1.1 the open and unchecked items are these:
+
+* The Liberty models of release 1.1 stand open at ``apb_penable`` in the shift
+  model at SS (3.7 ps optimistic), for the same cause as release 1.0's row, and
+  are listed in ``signoff/pending``.
+* The trap loop has +12.8 ps at SS on the ECO layout, far less than release
+  1.0's +71.4 ps, because the new cone fills free sites around the trap state.
+* Sign-off's equivalence check needs its time-outs raised
+  (``patience = 8`` in the configuration), because the patched synthesis built
+  the untouched interpolators' multipliers in another structure.
+* The incremental global routes of the ECO report no overflow figure. Detailed
+  routing ended with no violation and no open net.
+* DRC on the ECO layout covers the windows given in run-09. Windows (3,1),
+  (7,0) and (9,0) were never drawn on either release.
+* Release 1.0's testbench, run outside the make targets on release 1.1's RTL,
+  fails only in ``apb`` and ``random``, at the accesses to 0x00C that it
+  expects to be unmapped. Release 1.1's testbench checks TRAP there instead.
+
