@@ -818,6 +818,8 @@ def difference(arguments):
     cut = []
     for label in changed:
         kind, rest = label.split(":", 1)
+        if kind == "port":
+            continue
         name, pin = rest.rsplit("/", 1)
         if kind == "reg":
             cut.append((start_registers[name], pin))
