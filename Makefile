@@ -15,6 +15,7 @@ include tools/pnr.mk
 include tools/eco.mk
 include tools/eco_closed.mk
 include tools/trap_decay.mk
+include tools/trap_readback.mk
 include tools/trap_decay_eco.mk
 
 # Layout that the views and the own checks read: the timing ECO's (eco), which sign-off reads too,

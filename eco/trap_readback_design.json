@@ -1,0 +1,101 @@
+{
+  "top": "raffia_dpd",
+  "files": [
+    "build/trap_readback/src/rtl/dpd_sync.sv",
+    "build/trap_readback/src/rtl/dpd_reset_sync.sv",
+    "build/trap_readback/src/rtl/dpd_clock_mux.sv",
+    "build/trap_readback/src/rtl/dpd_clock_gate.sv",
+    "build/trap_readback/src/rtl/dpd_gain_table.sv",
+    "build/trap_readback/src/rtl/dpd_apb_regs.sv",
+    "build/trap_readback/src/rtl/dpd_branch_sum.sv",
+    "build/trap_readback/src/rtl/dpd_complex_multiply.sv",
+    "build/trap_readback/src/rtl/dpd_config_pipeline.sv",
+    "build/trap_readback/src/rtl/dpd_config_sync.sv",
+    "build/trap_readback/src/rtl/dpd_datapath.sv",
+    "build/trap_readback/src/rtl/dpd_index_history.sv",
+    "build/trap_readback/src/rtl/dpd_interpolate.sv",
+    "build/trap_readback/src/rtl/dpd_lag_select.sv",
+    "build/trap_readback/src/rtl/dpd_magnitude.sv",
+    "build/trap_readback/src/rtl/dpd_product_tree.sv",
+    "build/trap_readback/src/rtl/dpd_round_saturate.sv",
+    "build/trap_readback/src/rtl/dpd_sample_history.sv",
+    "build/trap_readback/src/rtl/dpd_table_address.sv",
+    "build/trap_readback/src/rtl/dpd_trap_state.sv",
+    "build/trap_readback/src/rtl/raffia_dpd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dpd",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_dpd_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "raffia_dpd_tb",
+    "files": [
+      "build/trap_readback/src/tb/raffia_dpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=lags",
+      "+test=commit",
+      "+test=apb",
+      "+test=dpd_reset",
+      "+test=apb_reset",
+      "+test=both_resets",
+      "+test=handshake_reset",
+      "+test=trap",
+      "+test=saturation",
+      "+test=vectors",
+      "+test=random +seed=7"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/trap_readback/src/model/raffia_dpd_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/raffia_dpd_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
