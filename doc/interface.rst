@@ -189,8 +189,10 @@ ignored, so 0x001 to 0x003 decode as 0x000. Every register is 32 bits, and
 bits that the tables below do not list read as 0 and are ignored on a write.
 Out of reset the table contents are unknown and every register holds its reset
 value. Release 1.1 adds one register, TRAP at 0x00C, which is unmapped in
-release 1.0. Software tells the two releases apart by reading it, since ID is
-the same in both.
+release 1.0. Release 1.2.1 adds a read-only field to TRAP, which changes its
+reset value. Software tells the releases apart by reading TRAP after
+``presetn``, since ID is the same in all of them: PSLVERR in release 1.0,
+0x0000_000A in releases 1.1 and 1.2, and 0x0000_0A0A in release 1.2.1.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +221,9 @@ the same in both.
    * - 0x00C
      - TRAP (release 1.1)
      - RW
-     - 0x0000_000A
-     - Shadow decay shift *k* of the trap state
+     - 0x0000_000A, 0x0000_0A0A in release 1.2.1
+     - Shadow decay shift *k* of the trap state, and in release 1.2.1 the
+       committed one
    * - 0x010 + 4\ *b*
      - ``LAG_b``
      - RW
@@ -314,11 +317,22 @@ the one in use until the next COMMIT.
      - Shadow decay shift *k*, 6 to 13. The trap state decays by *T* >> *k*
        each cycle, a time constant of 2\ :sup:`k` ``clk_dpd`` cycles (64 ns to
        8.2 us at 1.0 GHz). The reset value 10 gives release 1.0's decay.
+   * - [11:8]
+     - Release 1.2.1 only, read-only. Committed decay shift *k*, the one that
+       the committed word holds, 6 to 13. Reset value 10.
 
 TRAP behaves as the LAG registers do. A write lands in the shadow and a read
 returns the shadow, which is not the one in use until the next COMMIT. A write
-of a value outside 6 to 13 in [3:0] fails and changes nothing. The decay shift
-in use is not readable.
+of a value outside 6 to 13 in [3:0] fails and changes nothing. In releases 1.1
+and 1.2 the decay shift in use is not readable.
+
+In release 1.2.1, [11:8] gives the shift of the committed word. Like STATUS[0]
+it changes at the edge that completes a COMMIT, before the datapath switches,
+and the trap state is using it once STATUS[1] shows no commit pending (see
+Configuration and commit). Writes ignore [11:8] as they ignore the rest of
+[31:4], so a write behaves exactly as in release 1.1 whatever it holds there.
+For example, after ``presetn`` a write of 0x0000_0F07 is accepted and TRAP
+reads 0x0000_0A07. A COMMIT then makes it read 0x0000_0707, pending or not.
 
 **GAIN_b_e** (0x400 + 0x100\ *b* + 8\ *e*)
 
@@ -479,12 +493,16 @@ transfer all give the same result, so no order among them matters.
      - Not checked, the field is ignored
    * - Write of TRAP with [3:0] outside 6 to 13 (0 to 5, 14, 15)
      - PSLVERR, the shadow keeps its value
-   * - Write of TRAP with any value in [31:4]
+   * - Write of TRAP with any value in [31:4], the read-only [11:8] of
+       release 1.2.1 included
      - Not checked, the bits are ignored
    * - Read or write at an unmapped offset
      - PSLVERR, read data 0
    * - Read while a commit is pending
      - OKAY, as without a pending commit
+   * - Read of TRAP while a commit is pending (release 1.2.1)
+     - OKAY. [11:8] holds the shift of the new committed word, which the
+       trap state uses from edge *L* + 1 on (see Configuration and commit).
 
 
 Requests that meet
@@ -521,6 +539,9 @@ table word or handshake. Where the order is free, it says so.
        kept, because they touch different bits of the word.
    * - LAG write followed by a read of the same LAG, back to back
      - The read returns the new value. The same holds for TRAP.
+   * - COMMIT followed by a read of TRAP, back to back (release 1.2.1)
+     - The read is decided at the first edge after the COMMIT, so [11:8]
+       returns the new shift although the commit is still pending
    * - COMMIT that changes the decay shift while the trap state decays
      - The new shift acts on the trap state from the edge after the copy loads
        (see Configuration and commit). The copy loads at one of two edges, and
@@ -564,7 +585,8 @@ is committed.
 
 At the ``pclk`` edge that completes a COMMIT (edge *C*) the committed word takes
 the shadow lags (and the shadow decay shift), the bank bit flips, the loaded bit is set and the commit is
-pending. STATUS shows all three at once. The word then crosses into ``clk_dpd``
+pending. STATUS shows all three at once, and in release 1.2.1 TRAP[11:8] shows
+the new shift from the same edge. The word then crosses into ``clk_dpd``
 through a toggle and a two-flop synchronizer. Counting ``clk_dpd`` rising edges
 from the first one after *C* (*e*\ :sub:`1`), or from one that coincides with
 *C*, the events are:
@@ -653,10 +675,11 @@ edges as the pin was sampled low and it is delayed by two edges.
        ``dac_*`` flops clear. The histories keep shifting, so they fill with
        zeros.
      - The configuration, the decay shift included, the tables, the APB
-       registers and the commit handshake. APB transfers and commits work as
-       usual.
+       registers (TRAP[11:8] of release 1.2.1 included) and the commit
+       handshake. APB transfers and commits work as usual.
    * - ``presetn`` alone
-     - In ``pclk``: the LAG registers, TRAP (10), the committed word (bank 0,
+     - In ``pclk``: the LAG registers, TRAP (10, and 0x0A0A with both fields
+       at 10 in release 1.2.1), the committed word (bank 0,
        lags 0, loaded 0, decay shift 10), the pending flag, the handshake and the table write
        drivers. ``apb_pready`` is 0 while it acts. In ``clk_dpd``: the copy of
        the committed word and the ``clk_dpd`` side of the handshake, through a

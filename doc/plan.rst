@@ -1214,3 +1214,71 @@ Functional ECO, and in ``runs/`` (run-09).
 The loop keeps positive slack in the ECO layout, but much less than in the
 trial, because the new cone sits in the free sites around the trap state
 rather than being placed with the whole block. The range of *k* stays 6 to 13.
+
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 makes the decay shift in use readable. TRAP gains a read-only
+field [11:8] with the committed shift *k* beside the shadow in [3:0], and its
+reset value becomes 0x0000_0A0A (Raffia-DPD interface, section Register map).
+Writes and every other output behave as in release 1.1, and so does every
+sample.
+
+The field reads ``committed_decay_select``, the one-hot shift that the
+committed word in ``pclk`` has held since release 1.1, so the change adds no
+flop and no crossing. Select bit *i* stands for *k* = 6 + *i*. Because exactly
+one bit is set, *k*\ [3] needs only the bits of *k* = 6 and 7, and an
+assertion in the RTL checks that the word is one-hot in every testbench run.
+
+.. list-table:: Read-back encoder
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bit of *k*
+     - From select bits
+   * - [3]
+     - NOR of 0 and 1
+   * - [2]
+     - OR of 0, 1, 6 and 7
+   * - [1]
+     - OR of 0, 1, 4 and 5
+   * - [0]
+     - OR of 1, 3, 5 and 7
+
+The four bits join the TRAP term of the read mux at read-data bits [11:8],
+which the LAG registers' magnitude lags also drive. By hand count the encoder
+is five NOR2 and three NAND2, and each read-data bit needs two or three more
+gates, about 20 in all, which two spare groups hold.
+
+The change is made by metal alone on release 1.2's routed database, from its
+spare cells. The patched copy is synthesized (``make trap-readback-synth``),
+the difference of the two synthesized netlists gives the changed cone, and the
+cone is mapped onto the spare kinds and wired to the nearest unused spares. No
+cell is added, removed, moved or resized, so only metal and via layers change.
+
+.. list-table:: Release 1.2.1 against release 1.1, synthesis only
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2.1
+   * - Cells after synthesis
+     - 34,546
+     - 34,440
+   * - Flops
+     - 4,659
+     - 4,659
+   * - Endpoints changed (netlist difference)
+     - --
+     - 4, read data [11:8]
+   * - Cells in the changed cone
+     - --
+     - 37
+
+The two cell counts come from the same script and settings, and their
+difference is synthesis's own variation, not the change. The cone is counted in
+the patched synthesis's cells before it is cut at the nets that both netlists
+share and mapped onto spares. Layout and sign-off figures of release 1.2.1 are
+not given here.
