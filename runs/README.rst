@@ -143,5 +143,7 @@ holds the main figures of run-08 and, under the name ``raffia_dpd_trap_decay``,
 those of run-09, written by the sign-off command with ``--record``, and ``raffia_dpd_layout.png`` is the run-08 block after the timing
 ECO, drawn by ``flow/layout_image.tcl`` from the ECO's DEF and scaled to 800
 pixels. ``drc_windows.py`` tallies the DRC windows of several sign-off runs for
-the release 1.0 record. ``raffia_dpd_trap_decay_layout.png`` is the release 1.1
+the release 1.0 record, and ``window_cover.py`` gives for each window of a final
+DEF the share of its area under macros, under their halos and in standard-cell
+rows, with its signal wire. ``raffia_dpd_trap_decay_layout.png`` is the release 1.1
 block (run-09), drawn the same way from its ECO's DEF.
