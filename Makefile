@@ -17,21 +17,22 @@ include tools/eco_closed.mk
 include tools/trap_decay.mk
 include tools/trap_readback.mk
 include tools/trap_decay_eco.mk
+include tools/spare_cells.mk
 
 # Layout that the views and the own checks read: the timing ECO's (eco), which sign-off reads too,
-# the flow's final one (base) for a comparison, or release 1.1's (trap_decay)
+# the flow's final one (base) for a comparison, release 1.1's (trap_decay) or release 1.2's (spare_cells)
 FINAL_LAYOUT ?= eco
-ifeq ($(filter base eco trap_decay,$(FINAL_LAYOUT)),)
-$(error FINAL_LAYOUT is base, eco or trap_decay, not $(FINAL_LAYOUT))
+ifeq ($(filter base eco trap_decay spare_cells,$(FINAL_LAYOUT)),)
+$(error FINAL_LAYOUT is base, eco, trap_decay or spare_cells, not $(FINAL_LAYOUT))
 endif
 FINAL_RESULTS := $(FLOW_WORK)/results/asap7/raffia_dpd/$(FINAL_LAYOUT)
-final_steps := base=final eco=eco trap_decay=trap-decay-eco
+final_steps := base=final eco=eco trap_decay=trap-decay-eco spare_cells=spare-cells
 FINAL_STEP := $(patsubst $(FINAL_LAYOUT)=%,%,$(filter $(FINAL_LAYOUT)=%,$(final_steps)))
 
-# Release 1.1's settings reach this make on its command line. They must not reach the flow's own
-# make as command-line variables, which its variable file lists and the stage digests count, or
+# The later releases' settings reach this make on its command line. They must not reach the flow's
+# own make as command-line variables, which its variable file lists and the stage digests count, or
 # every stage of release 1.0 would run again. As environment variables the flow leaves them out.
-ifeq ($(FINAL_LAYOUT),trap_decay)
+ifneq ($(filter trap_decay spare_cells,$(FINAL_LAYOUT)),)
 MAKEOVERRIDES :=
 endif
 
@@ -160,12 +161,24 @@ TRAP_LAYOUT := FINAL_LAYOUT=trap_decay VIEWS_DIR=$(TRAP_DIR)/views CHECKS_RUN=$(
   SYNTH_DIR=$(TRAP_SYNTH_DIR) design_files="$(trap_design_files)" stitch_report=$(TRAP_CHAINS) \
   TIMING_MODELS_PREFIX=trap_decay_ SIGNOFF_CONFIG=signoff/raffia_dpd_trap_decay.toml
 
-.PHONY: trap-decay-views trap-decay-checks signoff-release-1.0 signoff-release-1.1
+# Release 1.2 on its own layout, with release 1.1's RTL and chains
+SPARE_LAYOUT := FINAL_LAYOUT=spare_cells VIEWS_DIR=$(SPARE_DIR)/views CHECKS_RUN=$(SPARE_DIR)/checks_run \
+  SYNTH_DIR=$(TRAP_SYNTH_DIR) design_files="$(trap_design_files)" stitch_report=$(TRAP_CHAINS) \
+  TIMING_MODELS_PREFIX=spare_cells_ SIGNOFF_CONFIG=signoff/raffia_dpd_spare_cells.toml
+
+.PHONY: trap-decay-views trap-decay-checks spare-cells-views spare-cells-checks
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
 trap-decay-views: trap-decay-eco
 	@$(MAKE) --no-print-directory views $(TRAP_LAYOUT)
 
 trap-decay-checks: trap-decay-eco
 	@$(MAKE) --no-print-directory checks $(TRAP_LAYOUT)
+
+spare-cells-views: spare-cells
+	@$(MAKE) --no-print-directory views $(SPARE_LAYOUT)
+
+spare-cells-checks: spare-cells
+	@$(MAKE) --no-print-directory checks $(SPARE_LAYOUT)
 
 # Whole sign-off from a clean checkout: release 1.0's layout and its views, the own checks, the ECO
 # round on the closed layout and the command, then release 1.1's ECO, views, own checks and command.
@@ -176,10 +189,14 @@ signoff-release-1.0: views checks timing-models-selftest eco-closed
 signoff-release-1.1: trap-decay-views trap-decay-checks trap-decay-netlist-difference trap-decay-equivalence
 	signoff run signoff/raffia_dpd_trap_decay.toml
 
+signoff-release-1.2: spare-cells-views spare-cells-checks
+	signoff run signoff/raffia_dpd_spare_cells.toml
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-release-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-release-1.2 || status=1; \
 	exit $$status
 
 clean:
