@@ -755,6 +755,61 @@ within 2 ps at every data port but ``apb_penable`` in the shift model at SS,
 which is 3.7 ps optimistic, as in release 1.0.
 
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.2 the layout carries 58 groups of spare cells, so that a later
+fix can be made in the metal and via masks alone. Each group holds four
+NAND2x1, four NOR2x1, an AOI22x1, an OAI22x1, two INVx1, an XOR2x2, a BUFx4
+and an SDFHx1, all of the RVT flavor, with a TIELO and a TIEHI of its own. The
+groups lie on a grid of four lines and about 15 um in x, with half the pitch in
+the west band where the APB registers and the commit logic sit, and none on the
+macros, their halos or the trap state's loop (Raffia-DPD specification, Sizes
+and margins). Every cell of a group lies within 2.5 um of its centre.
+
+A spare is named ``spare_<group>_<kind>_<index>``, for example
+``spare_g07_nand2_2``, and its group's ties drive the nets ``spare_<group>_low``
+and ``spare_<group>_high``. The NAND2, AOI22, inverter, buffer and flop inputs
+are tied low and the NOR2, OAI22 and XOR2 inputs high, and every output is
+open, so an unused spare draws only leakage and has no timing endpoint. The
+spare flop's clock, data, scan input and scan enable are tied too, so it is no
+clock-tree sink and holds no place in a chain. The hand-off views include
+``raffia_dpd_spares.csv``, which lists each spare with its kind, group, place,
+orientation and whether a fix uses it. The project's scan checks leave the
+unused spare flops out, by name, and print how many.
+
+A metal-only fix is made as release 1.2.1 was made:
+
+1. The change is a patch to a copy of the RTL, which is synthesized as the
+   reference. The netlist difference against the routed netlist gives the
+   changed endpoints and their cone, which stops at every net that is proved
+   equal, or complementary, to a net of the routed block, so that logic which
+   synthesis merely rebuilt is read where it stands and not built again.
+2. The cone is mapped onto the spare kinds alone and proved equal to the
+   cone it replaces. Each gate is bound to the nearest unused spare of its
+   kind, and a fix may span several groups.
+3. The bound spares' inputs are taken off their ties and wired into the block,
+   the changed endpoints move onto the new cone, and the old cone is left in
+   place with nothing reading it. No cell is added, removed, moved or resized,
+   and no filler is touched, so the base layers stay as they are. Timing is
+   repaired only by routing or by a spare buffer.
+4. The revision's sign-off configuration keeps the base layers, ports, pins,
+   pin order, outline, placement and clock tree of the previous release, and
+   the M8 and M9 supply layers, and bounds the rerouted nets by a goal from the
+   cone's size. Its record names the metal and via layers that changed, which
+   are the masks that the revision needs.
+
+A fix that needs a flop uses the spare SDFHx1 of a group near its loads. Its
+clock pin is taken off the tie and hung on an existing leaf net of its clock
+(the leaf of its neighbours' clock gate where the register has an enable), its
+scan enable on that of its neighbours, and it is stitched into a chain of its
+own clock between two neighbouring flops, never at a chain end. Because
+SDFHx1 has only QN, the stitch changes the chain's inversion and length, which
+the chain table of the scan checks and the test patterns must follow. The new sink changes the clock tree,
+so the fix's ``[frozen]`` table lists the flop under ``except`` with that
+reason. Release 1.2.1 uses no flop.
+
+
 Open items
 ----------
 

@@ -322,7 +322,7 @@ the one in use until the next COMMIT.
        the committed word holds, 6 to 13. Reset value 10.
 
 TRAP behaves as the LAG registers do. A write lands in the shadow and a read
-returns the shadow, which is not the one in use until the next COMMIT. A write
+of [3:0] returns the shadow, which is not the one in use until the next COMMIT. A write
 of a value outside 6 to 13 in [3:0] fails and changes nothing. In releases 1.1
 and 1.2 the decay shift in use is not readable.
 
