@@ -6,7 +6,7 @@ import fnmatch
 import re
 import sys
 
-from readers import CannotRun, Def, platform_lefs, read_lef, read_text
+from readers import CannotRun, Def, is_spare, platform_lefs, read_lef, read_text
 
 BANDS = [(0, 10), (10, 43), (43, 95), (95, 100)]
 WEST_PINS = ["cfr_*", "apb_*", "clk_dpd", "pclk", "scan_clk", "rst_dpd_n", "presetn",
@@ -372,10 +372,21 @@ def trace_chains(design, masters, report, args):
         faults.append("two chains end on one scan output")
     loose = [name for name in flops if name not in chained and name not in not_scan]
 
+    # An unused spare flop has its clock pin on a tie cell and no chain place, so it is outside the
+    # scan targets. A spare flop on a clock or in a chain is held to them like any other.
+    def tied(net):
+        driver = drivers.get(net)
+        return driver is not None and driver[0] != "PIN" and design.components[driver[0]].master.startswith("TIE")
+
+    unused_spares = [name for name in loose if is_spare(name) and tied(pin_net.get((name, "CLK")))]
+    loose = [name for name in loose if name not in unused_spares]
+
     report.line("scan ports", f"{len(scan_in)} scan_in, {len(scan_out)} scan_out (wants {args.chains})",
                 len(scan_in) == args.chains and len(scan_out) == args.chains)
-    report.line("scan flops", f"{len(flops)} flops, {len(flops) - len(not_scan)} SDFH, {len(chained)} in chains" +
-                (f"; not scan: {not_scan[0]}" if not_scan else "") + (f"; not chained: {loose[0]}" if loose else ""),
+    report.line("scan flops", f"{len(flops)} flops, {len(flops) - len(not_scan)} SDFH, {len(chained)} in chains, "
+                f"{len(unused_spares)} unused spares left out (spare_*, clock tied, in no chain)" +
+                (f"; not scan: {not_scan[0]}" if not_scan else "") +
+                (f"; {len(loose)} not chained, first {loose[0]}" if loose else ""),
                 not not_scan and not loose and bool(flops))
     report.line("chains", f"lengths {min(lengths, default=0)} to {max(lengths, default=0)} "
                 f"(at most {args.chain_limit})" + (f"; {faults[0]}" if faults else ""),

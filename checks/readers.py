@@ -279,6 +279,11 @@ def read_instances(path):
     raise CannotRun(f"{path}: neither a .def nor a .v file")
 
 
+def is_spare(name):
+    """A cell of the spare groups, used or not, which the spare stage names spare_<group>_<kind>_<index>."""
+    return name.startswith("spare_")
+
+
 def standard_cell(master):
     """A logic cell: class CORE, but not a filler, decap or tap."""
     return master.kind.startswith("CORE") and "SPACER" not in master.kind and "WELLTAP" not in master.kind

@@ -8,20 +8,33 @@ mkdir -p "$work" || exit 2
 passed=0
 failed=0
 
+# expect CODE COMMAND..., and with $wanted_line set the output must hold that text too
+wanted_line=
 expect() {
   wanted=$1
   shift
   "$@" > "$work/run.log" 2>&1
   code=$?
   verdict=$(tail -n 1 "$work/run.log")
-  if [ "$code" -eq "$wanted" ]; then
-    passed=$((passed + 1))
-    echo "ok     exit $code  $verdict"
-  else
+  if [ "$code" -ne "$wanted" ]; then
     failed=$((failed + 1))
     echo "WRONG  exit $code, wanted $wanted: $*"
     tail -n 5 "$work/run.log"
+  elif [ -n "$wanted_line" ] && ! grep -qF -- "$wanted_line" "$work/run.log"; then
+    failed=$((failed + 1))
+    echo "WRONG  no line holds '$wanted_line': $*"
+    tail -n 5 "$work/run.log"
+  else
+    passed=$((passed + 1))
+    echo "ok     exit $code  $verdict"
   fi
+}
+
+expect_line() {
+  wanted_line=$1
+  shift
+  expect "$@"
+  wanted_line=
 }
 
 # floorplan and scan targets
@@ -30,6 +43,22 @@ expect 1 python3 checks/floorplan_targets.py "$cases/floorplan_bad.def" "$cases/
 expect 0 python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_good_config.mk"
 expect 2 python3 checks/floorplan_targets.py "$work/missing.def" "$cases/floorplan_good_config.mk"
 expect 1 python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_good_config.mk" --pending "$cases/pending_met"
+
+# spare flops: unused ones are left out, a used one is chained, a flop in no chain still fails
+for variant in "spares" "spares_used --used" "spares_missed --loose-flop" "spares_hung --hung-spare-flop"; do
+  set -- $variant
+  name=$1
+  shift
+  python3 "$cases/floorplan_good_def.py" --spare-groups 3 "$@" > "$work/floorplan_$name.def" || exit 2
+done
+expect_line "483 SDFH, 480 in chains, 3 unused spares left out" 0 \
+  python3 checks/floorplan_targets.py "$work/floorplan_spares.def" "$cases/floorplan_good_config.mk"
+expect_line "483 SDFH, 481 in chains, 2 unused spares left out" 0 \
+  python3 checks/floorplan_targets.py "$work/floorplan_spares_used.def" "$cases/floorplan_good_config.mk"
+expect_line "1 not chained, first u_datapath.missed_reg   FAIL" 1 \
+  python3 checks/floorplan_targets.py "$work/floorplan_spares_missed.def" "$cases/floorplan_good_config.mk"
+expect_line "1 not chained, first spare_g00_sdfh_0   FAIL" 1 \
+  python3 checks/floorplan_targets.py "$work/floorplan_spares_hung.def" "$cases/floorplan_good_config.mk"
 
 # hold buffers and threshold voltages
 expect 1 python3 checks/hold_buffers.py "$cases/hold_buffers_bad.def"

@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
-"""Write a placed DEF that meets every floorplan and scan target, for the floorplan check's self-test."""
+"""Write a placed DEF that meets every floorplan and scan target, for the floorplan check's self-test.
 
+The options add tied spare groups, and the faults around them that the checks must still find.
+"""
+
+import argparse
 import sys
 
 SITE_WIDTH = 54
@@ -14,6 +18,24 @@ CHAINS, CHAIN_LENGTH = 16, 30
 
 # cell density per band from the west edge, tuned so each band stays under 60%
 DENSITY = [(0.15, 0.62), (0.40, 0.28), (0.95, 0.56), (1.00, 0.50)]
+
+# spare group: kind, master, count and input pins
+SPARE_KINDS = [("nand2", "NAND2x1_ASAP7_75t_R", 4, "A B"), ("nor2", "NOR2x1_ASAP7_75t_R", 4, "A B"),
+               ("aoi22", "AOI22x1_ASAP7_75t_R", 1, "A1 A2 B1 B2"), ("oai22", "OAI22x1_ASAP7_75t_R", 1, "A1 A2 B1 B2"),
+               ("inv", "INVx1_ASAP7_75t_R", 2, "A"), ("xor2", "XOR2x2_ASAP7_75t_R", 1, "A B"),
+               ("buf", "BUFx4_ASAP7_75t_R", 1, "A"), ("sdfh", "SDFHx1_ASAP7_75t_R", 1, "CLK D SE SI")]
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--spare-groups", type=int, default=0, help="tied spare groups on a row across the middle")
+parser.add_argument("--used", action="store_true",
+                    help="wire group 0's first NAND2 to ports and its flop onto clk_dpd at the end of chain 0")
+parser.add_argument("--hung-spare-flop", action="store_true", help="group 0's flop on clk_dpd but in no chain")
+parser.add_argument("--loose-flop", action="store_true", help="one more flop on clk_dpd, in no chain")
+parser.add_argument("--drop", action="append", default=[], help="spare cell to leave out")
+parser.add_argument("--rename", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
+                    help="spare cell to give another name")
+args = parser.parse_args()
+renamed = dict(args.rename)
 
 components = []
 nets = {}
@@ -80,6 +102,14 @@ for chain in range(CHAINS):
         connect(f"chain{chain}_{position}", name, "SI")
         connect(clock_net, name, "CLK")
         previous = (name, "QN")
+    if chain == 0 and args.used:
+        name = renamed.get("spare_g00_sdfh_0", "spare_g00_sdfh_0")
+        connect(f"chain{chain}_spare", *previous)
+        connect(f"chain{chain}_spare", name, "SI")
+        connect(clock_net, name, "CLK")
+        connect("cfr_valid", name, "D")
+        connect("scan_en", name, "SE")
+        previous = (name, "QN")
     if chain % 2:
         buffer = f"hold_chain{chain}"
         x, y = next(flop_slots)
@@ -89,6 +119,48 @@ for chain in range(CHAINS):
         previous = (buffer, "Y")
     connect(f"scan_out[{chain}]", *previous)
     connect(f"scan_out[{chain}]", "PIN", f"scan_out[{chain}]")
+
+# spare groups, every input on the group's tie cells
+# The tie cells come first, with their output pin in place of the inputs.
+ties = [("tielo", "TIELOx1_ASAP7_75t_R", 1, "L"), ("tiehi", "TIEHIx1_ASAP7_75t_R", 1, "H")]
+for group in range(args.spare_groups):
+    prefix = f"spare_g{group:02d}"
+    slot = 0
+    for kind, master, count, inputs in ties + SPARE_KINDS:
+        for index in range(count):
+            name = f"{prefix}_{kind}_{index}"
+            cell = renamed.get(name, name)
+            slot += 1
+            if name in args.drop:
+                continue
+            row = 112 + slot // 9
+            x = CORE_X0 + 100000 + group * 15000 + (slot % 9) * 1080
+            components.append(f"- {cell} {master} + PLACED ( {x} {CORE_Y0 + row * ROW_HEIGHT} ) "
+                              f"{'N' if row % 2 == 0 else 'FS'} ;")
+            if kind in ("tielo", "tiehi"):
+                connect(f"{prefix}_{'low' if kind == 'tielo' else 'high'}", cell, inputs)
+                continue
+            if args.used and name == "spare_g00_sdfh_0":
+                continue
+            if args.used and name == "spare_g00_nand2_0":
+                connect("cfr_valid", cell, "A")
+                connect("apb_psel", cell, "B")
+                continue
+            for pin in inputs.split():
+                if args.hung_spare_flop and name == "spare_g00_sdfh_0" and pin == "CLK":
+                    connect("u_clk_dpd_mux.clk_out", cell, pin)
+                else:
+                    connect(f"{prefix}_{'high' if kind in ('nor2', 'oai22', 'xor2') else 'low'}", cell, pin)
+
+# a flop that stitching missed
+if args.loose_flop:
+    x, y = next(flop_slots)
+    components.append(f"- u_datapath.missed_reg SDFHx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
+    connect("u_clk_dpd_mux.clk_out", "u_datapath.missed_reg", "CLK")
+    connect("cfr_valid", "u_datapath.missed_reg", "D")
+    connect("cfr_valid", "u_datapath.missed_reg", "SI")
+    connect("scan_en", "u_datapath.missed_reg", "SE")
+
 for port in ports:
     nets.setdefault(port, []).insert(0, f"( PIN {port} )")
 for index, name in enumerate(["dac_valid", "dac_i0[0]", "dac_q1[15]"]):
