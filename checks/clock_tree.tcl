@@ -140,10 +140,35 @@ foreach row $offsets {
   }
 }
 
+# a pin whose net a tie cell drives
+proc tied {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # in shift mode the scan clock reaches every scan flop
+# An unused spare flop has its clock pin tied, so no clock reaches it and it is left out.
 if {[info exists ::env(CHECK_SCAN_CLOCK)] && $::env(CHECK_SCAN_CLOCK) ne ""} {
   set scan_clock $::env(CHECK_SCAN_CLOCK)
-  set flops [get_cells -hierarchical * -filter "ref_name =~ SDFH*"]
+  set flops {}
+  set unused_spares 0
+  foreach flop [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] {
+    set pin [get_pins -quiet [get_full_name $flop]/CLK]
+    if {[string match spare_* [get_full_name $flop]] && $pin ne "" && [tied $pin]} {
+      incr unused_spares
+    } else {
+      lappend flops $flop
+    }
+  }
+  say "$unused_spares unused spare flops left out (spare_*, clock pin tied)"
   set missing {}
   foreach flop $flops {
     set pin [get_pins -quiet [get_full_name $flop]/CLK]

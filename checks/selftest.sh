@@ -78,11 +78,16 @@ timing="$cases/timing.spef --func-sdc $cases/timing_func.sdc --shift-sdc $cases/
 expect 1 python3 checks/clock_tree.py "$cases/timing_bad.v" $timing --offsets "$cases/clock_offsets_bad.csv"
 expect 0 python3 checks/clock_tree.py "$cases/timing_good.v" $timing --offsets "$cases/clock_offsets_good.csv"
 expect 2 python3 checks/clock_tree.py "$cases/timing_good.v" $timing --offsets "$work/missing.csv"
+expect_line "scan_clk misses 1 scan flops, first r4" 1 \
+  python3 checks/clock_tree.py "$cases/timing_spares_bad.v" $timing --offsets "$cases/clock_offsets_good.csv"
+expect_line "1 unused spare flops left out" 0 \
+  python3 checks/clock_tree.py "$cases/timing_spares_good.v" $timing --offsets "$cases/clock_offsets_good.csv"
 expect 1 python3 flow/compare_offsets.py "$cases/offsets_committed_stale.csv" "$cases/offsets_generated.csv"
 expect 0 python3 flow/compare_offsets.py "$cases/offsets_generated.csv" "$cases/offsets_generated.csv"
 expect 2 python3 flow/compare_offsets.py "$work/missing.csv" "$cases/offsets_generated.csv"
 expect 1 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/trap_loop_bad.sdc"
 expect 0 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/timing_func.sdc"
+expect 0 python3 checks/trap_loop.py "$cases/timing_spares_good.v" "$cases/timing.spef" --sdc "$cases/timing_func.sdc"
 expect 2 python3 checks/trap_loop.py "$cases/timing_good.v" "$cases/timing.spef" --sdc "$cases/timing_func.sdc" \
   --registers "*no_such_register*"
 
