@@ -9,7 +9,7 @@ import re
 import subprocess
 import sys
 
-from readers import CannotRun, read_text
+from readers import CannotRun, is_spare, read_text
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.path.join(ROOT, "build", "checks", "scan_shift")
@@ -56,6 +56,22 @@ def read_ports(path, top):
         if name not in ports:
             raise CannotRun(f"{path}: {top} has no port {name}")
     return ports
+
+
+def spare_flops(path):
+    """Spare flops of the netlist as (unused, used); an unused one has its clock pin on a tie cell."""
+    text = re.sub(r"//[^\n]*", "", read_text(path))
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    ties = set()
+    flops = {}
+    for master, name, body in re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\((.*?)\)\s*;", text, re.M | re.S):
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", body))
+        if master.startswith("TIE"):
+            ties.update(net for net in pins.values() if net)
+        elif master.startswith("SDFH") and is_spare(name):
+            flops[name] = pins.get("CLK", "")
+    unused = sorted(name for name, clock in flops.items() if clock in ties)
+    return unused, sorted(set(flops) - set(unused))
 
 
 def cell_models(netlist):
@@ -131,6 +147,7 @@ def main():
         os.makedirs(WORK, exist_ok=True)
         chains = read_report(args.report)
         ports = read_ports(args.netlist, args.top)
+        unused_spares, used_spares = spare_flops(args.netlist)
         width = ports["scan_in"][1]
         cycles = max(flops for _, _, _, flops in chains) + TAIL
         generator = random.Random(args.seed)
@@ -166,6 +183,11 @@ def main():
     except Exception as error:
         print(f"scan_shift: CANNOT RUN: {type(error).__name__} {error}")
         return 2
+
+    # An unused spare flop is in no chain and never clocked, so it holds X and drives nothing. It is
+    # simulated with the rest and has no place in the expectations, which come from the report.
+    print(f"scan_shift: {len(unused_spares)} unused spare flops (spare_*, clock tied) are in no chain and "
+          f"left out; {len(used_spares)} used spare flops shift as chain flops")
 
     # every flop is an SDFH, which has only QN, so a chain of odd length inverts
     failures = 0

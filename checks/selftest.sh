@@ -100,6 +100,10 @@ expect 2 python3 checks/shift_timing.py "$work/missing.v" --sdc "$cases/shift_ti
 expect 1 python3 checks/scan_shift.py "$cases/scan_shift_bad.v" "$cases/scan_chains.csv"
 expect 0 python3 checks/scan_shift.py "$cases/scan_shift_good.v" "$cases/scan_chains.csv"
 expect 2 python3 checks/scan_shift.py "$cases/scan_shift_good.v" "$work/missing.csv"
+expect_line "1 unused spare flops (spare_*, clock tied) are in no chain" 0 \
+  python3 checks/scan_shift.py "$cases/scan_shift_spares.v" "$cases/scan_chains_spares.csv"
+expect_line "shifts through 3 flops, inverted; the report gives 2 flops   FAIL" 1 \
+  python3 checks/scan_shift.py "$cases/scan_shift_spares.v" "$cases/scan_chains.csv"
 expect 1 sh checks/four_state.sh "$cases/four_state_bad.sv"
 expect 0 sh checks/four_state.sh "$cases/four_state_good.sv"
 expect 2 sh checks/four_state.sh "$work/missing.sv"
