@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from readers import CannotRun, platform_lefs, read_instances, read_lef, standard_cell
+from readers import CannotRun, is_spare, platform_lefs, read_instances, read_lef, standard_cell
 
 
 def main():
@@ -27,8 +27,12 @@ def main():
         if not cells:
             raise CannotRun(f"{args.design} holds no standard cell")
         total = sum(master.area for master, _ in cells)
-        hold = [(master, name) for master, name in cells if re.fullmatch(args.name, name.split("/")[-1])]
+        # A spare buffer is never a hold buffer, even once a fix has used it, but it stays a standard cell.
+        spares = [(master, name) for master, name in cells if is_spare(name)]
+        hold = [(master, name) for master, name in cells
+                if re.fullmatch(args.name, name.split("/")[-1]) and not is_spare(name)]
         area = sum(master.area for master, _ in hold)
+        spare_area = sum(master.area for master, _ in spares)
     except CannotRun as error:
         print(f"hold_buffers: CANNOT RUN: {error}")
         return 2
@@ -40,6 +44,9 @@ def main():
     kinds = sorted({master.name for master, _ in hold})
     print(f"hold buffers   {len(hold)} cells ({', '.join(kinds) or 'none'}), {area:.2f} um2")
     print(f"standard cells {len(cells)} cells, {total:.2f} um2 (no fill, decap, tap or macro)")
+    print(f"spare cells    {len(spares)} cells (spare_*), {spare_area:.2f} um2, left out of the hold buffers "
+          f"and counted in the standard cells" +
+          (f"; without them the share is {100.0 * area / (total - spare_area):.2f}%" if spares else ""))
     verdict = "PASS" if share < args.limit else "FAIL"
     print(f"hold_buffers: {verdict}; hold buffers are {share:.2f}% of standard-cell area (below {args.limit:g}%)")
     return 0 if verdict == "PASS" else 1

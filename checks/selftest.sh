@@ -67,6 +67,9 @@ expect 2 python3 checks/hold_buffers.py "$work/missing.def"
 expect 1 python3 checks/vt_share.py "$cases/vt_share_bad.v"
 expect 0 python3 checks/vt_share.py "$cases/vt_share_good.v"
 expect 2 python3 checks/vt_share.py "$work/missing.v"
+expect_line "51 cells (spare_*), 5.38 um2, left out of the hold buffers" 0 \
+  python3 checks/hold_buffers.py "$work/floorplan_spares.def"
+expect_line "51 (spare_*, 51 _R) are counted as cells" 0 python3 checks/vt_share.py "$work/floorplan_spares.def"
 
 # sample outputs straight from flops
 expect 1 python3 checks/output_flops.py "$cases/output_flops_bad.v"

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from readers import CannotRun, platform_lefs, read_instances, read_lef, standard_cell
+from readers import CannotRun, is_spare, platform_lefs, read_instances, read_lef, standard_cell
 
 FLAVOR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 
@@ -25,7 +25,8 @@ def main():
             raise CannotRun(f"{len(unknown)} masters are in no LEF, first {unknown[0]}")
         counts = {}
         areas = {}
-        for master, _ in instances:
+        spares = {}
+        for master, name in instances:
             if not standard_cell(masters[master]):
                 continue
             flavor = FLAVOR.search(master)
@@ -33,6 +34,8 @@ def main():
                 raise CannotRun(f"cell {master} names no threshold voltage")
             counts[flavor.group(1)] = counts.get(flavor.group(1), 0) + 1
             areas[flavor.group(1)] = areas.get(flavor.group(1), 0.0) + masters[master].area
+            if is_spare(name):
+                spares[flavor.group(1)] = spares.get(flavor.group(1), 0) + 1
         if not counts:
             raise CannotRun(f"{args.design} holds no standard cell")
     except CannotRun as error:
@@ -49,6 +52,15 @@ def main():
             print(f"_{flavor:<5} {counts[flavor]:>7} cells {100.0 * counts[flavor] / total:6.2f}%   "
                   f"{areas[flavor]:10.2f} um2 {100.0 * areas[flavor] / total_area:6.2f}% of area")
     share = 100.0 * counts.get("SL", 0) / total
+
+    # Spares are placed cells like any other, so the share counts them, used or not.
+    spare_total = sum(spares.values())
+    if spare_total:
+        alone = 100.0 * (counts.get("SL", 0) - spares.get("SL", 0)) / (total - spare_total)
+        print(f"spare cells {spare_total} (spare_*, {', '.join(f'{n} _{f}' for f, n in sorted(spares.items()))}) "
+              f"are counted as cells; without them SLVT would be {alone:.2f}%")
+    else:
+        print("spare cells none (spare_*)")
     verdict = "PASS" if share <= args.limit else "FAIL"
     print(f"vt_share: {verdict}; SLVT is {share:.2f}% of {total} cells (at most {args.limit:g}%)")
     return 0 if verdict == "PASS" else 1
