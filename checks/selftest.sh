@@ -45,7 +45,8 @@ expect 2 python3 checks/floorplan_targets.py "$work/missing.def" "$cases/floorpl
 expect 1 python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_good_config.mk" --pending "$cases/pending_met"
 
 # spare flops: unused ones are left out, a used one is chained, a flop in no chain still fails
-for variant in "spares" "spares_used --used" "spares_missed --loose-flop" "spares_hung --hung-spare-flop"; do
+for variant in "spares" "spares_used --used" "spares_missed --loose-flop" "spares_hung --hung-spare-flop" \
+    "spares_no_xor2 --drop spare_g01_xor2_0" "spares_misnamed --rename spare_g02_nand2_3 spare_g2_nand2_3"; do
   set -- $variant
   name=$1
   shift
@@ -59,6 +60,16 @@ expect_line "1 not chained, first u_datapath.missed_reg   FAIL" 1 \
   python3 checks/floorplan_targets.py "$work/floorplan_spares_missed.def" "$cases/floorplan_good_config.mk"
 expect_line "1 not chained, first spare_g00_sdfh_0   FAIL" 1 \
   python3 checks/floorplan_targets.py "$work/floorplan_spares_hung.def" "$cases/floorplan_good_config.mk"
+
+# spare list for the hand-off
+expect_line "3 groups, 51 spares, 2 used" 0 \
+  python3 flow/spare_list.py "$work/floorplan_spares_used.def" "$work/spares.csv"
+expect_line "group g01 has 0 xor2, the plan 1" 1 \
+  python3 flow/spare_list.py "$work/floorplan_spares_no_xor2.def" "$work/spares.csv"
+expect_line "spare_g2_nand2_3 is not spare_<group>_<kind>_<index>" 1 \
+  python3 flow/spare_list.py "$work/floorplan_spares_misnamed.def" "$work/spares.csv"
+expect_line "holds no spare cell" 1 python3 flow/spare_list.py "$work/floorplan_good.def" "$work/spares.csv"
+expect 2 python3 flow/spare_list.py "$work/missing.def" "$work/spares.csv"
 
 # hold buffers and threshold voltages
 expect 1 python3 checks/hold_buffers.py "$cases/hold_buffers_bad.def"
