@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Functional difference between two synthesized netlists of raffia_dpd, endpoint by endpoint."""
+"""Functional difference between two netlists of raffia_dpd, endpoint by endpoint."""
 
 import argparse
+import fnmatch
 import gzip
 import json
 import os
@@ -427,6 +428,16 @@ class Netlist:
         return [f"{port}[{bit}]" for bit in range(high, low + step, step)]
 
 
+def spare_cells(netlist, pattern):
+    return {name for name in netlist.cells if pattern and fnmatch.fnmatchcase(name, pattern)}
+
+
+def output_nets(netlist, name):
+    master, pins = netlist.cells[name]
+    directions = netlist.library[master]["pins"]
+    return [net for pin, net in pins.items() if directions.get(pin, directions.get(pin.split("[")[0])) == "output"]
+
+
 def register_key(name):
     return name.split("$")[0]
 
@@ -508,12 +519,12 @@ def pin_names(tree):
     return [name for branch in tree[1:] for name in pin_names(branch)]
 
 
-def endpoints(netlist):
+def endpoints(netlist, left_out=(), skipped_ports=()):
     """Endpoint label and the net at it, for every register, gate and macro input and output port."""
     points = {}
     for name, (master, pins) in netlist.cells.items():
         cell = netlist.library[master]
-        if cell["kind"] == "comb":
+        if cell["kind"] == "comb" or name in left_out:
             continue
         for pin, net in pins.items():
             base = pin.split("[")[0]
@@ -526,16 +537,16 @@ def endpoints(netlist):
             else:
                 points["macro:" + name + "/" + pin] = net
     for port, direction in netlist.ports.items():
-        if direction == "output":
+        if direction == "output" and port not in skipped_ports:
             for bit in netlist.port_bits(port):
                 points["port:" + bit] = bit
     return points
 
 
-def registers(netlist):
+def registers(netlist, left_out=()):
     found = {}
     for name, (master, pins) in netlist.cells.items():
-        if netlist.library[master]["kind"] == "flop":
+        if netlist.library[master]["kind"] == "flop" and name not in left_out:
             key = register_key(name)
             if key in found:
                 raise Failure(f"{netlist.path}: two registers named {key}")
@@ -545,7 +556,7 @@ def registers(netlist):
 
 # Random simulation of the graph, 64 patterns a word
 
-def simulate(graph, roots, words, seed):
+def simulate(graph, roots, words, seed, inputs=None):
     width = 64 * words
     mask = (1 << width) - 1
     generator = random.Random(seed)
@@ -564,7 +575,7 @@ def simulate(graph, roots, words, seed):
     for node in sorted(needed):
         entry = graph.nodes[node]
         if entry[0] == "var":
-            values[node] = generator.getrandbits(width)
+            values[node] = generator.getrandbits(width) if inputs is None else inputs(entry[1])
         else:
             a, b = entry
             left = values[a >> 1] ^ (mask if a & 1 else 0)
@@ -629,9 +640,178 @@ def prove(graph, pairs, abc, conflicts, folder):
             for label, answer in zip(labels, answers)}
 
 
+# Nets of the patched cone that the start netlist already has, as they are or inverted
+
+BIASES = [(1, "and"), (2, "and"), (2, "or"), (3, "and"), (3, "or"), (4, "and"), (4, "or"), (1, "and")]
+
+
+def biased_inputs(words, seed):
+    """Input words by variable name, a share of them biased towards 0 or 1, so that wide decodes
+    are seen active now and then. Seeding by name keeps the values of a variable the same
+    whatever the order in which the graph created it."""
+    def value(name):
+        generator = random.Random(f"{seed}:{name}")
+        result = 0
+        for word in range(words):
+            count, operation = BIASES[word % len(BIASES)]
+            bits = generator.getrandbits(64)
+            for _ in range(count - 1):
+                other = generator.getrandbits(64)
+                bits = bits & other if operation == "and" else bits | other
+            result |= bits << (64 * word)
+        return result
+    return value
+
+
+def support(graph, literal, limit):
+    """Variables under a literal and the count of nodes, or None beyond limit nodes."""
+    found = set()
+    seen = set()
+    stack = [literal >> 1]
+    while stack:
+        node = stack.pop()
+        if node in seen or node == 0:
+            continue
+        seen.add(node)
+        if len(seen) > limit:
+            return None
+        entry = graph.nodes[node]
+        if entry[0] == "var":
+            found.add(node)
+        else:
+            stack += [entry[0] >> 1, entry[1] >> 1]
+    return found, len(seen)
+
+
+def equal_nets(start, patched, start_functions, patched_functions, cone_cells, spares, abc, conflicts, folder,
+               words=32, seed=1, candidates_per_net=32):
+    """Patched cone nets proved equal or complementary to a start net: candidates by simulation,
+    ranked by how close their support is, then proved by SAT."""
+    graph = start_functions.graph
+    targets = {}
+    for name, cell in cone_cells.items():
+        pins = patched.library[cell["master"]]["pins"]
+        for pin, net in cell["pins"].items():
+            if pins.get(pin) == "output":
+                targets[net] = patched_functions.literal(net)
+    stops = {}
+    details = {}
+    for net, literal in targets.items():
+        if literal in (0, 1):
+            stops[net] = f"const:{literal}"
+            details[net] = {"label": stops[net], "start_net": None, "proved": 0}
+
+    # Start nets driven by a cell, with their drivers' rank: spares and ties last
+    drivers = {}
+    unreadable = 0
+    for net, (name, pin) in start.drivers.items():
+        if name == "port":
+            continue
+        try:
+            literal = start_functions.literal(net)
+        except Failure:
+            unreadable += 1
+            continue
+        if literal in (0, 1):
+            continue
+        master = start.cells[name][0]
+        rank = 1 if name in spares or master.startswith("TIE") else 0
+        drivers[net] = (literal, rank, name, pin)
+
+    width = 64 * words
+    mask = (1 << width) - 1
+    value = simulate(graph, [entry[0] for entry in drivers.values()] + list(targets.values()), words, seed,
+                     inputs=biased_inputs(words, seed))
+
+    def signature(literal):
+        bits = value(literal)
+        return (bits ^ mask, 1) if bits & 1 else (bits, 0)
+
+    index = {}
+    for net, (literal, rank, name, pin) in drivers.items():
+        bits, polarity = signature(literal)
+        index.setdefault(bits, []).append((net, polarity))
+
+    # Candidates of each net, closest support first. A start net whose cone is far larger than
+    # any target's is not traced to the end and comes last.
+    supports = {net: support(graph, literal, 1000000) or (set(), 0) for net, literal in targets.items()
+                if net not in stops}
+    limit = 4 * max([entry[1] for entry in supports.values()] + [0]) + 2000
+    theirs_by_net = {}
+    pairs = {}
+    structural = {}
+    cut = 0
+    for net, literal in sorted(targets.items()):
+        if net in stops:
+            continue
+        bits, polarity = signature(literal)
+        own = supports[net][0]
+        ranked = []
+        for other, other_polarity in index.get(bits, []):
+            other_literal, rank, name, pin = drivers[other]
+            inverted = polarity ^ other_polarity
+            if other_literal ^ inverted == literal:
+                structural.setdefault(net, []).append((other, inverted))
+                continue
+            if other not in theirs_by_net:
+                theirs_by_net[other] = support(graph, other_literal, limit)
+            theirs = theirs_by_net[other]
+            distance = len(own ^ theirs[0]) if theirs is not None else len(own) + 1000000
+            ranked.append((distance, rank, inverted, other))
+        ranked.sort()
+        if len(ranked) > candidates_per_net:
+            cut += 1
+        for distance, rank, inverted, other in ranked[:candidates_per_net]:
+            pairs[(net, other, inverted)] = (literal, drivers[other][0] ^ inverted)
+
+    labels = {f"{position}": key for position, key in enumerate(sorted(pairs))}
+    verdicts = prove(graph, {label: pairs[key] for label, key in labels.items()}, abc, conflicts, folder)
+    proved = {}
+    for label, key in labels.items():
+        if verdicts[label] == "equal":
+            net, other, inverted = key
+            proved.setdefault(net, []).append((other, inverted))
+    for net, found in structural.items():
+        proved.setdefault(net, []).extend(found)
+
+    # The start net's driver, not a spare or a tie where there is a choice, then the same polarity
+    for net, found in proved.items():
+        other, inverted = min(found, key=lambda entry: (drivers[entry[0]][1], entry[1], entry[0]))
+        literal, rank, name, pin = drivers[other]
+        stops[net] = ("inverse:" if inverted else "equal:") + name + "/" + pin
+        details[net] = {"label": stops[net], "start_net": other, "proved": len(found)}
+    counts = {
+        "nets_tried": len(targets),
+        "start_nets_unreadable": unreadable,
+        "candidate_pairs": len(pairs),
+        "pairs_equal_by_structure": sum(len(found) for found in structural.values()),
+        "pairs_undecided": sum(1 for verdict in verdicts.values() if verdict == "undecided"),
+        "nets_with_candidates_cut": cut,
+    }
+    return stops, details, counts
+
+
+def used_by_stops(start, freed, details):
+    """Freed start cells that a stop net still needs."""
+    used = set()
+    stack = [start.drivers[entry["start_net"]][0] for entry in details.values() if entry["start_net"]]
+    while stack:
+        name = stack.pop()
+        if name in used or name not in freed:
+            continue
+        used.add(name)
+        master, pins = start.cells[name]
+        for pin, net in pins.items():
+            if start.library[master]["pins"].get(pin) == "input":
+                driver = start.drivers.get(start.resolve(net))
+                if driver and driver[0] != "port":
+                    stack.append(driver[0])
+    return used
+
+
 # Fan-in cone of a set of nets in the new netlist, as cells and boundary names
 
-def cone(netlist, functions, start_registers, nets):
+def cone(netlist, functions, start_registers, nets, stops=None):
     cells = {}
     boundary = {}
     stack = list(nets)
@@ -643,6 +823,9 @@ def cone(netlist, functions, start_registers, nets):
         seen.add(net)
         if net.startswith("const:"):
             boundary[net] = net
+            continue
+        if stops and net in stops:
+            boundary[net] = stops[net]
             continue
         label = functions.boundary(net)
         driver = netlist.drivers.get(net)
@@ -740,10 +923,17 @@ def difference(arguments):
     graph = Graph()
     start_functions = Functions(start, graph, trees)
     patched_functions = Functions(patched, graph, trees)
-    start_points = endpoints(start)
-    patched_points = endpoints(patched)
-    start_registers = registers(start)
-    patched_registers = registers(patched)
+    start_spares = spare_cells(start, arguments.spares)
+    unused_spares = {name for name in start_spares if not output_nets(start, name)}
+    patched_unused = {name for name in spare_cells(patched, arguments.spares) if not output_nets(patched, name)}
+    skipped_ports = set(arguments.skip_output or [])
+    for port in skipped_ports:
+        if patched.ports.get(port) != "output":
+            raise Failure(f"{port} is no output port")
+    start_points = endpoints(start, unused_spares, skipped_ports)
+    patched_points = endpoints(patched, patched_unused, skipped_ports)
+    start_registers = registers(start, unused_spares)
+    patched_registers = registers(patched, patched_unused)
     new_registers = sorted(set(patched_registers) - set(start_registers))
     removed_registers = sorted(set(start_registers) - set(patched_registers))
 
@@ -781,7 +971,14 @@ def difference(arguments):
     # Cone of the changed endpoints and the new registers' inputs
     roots = [patched_points[label] for label in changed]
     roots += [patched_points[label] for label in new_points if not label.endswith("/CLK")]
-    cells, boundary = cone(patched, patched_functions, start_registers, roots)
+    stops = {}
+    if arguments.stop_at_equal:
+        full_cells, _ = cone(patched, patched_functions, start_registers, roots)
+        with tempfile.TemporaryDirectory() as folder:
+            stops, stop_details, stop_counts = equal_nets(start, patched, start_functions, patched_functions,
+                                                          full_cells, start_spares, arguments.abc,
+                                                          arguments.conflicts, folder)
+    cells, boundary = cone(patched, patched_functions, start_registers, roots, stops)
 
     result = {
         "start": arguments.start,
@@ -826,6 +1023,8 @@ def difference(arguments):
         elif kind in ("gate", "macro"):
             cut.append((name, pin))
     freed = freed_cells(start, cut)
+    if arguments.stop_at_equal:
+        freed -= used_by_stops(start, freed, {net: stop_details[net] for net in boundary if net in stop_details})
 
     result["counts"] = {
         "endpoints": len(set(start_points) | set(patched_points)),
@@ -840,6 +1039,14 @@ def difference(arguments):
         "boundary_nets": len(boundary),
         "start_cells_freed": len(freed),
     }
+    if arguments.spares:
+        result["counts"]["spare_cells"] = len(start_spares)
+        result["counts"]["spare_cells_unused"] = len(unused_spares)
+    if arguments.stop_at_equal:
+        result["counts"]["cone_cells_without_stop"] = len(full_cells)
+        result["counts"]["stopped_nets"] = sum(1 for net in boundary if net in stops)
+        result["counts"].update(stop_counts)
+        result["stopped_nets"] = {net: stop_details[net] for net in sorted(boundary) if net in stop_details}
     return result
 
 
@@ -881,6 +1088,12 @@ def main():
     parser.add_argument("--tcl", help="difference as Tcl lists for the layout round")
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--conflicts", type=int, default=2000000)
+    parser.add_argument("--stop-at-equal", action="store_true",
+                        help="stop the cone at nets proved equal or complementary to a start net")
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="cells of this name pattern are unused spares, neither registers nor endpoints")
+    parser.add_argument("--skip-output", action="append", metavar="PORT",
+                        help="output port left out of the endpoints, once a port")
     arguments = parser.parse_args()
     try:
         result = difference(arguments)
@@ -896,6 +1109,8 @@ def main():
         print(f"difference: removed register {name}")
     for endpoint in result["changed_endpoints"]:
         print(f"difference: {endpoint['verdict']} {endpoint['endpoint']}")
+    for net, stop in result.get("stopped_nets", {}).items():
+        print(f"difference: stopped {net} at {stop['label']}")
     if arguments.json:
         with open(arguments.json, "w") as handle:
             json.dump(result, handle, indent=1, sort_keys=True)
