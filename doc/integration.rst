@@ -758,14 +758,15 @@ which is 3.7 ps optimistic, as in release 1.0.
 Spare cells and metal-only fixes
 --------------------------------
 
-From release 1.2 the layout carries 58 groups of spare cells, so that a later
+From release 1.2 the layout carries 42 groups of spare cells, so that a later
 fix can be made in the metal and via masks alone. Each group holds four
 NAND2x1, four NOR2x1, an AOI22x1, an OAI22x1, two INVx1, an XOR2x2, a BUFx4
 and an SDFHx1, all of the RVT flavor, with a TIELO and a TIEHI of its own. The
-groups lie on a grid of four lines and about 15 um in x, with half the pitch in
-the west band where the APB registers and the commit logic sit, and none on the
-macros, their halos or the trap state's loop (Raffia-DPD specification, Sizes
-and margins). Every cell of a group lies within 2.5 um of its centre.
+groups lie on a grid of four lines, with columns 7.7 um apart in the west band,
+where the APB registers and the commit logic sit, 15 um in the macro band and
+30 um in the datapath band, and none on the macros, their halos or the trap
+state's loop (Raffia-DPD specification, Sizes and margins). Every cell of a
+group lies within 3 um of its centre.
 
 A spare is named ``spare_<group>_<kind>_<index>``, for example
 ``spare_g07_nand2_2``, and its group's ties drive the nets ``spare_<group>_low``

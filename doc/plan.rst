@@ -917,14 +917,42 @@ is a scan path inside a complex multiplier.
 **Spare cells (release 1.2).** A group holds four NAND2, four NOR2, an AOI22,
 an OAI22, two inverters, an XOR2, a BUFx4, an SDFHx1 and a TIELO and TIEHI,
 17 cells in 6.64 um of row or 1.79 um². The first metal-only fix, the TRAP
-read-back of release 1.2.1, needs about 24 gates, so a fix must be able to
+read-back of release 1.2.1, needs about 20 gates, so a fix must be able to
 reach two or three groups within a few tens of microns wherever it lands. The
-grid therefore has four lines 13.97 um apart (a quarter of the 55.89 um core)
-and columns about 15 um apart, which puts a group within about 10 um of any
-cell. East of the west band the 207.0 um divide into 14 columns of 14.79 um.
-The west band (the first 10%, 23.0 um) holds the APB registers and the commit
-logic that software-visible fixes touch, so it gets half the pitch, three
-columns of 7.67 um. That makes 68 grid points.
+grid has four lines 13.97 um apart (a quarter of the 55.89 um core) and
+columns spread evenly over each floorplan band:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Band
+     - Pitch asked
+     - Columns
+     - Pitch
+   * - 0 to 10%
+     - 7.5 um
+     - 3
+     - 7.67 um
+   * - 10 to 43%
+     - 15 um
+     - 5
+     - 15.18 um
+   * - 43 to 95%
+     - 30 um
+     - 4
+     - 29.91 um
+   * - 95 to 100%
+     - 15 um
+     - 1
+     - 11.50 um
+
+The west band holds the APB registers and the commit logic that
+software-visible fixes touch, so it gets half the pitch. The datapath band
+from 43 to 95% was at 59.4% in release 1.1, against the 60% that the
+floorplan check allows. At a 15 um pitch its 32 groups took it to 60.2%, so it
+takes the groups at 30 um, and 16 of them bring it to 59.8%. That leaves any
+cell of that band within about 15 um in x and 7 um in y of a group.
 
 A group needs about 3 um on every side of its centre. The macros stand
 staggered 18.72 um apart, so between two of them the channel is 18.72 - 8.36 -
@@ -932,10 +960,11 @@ staggered 18.72 um apart, so between two of them the channel is 18.72 - 8.36 -
 halo therefore moves along its line to the nearest clear place within half a
 pitch, and is left out if there is none or another group is already within half
 a pitch. The four points on the trap loop's area (the loop's 362 cells and 3 um
-round them) are left out, so that no tie wire can reroute a loop net. In the
-release 1.2 layout (run-10) 18 points moved, 10 were left out and 58 groups were
-placed: 986 cells, 104 um², 2.5% of the cells and 0.81% of the core. Every cell
-lies within 2.53 um of its group's centre.
+round them) are left out, so that no tie wire can reroute a loop net. Of the 52
+grid points, 16 moved, 10 were left out and 42 groups were placed in the
+release 1.2 layout (run-10): 714 cells, 75 um², 1.8% of the cells and 0.59% of
+the core, fewer than the plan's 60 because of the datapath band. Every cell
+lies within 2.96 um of its group's centre.
 
 
 RTL freeze

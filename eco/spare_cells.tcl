@@ -31,8 +31,15 @@ set group_cells {
 }
 set tie_cells {tielo TIELOx1_ASAP7_75t_R L tiehi TIEHIx1_ASAP7_75t_R H}
 
-# Grid pitch, and the room that a group and the trap loop keep (specification, Sizes and margins)
-set pitch_x_um 15.0
+# Grid pitch of each floorplan band, and the room that a group and the trap loop keep
+# (specification, Sizes and margins). The datapath band east of the macros is within a point of
+# the floorplan's 60% limit, so it takes the groups at twice the pitch of the macro band.
+set bands {
+  0.00 0.10 7.5
+  0.10 0.43 15.0
+  0.43 0.95 30.0
+  0.95 1.00 15.0
+}
 set grid_lines 4
 set group_reach_um 3.0
 set loop_margin_um 3.0
@@ -42,30 +49,31 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# Grid over the core
+# Grid over the core, columns spread evenly across each band
 set core [$block getCoreArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
-set west_edge [expr {[$core xMin] + round($::env(DPD_MACRO_BAND_WEST) * $core_width)}]
-set pitch_x [um $pitch_x_um]
-set west_columns [expr {max(1, round(double($west_edge - [$core xMin]) / ($pitch_x / 2)))}]
-set east_columns [expr {max(1, round(double([$core xMax] - $west_edge) / $pitch_x))}]
-set west_pitch [expr {($west_edge - [$core xMin]) / $west_columns}]
-set east_pitch [expr {([$core xMax] - $west_edge) / $east_columns}]
 set columns {}
-for {set i 0} {$i < $west_columns} {incr i} {
-  lappend columns [expr {[$core xMin] + $west_pitch * $i + $west_pitch / 2}]
-}
-for {set i 0} {$i < $east_columns} {incr i} {
-  lappend columns [expr {$west_edge + $east_pitch * $i + $east_pitch / 2}]
+set column_pitch [dict create]
+foreach {west east pitch_um} $bands {
+  set left [expr {[$core xMin] + round($west * $core_width)}]
+  set right [expr {[$core xMin] + round($east * $core_width)}]
+  set count [expr {max(1, round(double($right - $left) / [um $pitch_um]))}]
+  set pitch [expr {($right - $left) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    set x [expr {$left + $pitch * $i + $pitch / 2}]
+    lappend columns $x
+    dict set column_pitch $x $pitch
+  }
+  puts [format "spare_cells: band %.0f-%.0f%%, %d columns %.2f um apart" [expr {100 * $west}] [expr {100 * $east}] \
+    $count [expr {double($pitch) / $::dbu}]]
 }
 set lines {}
 for {set i 0} {$i < $grid_lines} {incr i} {
   lappend lines [expr {[$core yMin] + $core_height * (2 * $i + 1) / (2 * $grid_lines)}]
 }
-puts [format "spare_cells: grid of %d columns (%d at %.2f um west of %.2f um, %d at %.2f um) and %d lines %.2f um apart" \
-  [llength $columns] $west_columns [expr {double($west_pitch) / $dbu}] [expr {double($west_edge) / $dbu}] \
-  $east_columns [expr {double($east_pitch) / $dbu}] [llength $lines] [expr {$core_height / double($grid_lines * $dbu)}]]
+puts [format "spare_cells: grid of %d columns and %d lines %.2f um apart" [llength $columns] [llength $lines] \
+  [expr {$core_height / double($grid_lines * $dbu)}]]
 
 # Areas that no group may touch: macros with their halos, and the trap state's loop
 set blocked {}
@@ -146,7 +154,7 @@ set shifted 0
 foreach y $lines {
   set taken {}
   foreach x $columns {
-    set pitch [expr {$x < $west_edge ? $west_pitch : $east_pitch}]
+    set pitch [dict get $column_pitch $x]
     set hit [blocked_by $x $y]
     set place {}
     if {$hit eq ""} {

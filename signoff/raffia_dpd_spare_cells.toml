@@ -97,11 +97,11 @@ patch = "tests/faults/trap_decay/trap_write_ungated.patch"
 build = "make trap-decay-sources"
 fails = "bench:run/test=apb"
 
-# the stage's size, from the group count (release 1.2 record): 58 groups of 17 cells, and 116 tie
+# the stage's size, from the group count (release 1.2 record): 42 groups of 17 cells, and 84 tie
 # nets with at most one neighbouring net rerouted for each
 [[goal]]
 figure = "cells_added"
-max = 986
+max = 714
 
 [[goal]]
 figure = "cells_removed"
@@ -113,4 +113,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 232
+max = 168
