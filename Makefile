@@ -18,21 +18,24 @@ include tools/trap_decay.mk
 include tools/trap_readback.mk
 include tools/trap_decay_eco.mk
 include tools/spare_cells.mk
+include tools/trap_readback_eco.mk
+include tools/trap_readback_layout.mk
 
 # Layout that the views and the own checks read: the timing ECO's (eco), which sign-off reads too,
-# the flow's final one (base) for a comparison, release 1.1's (trap_decay) or release 1.2's (spare_cells)
+# the flow's final one (base) for a comparison, or the later releases' (trap_decay for release 1.1,
+# spare_cells for 1.2, trap_readback for 1.2.1)
 FINAL_LAYOUT ?= eco
-ifeq ($(filter base eco trap_decay spare_cells,$(FINAL_LAYOUT)),)
-$(error FINAL_LAYOUT is base, eco, trap_decay or spare_cells, not $(FINAL_LAYOUT))
+ifeq ($(filter base eco trap_decay spare_cells trap_readback,$(FINAL_LAYOUT)),)
+$(error FINAL_LAYOUT is base, eco, trap_decay, spare_cells or trap_readback, not $(FINAL_LAYOUT))
 endif
 FINAL_RESULTS := $(FLOW_WORK)/results/asap7/raffia_dpd/$(FINAL_LAYOUT)
-final_steps := base=final eco=eco trap_decay=trap-decay-eco spare_cells=spare-cells
+final_steps := base=final eco=eco trap_decay=trap-decay-eco spare_cells=spare-cells trap_readback=trap-readback-eco
 FINAL_STEP := $(patsubst $(FINAL_LAYOUT)=%,%,$(filter $(FINAL_LAYOUT)=%,$(final_steps)))
 
 # The later releases' settings reach this make on its command line. They must not reach the flow's
 # own make as command-line variables, which its variable file lists and the stage digests count, or
 # every stage of release 1.0 would run again. As environment variables the flow leaves them out.
-ifneq ($(filter trap_decay spare_cells,$(FINAL_LAYOUT)),)
+ifneq ($(filter trap_decay spare_cells trap_readback,$(FINAL_LAYOUT)),)
 MAKEOVERRIDES :=
 endif
 
@@ -90,9 +93,28 @@ trap-decay-model-check: trap-decay-sources
 trap-decay-function: trap-decay-sources
 	signoff run signoff/raffia_dpd_trap_decay.toml --only lock,design,bench,coverage,mutants --out build/signoff/trap_decay_function
 
+# Release 1.2.1's RTL and bench the same way; release 1.2 has release 1.1's
+.PHONY: trap-readback-function
+trap-readback-function: trap-readback-sources
+	signoff run signoff/raffia_dpd_trap_readback.toml --only lock,design,bench,coverage,mutants --out build/signoff/trap_readback_function
+
+# Metal and via layers that release 1.2.1 changed, the masks that it needs, and the script on its
+# own cases: one rerouted net, a changed supply strap, a DEF without nets
+.PHONY: trap-readback-layers changed-layers-selftest
+readback_layers_cases := tests/cases/trap_readback/layers
+trap-readback-layers: trap-readback-eco
+	$(PYTHON) eco/changed_layers.py $(spare_results)/6_final.def $(readback_results)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+changed-layers-selftest:
+	$(PYTHON) eco/changed_layers.py $(readback_layers_cases)/start.def $(readback_layers_cases)/rewired.def \
+	  | grep -q 'layers M1 M2 V1$$'
+	! $(PYTHON) eco/changed_layers.py $(readback_layers_cases)/start.def $(readback_layers_cases)/supply_changed.def > /dev/null
+	! $(PYTHON) eco/changed_layers.py $(readback_layers_cases)/start.def $(readback_layers_cases)/no_nets.def > /dev/null
+
 # What CI runs on every landing
 ci: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed early floorplan-check \
-    trap-decay-model-check trap-decay-function
+    trap-decay-model-check trap-decay-function trap-readback-model-check trap-readback-function changed-layers-selftest
 
 # Hand-off views
 # A view is rewritten only when its content changes.
@@ -107,6 +129,14 @@ endef
 VIEW_MODES := func_ss func_ff shift_ss shift_ff
 HANDOFF_VIEWS := raffia_dpd.gds raffia_dpd.v raffia_dpd.lef raffia_dpd.spef clock_offsets.csv views_notes.rst \
                  $(foreach view,$(VIEW_MODES),raffia_dpd_$(view).lib raffia_dpd_$(view).sdc)
+
+# From release 1.2 the views list the spare cells too.
+ifneq ($(filter spare_cells trap_readback,$(FINAL_LAYOUT)),)
+HANDOFF_VIEWS += raffia_dpd_spares.csv
+endif
+
+$(VIEWS_DIR)/raffia_dpd_spares.csv: FORCE | $(FINAL_STEP)
+	$(call update_view,$(PYTHON) flow/spare_list.py $(FINAL_DEF))
 
 # A file that is no view any more, such as one of an earlier naming, is removed.
 views: $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS))
@@ -166,8 +196,14 @@ SPARE_LAYOUT := FINAL_LAYOUT=spare_cells VIEWS_DIR=$(SPARE_DIR)/views CHECKS_RUN
   SYNTH_DIR=$(TRAP_SYNTH_DIR) design_files="$(trap_design_files)" stitch_report=$(TRAP_CHAINS) \
   TIMING_MODELS_PREFIX=spare_cells_ SIGNOFF_CONFIG=signoff/raffia_dpd_spare_cells.toml
 
-.PHONY: trap-decay-views trap-decay-checks spare-cells-views spare-cells-checks
-.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2
+# Release 1.2.1 on its own layout, with its patched RTL and release 1.1's chains, since it uses no flop
+READBACK_LAYOUT := FINAL_LAYOUT=trap_readback VIEWS_DIR=$(TRAP_READBACK_DIR)/views \
+  CHECKS_RUN=$(TRAP_READBACK_DIR)/checks_run SYNTH_DIR=$(TRAP_READBACK_SYNTH_DIR) \
+  design_files="$(readback_design_files)" stitch_report=$(TRAP_CHAINS) \
+  TIMING_MODELS_PREFIX=trap_readback_ SIGNOFF_CONFIG=signoff/raffia_dpd_trap_readback.toml
+
+.PHONY: trap-decay-views trap-decay-checks spare-cells-views spare-cells-checks trap-readback-views trap-readback-checks
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.2.1
 trap-decay-views: trap-decay-eco
 	@$(MAKE) --no-print-directory views $(TRAP_LAYOUT)
 
@@ -180,9 +216,16 @@ spare-cells-views: spare-cells
 spare-cells-checks: spare-cells
 	@$(MAKE) --no-print-directory checks $(SPARE_LAYOUT)
 
+trap-readback-views: trap-readback-eco
+	@$(MAKE) --no-print-directory views $(READBACK_LAYOUT)
+
+trap-readback-checks: trap-readback-eco
+	@$(MAKE) --no-print-directory checks $(READBACK_LAYOUT)
+
 # Whole sign-off from a clean checkout: release 1.0's layout and its views, the own checks, the ECO
-# round on the closed layout and the command, then release 1.1's ECO, views, own checks and command.
-# Each release gives its own verdict, and a failure of the first does not keep the second from running.
+# round on the closed layout and the command, then for releases 1.1, 1.2 and 1.2.1 in turn the
+# layout stage, views, own checks and command. Each release gives its own verdict, and a failure of
+# one does not keep the next from running.
 signoff-release-1.0: views checks timing-models-selftest eco-closed
 	signoff run $(SIGNOFF_CONFIG)
 
@@ -192,11 +235,15 @@ signoff-release-1.1: trap-decay-views trap-decay-checks trap-decay-netlist-diffe
 signoff-release-1.2: spare-cells-views spare-cells-checks
 	signoff run signoff/raffia_dpd_spare_cells.toml
 
+signoff-release-1.2.1: trap-readback-views trap-readback-checks
+	signoff run signoff/raffia_dpd_trap_readback.toml
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-release-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-release-1.2 || status=1; \
+	$(MAKE) --no-print-directory signoff-release-1.2.1 || status=1; \
 	exit $$status
 
 clean:
