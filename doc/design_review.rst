@@ -8,8 +8,11 @@ covers it. DR-17 to DR-19 come from the review of the later changes to the
 tables, the scan modes and the output stage. DR-20 to DR-25 were found while
 the layout was built. E-1 to E-5 come from the review of the plan for release
 1.1, the programmable trap decay made as an ECO, and E-6 to E-12 from the review
-of its RTL patch against the requirements and the specification. No
-requirement was relaxed.
+of its RTL patch against the requirements and the specification. S-1 to S-5
+come from the review of the plan for release 1.2 (spare cells) and release
+1.2.1 (the first metal-only revision), and M-1 and M-2 from the review of
+release 1.2.1's RTL patch against the requirements and the specification,
+made before its ECO ran. No requirement was relaxed.
 
 Bench runs are named by their plusarg (``+test=lags`` and so on). A planted
 fault is a patch in ``tests/faults/`` that re-creates a finding. The sign-off
@@ -355,3 +358,64 @@ fail.
      - Minor
      - Corrected to bit 18 and to every sample output.
      - Review of the specification
+   * - S-1
+     - The floorplan check took every SDFH cell as a scan flop and traced
+       chains from ``scan_in``. The spare flops have their scan input tied, so
+       each was reported as not chained and the check failed on both releases.
+     - Serious
+     - Spare flops are outside the scan targets. The scan checks leave out an
+       unused ``spare_*`` flop (clock tied by a tie cell, in no chain), say so
+       and print the count. A used spare flop is held to the targets.
+     - Floorplan, clock-tree and scan-shift checks on the release 1.2 and 1.2.1
+       layouts, and the checks' self-test, which fails on a flop that
+       stitching missed beside spare groups
+   * - S-2
+     - The sign-off DRC judges 36 of the 144 windows a run, drawn by seed.
+       About half the windows receive spares and new fill, which stay in every
+       later revision's base layers, where metal cannot repair them.
+     - Serious
+     - DRC is run with further seeds until every window holding a spare group
+       (release 1.2) and every window whose wiring changed (release 1.2.1) is
+       judged, tallied by window, with any window left out listed.
+     - DRC tally in the release 1.2 and 1.2.1 records (run-10, run-11)
+   * - S-3
+     - The read-back encoder and read-mux merge map to about 24 cells, and
+       the synthesized difference rebuilt the address decode (37 cells), more
+       than a group of three NAND2-capable cells holds.
+     - Minor
+     - Four NAND2 and four NOR2 a group, a fix may span groups, and the
+       difference's cone stops at nets proved equal or complementary to a net
+       of the routed block.
+     - Release 1.2.1 record: cone of 10 cells (37 without the stop), 14 spare
+       gates in 4 groups
+   * - S-4
+     - ``spare_<group>_<kind>`` names two NAND2 of one group alike, so the
+       second cannot be created.
+     - Minor
+     - ``spare_<group>_<kind>_<index>``, and tie nets
+       ``spare_<group>_low`` and ``_high``.
+     - The spare stage's count of placed spares against 17 a group, and the
+       spare list, which fails on a group short of any kind
+   * - S-5
+     - A fix that hangs a spare flop on a clock leaf changes that sink's
+       driver, so ``clock_tree`` fails, and the flop is in no chain.
+     - Minor
+     - Such a flop is listed in the fix's ``frozen`` exceptions with its reason
+       and stitched into a chain of its clock by metal.
+     - Nothing in release 1.2.1, which uses no flop. The rule stands in the
+       integration notes, section Spare cells and metal-only fixes
+   * - M-1
+     - The specification gave three gate counts for the read-back (about 24,
+       about 20, and the 37-cell synthesized cone), and by its own tally the
+       NAND2 count did not fit two groups.
+     - Minor
+     - The specification gives the mapped cone as made: 14 spare gates (6
+       NAND2, 3 NOR2, 4 OAI22, 1 INV) in 4 groups, four because a group holds
+       one OAI22.
+     - Release 1.2.1 record (run-11)
+   * - M-2
+     - The interface said that a TRAP read returns the shadow, while release
+       1.2.1 also returns the committed shift in [11:8].
+     - Minor
+     - A read of [3:0] returns the shadow.
+     - ``+test=apb`` (write of 0x0F07, read-back before and after COMMIT)

@@ -917,8 +917,8 @@ is a scan path inside a complex multiplier.
 **Spare cells (release 1.2).** A group holds four NAND2, four NOR2, an AOI22,
 an OAI22, two inverters, an XOR2, a BUFx4, an SDFHx1 and a TIELO and TIEHI,
 17 cells in 6.64 um of row or 1.79 um². The first metal-only fix, the TRAP
-read-back of release 1.2.1, needs about 20 gates, so a fix must be able to
-reach two or three groups within a few tens of microns wherever it lands. The
+read-back of release 1.2.1, needs 14 gates, so a fix must be able to reach
+several groups within a few tens of microns wherever it lands. The
 grid has four lines 13.97 um apart (a quarter of the 55.89 um core) and
 columns spread evenly over each floorplan band:
 
@@ -1299,15 +1299,19 @@ assertion in the RTL checks that the word is one-hot in every testbench run.
      - OR of 1, 3, 5 and 7
 
 The four bits join the TRAP term of the read mux at read-data bits [11:8],
-which the LAG registers' magnitude lags also drive. By hand count the encoder
-is five NOR2 and three NAND2, and each read-data bit needs two or three more
-gates, about 20 in all, which two spare groups hold.
+which the LAG registers' magnitude lags also drive.
 
 The change is made by metal alone on release 1.2's routed database, from its
 spare cells. The patched copy is synthesized (``make trap-readback-synth``),
-the difference of the two synthesized netlists gives the changed cone, and the
-cone is mapped onto the spare kinds and wired to the nearest unused spares. No
-cell is added, removed, moved or resized, so only metal and via layers change.
+and the difference of release 1.2's routed netlist and the patched synthesis
+gives the changed cone. The cone stops at every net proved equal or
+complementary to a net of the routed block, so that the address decode and
+read qualifier, which synthesis rebuilt, are read where they stand. That cuts
+the cone from 37 cells to 10. Mapped onto the spare kinds alone, it becomes 14
+gates (6 NAND2, 3 NOR2, 4 OAI22 and an inverter), which are proved equal to the
+cone and wired to the nearest unused spares. A group holds one OAI22, so the
+fix spans four groups. No cell is added, removed, moved or resized, so only
+metal and via layers change.
 
 .. list-table:: Release 1.2.1 against release 1.1, synthesis only
    :header-rows: 1
@@ -1325,9 +1329,15 @@ cell is added, removed, moved or resized, so only metal and via layers change.
    * - Endpoints changed (netlist difference)
      - --
      - 4, read data [11:8]
-   * - Cells in the changed cone
+   * - Cells in the changed cone, whole
      - --
      - 37
+   * - Cells in the cone, stopped at proved-equal nets
+     - --
+     - 10
+   * - Spare gates after mapping
+     - --
+     - 14, in 4 groups
 
 The two cell counts come from the same script and settings, and their
 difference is synthesis's own variation, not the change. The cone is counted in
