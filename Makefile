@@ -20,6 +20,7 @@ include tools/trap_decay_eco.mk
 include tools/spare_cells.mk
 include tools/trap_readback_eco.mk
 include tools/trap_readback_layout.mk
+include tools/overflow.mk
 
 # Layout that the views and the own checks read: the timing ECO's (eco), which sign-off reads too,
 # the flow's final one (base) for a comparison, or the later releases' (trap_decay for release 1.1,
@@ -230,12 +231,15 @@ signoff-release-1.0: views checks timing-models-selftest eco-closed
 	signoff run $(SIGNOFF_CONFIG)
 
 signoff-release-1.1: trap-decay-views trap-decay-checks trap-decay-netlist-difference trap-decay-equivalence
+	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=trap_decay
 	signoff run signoff/raffia_dpd_trap_decay.toml
 
 signoff-release-1.2: spare-cells-views spare-cells-checks
+	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=spare_cells
 	signoff run signoff/raffia_dpd_spare_cells.toml
 
 signoff-release-1.2.1: trap-readback-views trap-readback-checks
+	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=trap_readback
 	signoff run signoff/raffia_dpd_trap_readback.toml
 
 signoff:
