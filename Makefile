@@ -105,7 +105,7 @@ trap-readback-function: trap-readback-sources
 readback_layers_cases := tests/cases/trap_readback/layers
 trap-readback-layers: trap-readback-eco
 	$(PYTHON) eco/changed_layers.py $(spare_results)/6_final.def $(readback_results)/6_final.def \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --windows 24x6
 
 changed-layers-selftest:
 	$(PYTHON) eco/changed_layers.py $(readback_layers_cases)/start.def $(readback_layers_cases)/rewired.def \

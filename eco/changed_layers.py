@@ -72,11 +72,33 @@ def layers_of(statement, vias, path):
     return layers
 
 
+def route_points(statement):
+    points = []
+    last = [0, 0]
+    for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement.split("+ ROUTED", 1)[-1]):
+        last = [last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)]
+        points.append(tuple(last))
+    return points
+
+
+def windows_of(statements, die, columns, rows):
+    width = (die[2] - die[0]) / columns
+    height = (die[3] - die[1]) / rows
+    found = set()
+    for statement in statements:
+        if "+ ROUTED" not in statement:
+            continue
+        for x, y in route_points(statement):
+            found.add((min(int((x - die[0]) / width), columns - 1), min(int((y - die[1]) / height), rows - 1)))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("start", help="DEF before the change")
     parser.add_argument("end", help="DEF after the change")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF with the via definitions")
+    parser.add_argument("--windows", help="COLUMNSxROWS: list the DRC windows that the changed wires touch")
     args = parser.parse_args()
     try:
         lef_vias = read_lef_vias(args.lef)
@@ -93,6 +115,17 @@ def main():
     except (CannotRun, OSError) as error:
         print(f"changed_layers: CANNOT RUN: {error}")
         return 2
+    if args.windows:
+        with open(args.end) as handle:
+            match = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", handle.read(), re.M)
+        if not match:
+            print(f"changed_layers: CANNOT RUN: {args.end} has no DIEAREA")
+            return 2
+        columns, rows = (int(part) for part in args.windows.split("x"))
+        wires = [start_nets[name] for name in changed if name in start_nets] + \
+                [end_nets[name] for name in changed if name in end_nets]
+        found = sorted(windows_of(wires, [int(part) for part in match.groups()], columns, rows))
+        print(f"changed_layers: windows {' '.join(f'({c},{r})' for c, r in found)}")
     supplies = "unchanged" if start_special == end_special else "CHANGED"
     cells = "unchanged" if start_components == end_components else "CHANGED"
     print(f"changed_layers: {len(changed)} nets differ, supply nets {supplies}, cells and fill {cells}")
