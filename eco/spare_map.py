@@ -42,7 +42,6 @@ SCRIPTS = [
     "dch; map -a",
     "strash; dc2; dch -f; map -a",
     "strash; dch; amap",
-    "strash; &get -n; &deepsyn -T 5; &put; dch -f; map -a",
 ]
 
 HEADER = ("# Records one a line, endpoint <kind> <target> <net> and boundary <net> <label> and "
