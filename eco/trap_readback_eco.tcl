@@ -115,7 +115,8 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# A constant takes the tie of the group of the spare that reads it
+# A constant takes the tie of the group of the spare that reads it. An inverse boundary is the
+# start net itself, since the mapped gates already take its complement.
 proc layout_net {name group} {
   global boundary net_of
   if {[dict exists $net_of $name]} {
@@ -131,7 +132,7 @@ proc layout_net {name group} {
     error "trap_readback_eco: boundary label $label"
   }
   switch -- $kind {
-    reg - macro - gate - equal {
+    reg - macro - gate - equal - inverse {
       if {![regexp {^(.*)/([^/]+)$} $rest -> inst_name pin]} {
         error "trap_readback_eco: boundary label $label"
       }
@@ -158,7 +159,7 @@ foreach gate $gates {
   foreach {pin net_name} $pins {
     if {[dict exists $boundary $net_name]} {
       set label [dict get $boundary $net_name]
-      if {[regexp {^(reg|macro|gate|equal):(.*)/[^/]+$} $label -> label_kind inst_name]} {
+      if {[regexp {^(reg|macro|gate|equal|inverse):(.*)/[^/]+$} $label -> label_kind inst_name]} {
         lappend points [center [find_inst $inst_name]]
       }
     }
