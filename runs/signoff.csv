@@ -23,6 +23,32 @@ raffia_dpd,setup_slack_ns,0.046221
 raffia_dpd,synth_cells,33936
 raffia_dpd,timed_endpoints,24927
 raffia_dpd,wire_length_um,237524
+raffia_dpd_spare_cells,bench_commit_early_landings,6
+raffia_dpd_spare_cells,bench_commit_late_landings,6
+raffia_dpd_spare_cells,bench_latency_cycles,16
+raffia_dpd_spare_cells,bench_presetn_early_clears,56
+raffia_dpd_spare_cells,bench_presetn_late_clears,56
+raffia_dpd_spare_cells,bench_presetn_pclk_early_clears,282
+raffia_dpd_spare_cells,bench_presetn_pclk_late_clears,6
+raffia_dpd_spare_cells,bench_rst_dpd_n_early_clears,144
+raffia_dpd_spare_cells,bench_rst_dpd_n_late_clears,144
+raffia_dpd_spare_cells,bench_samples_per_clock,2
+raffia_dpd_spare_cells,bench_trap_early_landings,4
+raffia_dpd_spare_cells,bench_trap_late_landings,4
+raffia_dpd_spare_cells,cell_area_um2,5552.36
+raffia_dpd_spare_cells,core_area_um2,12856.9
+raffia_dpd_spare_cells,die_area_um2,13479.2
+raffia_dpd_spare_cells,excepted_endpoints,106
+raffia_dpd_spare_cells,exceptions,11
+raffia_dpd_spare_cells,hold_slack_ns,0.010804
+raffia_dpd_spare_cells,latency_spread_cycles,0
+raffia_dpd_spare_cells,max_delays_ns,1
+raffia_dpd_spare_cells,period_ns,1
+raffia_dpd_spare_cells,power_mw,51.2203
+raffia_dpd_spare_cells,setup_slack_ns,0.030724
+raffia_dpd_spare_cells,synth_cells,37934
+raffia_dpd_spare_cells,timed_endpoints,25127
+raffia_dpd_spare_cells,wire_length_um,240809
 raffia_dpd_trap_decay,bench_commit_early_landings,6
 raffia_dpd_trap_decay,bench_commit_late_landings,6
 raffia_dpd_trap_decay,bench_latency_cycles,16
