@@ -132,18 +132,50 @@ standard-cell area without macros, taps and fill.
      - +30.7 (trap loop +12.8)
      - 0
      - +10.8
-     - not reported
+     - 0 (fresh route)
      - 0
      - 5,477
      - release 1.1 layout
+   * - run-10, 58 groups
+     - spare stage, partial sign-off
+     - +30.7
+     - 0
+     - +10.8
+     - not read
+     - not run
+     - 5,581
+     - datapath band at 60.2%, pitch per band
+   * - run-10
+     - spare stage, whole sign-off
+     - +30.7 (trap loop +12.8)
+     - 0
+     - +10.8
+     - 0 (fresh route)
+     - 0
+     - 5,552
+     - release 1.2 layout
+   * - run-11
+     - metal-only round, whole sign-off
+     - R121_WNS
+     - 0
+     - R121_HOLD
+     - 0 (fresh route)
+     - 0
+     - 5,552
+     - release 1.2.1 layout
 
 Each run has a short record in this folder, titled by its run name, with the
 report lines, the diagnosis and the figures before and after. ``signoff.csv``
-holds the main figures of run-08 and, under the name ``raffia_dpd_trap_decay``,
-those of run-09, written by the sign-off command with ``--record``, and ``raffia_dpd_layout.png`` is the run-08 block after the timing
-ECO, drawn by ``flow/layout_image.tcl`` from the ECO's DEF and scaled to 800
-pixels. ``drc_windows.py`` tallies the DRC windows of several sign-off runs for
-the release 1.0 record, and ``window_cover.py`` gives for each window of a final
-DEF the share of its area under macros, under their halos and in standard-cell
-rows, with its signal wire. ``raffia_dpd_trap_decay_layout.png`` is the release 1.1
-block (run-09), drawn the same way from its ECO's DEF.
+holds the main figures of run-08 and, under the names ``raffia_dpd_trap_decay``,
+``raffia_dpd_spare_cells`` and ``raffia_dpd_trap_readback``, those of run-09,
+run-10 and run-11, written by the sign-off command with ``--record``.
+``raffia_dpd_layout.png`` is the run-08 block after the timing ECO, drawn by
+``flow/layout_image.tcl`` from the ECO's DEF and scaled to 800 pixels, and
+``raffia_dpd_trap_decay_layout.png`` and ``raffia_dpd_spare_cells_layout.png``
+are the release 1.1 and 1.2 blocks (run-09, run-10), drawn the same way. The
+spare groups are too small to show at that scale. ``drc_windows.py`` tallies
+the DRC windows of several sign-off runs, and ``window_cover.py`` gives for
+each window of a final DEF the share of its area under macros, under their
+halos and in standard-cell rows, with its signal wire. The overflow of the ECO
+layouts (run-09 to run-11) comes from a fresh global route of a copy of each
+final database (``make overflow``), since their incremental routes print none.

@@ -124,5 +124,12 @@ DRC markers judged            0             0
 The trap loop keeps positive slack, but far less than in the trial (+120.6 ps at
 global route), because the ECO places the cone in the free sites around the
 trap state rather than with the whole block. The incremental global routes of
-both rounds report no overflow figure, so none is given here. Detailed routing
-ended with 0 violations and 0 open nets, and sign-off's routing check passed.
+both rounds report no overflow figure. A fresh global route of a copy of the
+final database with the flow's settings (``make overflow
+OVERFLOW_VARIANT=trap_decay``, which checks that the database is unchanged
+after it) gives 0 on every layer, as it does for release 1.0's layouts::
+
+    overflow: trap_decay total 0 (M2 0, M3 0, M4 0, M5 0, M6 0, M7 0; max H 0, max V 0), fresh global route of 6_final.odb
+
+Detailed routing ended with 0 violations and 0 open nets, and sign-off's
+routing check passed.
