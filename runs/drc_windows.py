@@ -11,6 +11,7 @@ Usage: drc_windows.py --columns 24 --rows 6 RUN_FOLDER...   (run with a Python t
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -39,6 +40,8 @@ def main():
     parser.add_argument("--columns", type=int, required=True)
     parser.add_argument("--rows", type=int, required=True)
     parser.add_argument("--layer", default="25/0", help="a cell layer, as LAYER/DATATYPE")
+    parser.add_argument("--need", help="windows that must be checked: a spare list (.csv) or a file of (COLUMN,ROW)")
+    parser.add_argument("--die", default="232.2x58.05", help="die size in um, for --need with a spare list")
     args = parser.parse_args()
     layer = tuple(int(part) for part in args.layer.split("/"))
     seen = set()
@@ -65,7 +68,40 @@ def main():
                      if (column, row) not in seen)
     print(f"drc_windows: {len(seen)} of {args.columns * args.rows} windows checked; not checked: "
           + (", ".join(f"({column},{row})" for column, row in missing) or "none"))
+    if args.need:
+        try:
+            need = needed_windows(args.need, args.columns, args.rows, args.die)
+        except (OSError, ValueError) as error:
+            print(f"drc_windows: CANNOT RUN: {error}")
+            return 2
+        left = sorted(need - seen)
+        print(f"drc_windows: {len(need) - len(left)} of {len(need)} needed windows checked; not checked: "
+              + (", ".join(f"({column},{row})" for column, row in left) or "none"))
+        return 1 if left else 0
     return 0
+
+
+# A spare's shapes reach at most the widest spare (1.35 um) east of its origin and one row north
+def needed_windows(path, columns, rows, die):
+    width, height = (float(part) for part in die.split("x"))
+    step_x, step_y = width / columns, height / rows
+    with open(path) as handle:
+        text = handle.read()
+    need = set()
+    if "name,kind,group" in text:
+        for line in text.splitlines():
+            parts = line.split(",")
+            if line.startswith(("#", "name,")) or len(parts) < 5:
+                continue
+            x, y = float(parts[3]), float(parts[4])
+            for corner_x in (x, x + 1.35):
+                for corner_y in (y, y + 0.27):
+                    need.add((min(int(corner_x / step_x), columns - 1), min(int(corner_y / step_y), rows - 1)))
+    else:
+        need = {(int(column), int(row)) for column, row in re.findall(r"\((\d+),(\d+)\)", text)}
+    if not need:
+        raise ValueError(f"{path} names no window")
+    return need
 
 
 if __name__ == "__main__":
