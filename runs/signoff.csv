@@ -75,3 +75,29 @@ raffia_dpd_trap_decay,setup_slack_ns,0.030725
 raffia_dpd_trap_decay,synth_cells,34538
 raffia_dpd_trap_decay,timed_endpoints,25127
 raffia_dpd_trap_decay,wire_length_um,240285
+raffia_dpd_trap_readback,bench_commit_early_landings,6
+raffia_dpd_trap_readback,bench_commit_late_landings,6
+raffia_dpd_trap_readback,bench_latency_cycles,16
+raffia_dpd_trap_readback,bench_presetn_early_clears,56
+raffia_dpd_trap_readback,bench_presetn_late_clears,56
+raffia_dpd_trap_readback,bench_presetn_pclk_early_clears,282
+raffia_dpd_trap_readback,bench_presetn_pclk_late_clears,6
+raffia_dpd_trap_readback,bench_rst_dpd_n_early_clears,144
+raffia_dpd_trap_readback,bench_rst_dpd_n_late_clears,144
+raffia_dpd_trap_readback,bench_samples_per_clock,2
+raffia_dpd_trap_readback,bench_trap_early_landings,4
+raffia_dpd_trap_readback,bench_trap_late_landings,4
+raffia_dpd_trap_readback,cell_area_um2,5552.36
+raffia_dpd_trap_readback,core_area_um2,12856.9
+raffia_dpd_trap_readback,die_area_um2,13479.2
+raffia_dpd_trap_readback,excepted_endpoints,106
+raffia_dpd_trap_readback,exceptions,11
+raffia_dpd_trap_readback,hold_slack_ns,0.012655
+raffia_dpd_trap_readback,latency_spread_cycles,0
+raffia_dpd_trap_readback,max_delays_ns,1
+raffia_dpd_trap_readback,period_ns,1
+raffia_dpd_trap_readback,power_mw,51.2204
+raffia_dpd_trap_readback,setup_slack_ns,0.030725
+raffia_dpd_trap_readback,synth_cells,34432
+raffia_dpd_trap_readback,timed_endpoints,25127
+raffia_dpd_trap_readback,wire_length_um,240978
