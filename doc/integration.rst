@@ -811,6 +811,19 @@ so the fix's ``[frozen]`` table lists the flop under ``except`` with that
 reason. Release 1.2.1 uses no flop.
 
 
+Releases 1.2 and 1.2.1 at the boundary
+--------------------------------------
+
+Both have release 1.1's ports, pins, outline, constraints and scan chains, and
+their views take the place of release 1.1's one for one, with the spare list
+added. Release 1.2 behaves exactly as release 1.1. In release 1.2.1 TRAP reads
+the committed decay shift in [11:8] and resets to 0x0000_0A0A, so software
+tells it from the earlier releases by reading TRAP after reset: 0x0000_000A in
+releases 1.1 and 1.2, 0x0000_0A0A in release 1.2.1. Setup at SS is +30.7 ps in
+both. Hold at FF is +10.8 ps in release 1.2 and +12.7 ps in release 1.2.1
+(run-10, run-11). Release 1.2.1's Liberty models are up to 5.6 ps pessimistic
+at eleven APB inputs, which leaves the chip's APB budget on the safe side.
+
 Open items
 ----------
 
@@ -865,11 +878,35 @@ For release 1.1 the open and unchecked items are these:
 * Sign-off's equivalence check needs its time-outs raised
   (``patience = 8`` in the configuration), because the patched synthesis built
   the untouched interpolators' multipliers in another structure.
-* The incremental global routes of the ECO report no overflow figure. Detailed
-  routing ended with no violation and no open net.
+* The incremental global routes of the ECO report no overflow figure. A fresh
+  global route of a copy of the final database (``make overflow``) gives 0 on
+  every layer. Detailed routing ended with no violation and no open net.
 * DRC on the ECO layout covers the windows given in run-09. Windows (3,1),
-  (7,0) and (9,0) were never drawn on either release.
+  (7,0) and (9,0) were never drawn on any release in 46 draws. Each holds
+  standard-cell rows with logic beside a macro and signal wire over it
+  (``runs/window_cover.py``), so they are not empty and stay unchecked. The
+  sign-off weights its draw by the wire and via shapes of each window, and
+  these three, mostly over macros, hold the fewest.
 * Release 1.0's testbench, run outside the make targets on release 1.1's RTL,
   fails only in ``apb`` and ``random``, at the accesses to 0x00C that it
   expects to be unmapped. Release 1.1's testbench checks TRAP there instead.
 
+For releases 1.2 and 1.2.1 the open and unchecked items are these:
+
+* Release 1.2's Liberty models stand open at ``apb_penable`` in the shift
+  model at SS, as release 1.1's. Release 1.2.1's stand open at eleven APB
+  inputs, 2.8 to 5.6 ps pessimistic in every model, whose worst paths now run
+  through the read-back's spare OAI22. The router's timer that writes the
+  models was not traced for these, and a mapping without the OAI22 was not
+  tried. All are listed in ``signoff/pending``.
+* The spare groups are 42 rather than the plan's 60, because the datapath band
+  stays under the floorplan's 60% only with half as many columns there.
+* DRC windows holding spares or release 1.2.1's changed wires were judged by
+  further draws, as listed in run-10 and run-11. Window (7,0), which a group in
+  the macro channel reaches, is never drawn and stays unchecked.
+* Release 1.2.1 changes M1 to M7 and V1 to V6, because the endpoints' old nets,
+  which it rewires whole, ran up to M7. A round that kept the new wires low and
+  trimmed the old nets in place could need fewer masks; it was not tried.
+* A clean-clone ``make signoff`` of all four releases has not been run. The
+  last one, of commit 304c11d, signed off releases 1.0 and 1.1
+  (``runs/release-1.1.rst``).

@@ -156,9 +156,9 @@ standard-cell area without macros, taps and fill.
      - release 1.2 layout
    * - run-11
      - metal-only round, whole sign-off
-     - R121_WNS
+     - +30.7 (trap loop +12.8)
      - 0
-     - R121_HOLD
+     - +12.7
      - 0 (fresh route)
      - 0
      - 5,552
