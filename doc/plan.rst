@@ -1268,6 +1268,21 @@ trial, because the new cone sits in the free sites around the trap state
 rather than being placed with the whole block. The range of *k* stays 6 to 13.
 
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to release 1.1's routed database, so that later
+fixes can be made in metal alone, and keeps release 1.1's function. A scripted
+stage removes the fill at each group's sites, places the 17 cells of each
+group in free sites with no start cell moved, ties every input to the group's
+TIELO or TIEHI, routes the ties incrementally, fills again and extracts (grid
+and counts in Sizes and margins). Release 1.0's timing round follows and, on
+this layout, finds nothing to mend. The stage and its figures are in the
+Raffia-DPD integration notes, section Spare cells and metal-only fixes, and in
+``runs/`` (run-10): 42 groups, 714 cells added and none moved, 127 nets
+rerouted, none of them in the trap loop, and setup, hold and the trap loop as
+in release 1.1.
+
 Release 1.2.1
 -------------
 
@@ -1340,7 +1355,8 @@ metal and via layers change.
      - 14, in 4 groups
 
 The two cell counts come from the same script and settings, and their
-difference is synthesis's own variation, not the change. The cone is counted in
-the patched synthesis's cells before it is cut at the nets that both netlists
-share and mapped onto spares. Layout and sign-off figures of release 1.2.1 are
-not given here.
+difference is synthesis's own variation, not the change. In the layout (run-11)
+the 14 gates took spares of groups g18, g19, g20 and g31, 36 nets were
+rerouted on M1 to M7, and no cell or filler moved. Setup at SS stays +30.7 ps,
+the trap loop +12.8 ps, and the APB read paths through the spares have over 9
+ns of slack.

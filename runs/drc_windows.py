@@ -81,7 +81,11 @@ def main():
     return 0
 
 
-# A spare's shapes reach at most the widest spare (1.35 um) east of its origin and one row north
+# Width in um of each spare kind (ASAP7 cell LEF), which a spare's shapes reach east of its origin
+SPARE_WIDTH = {"nand2": 0.324, "nor2": 0.324, "aoi22": 0.54, "oai22": 0.54, "inv": 0.162, "xor2": 0.594,
+               "buf": 0.378, "sdfh": 1.35, "tielo": 0.162, "tiehi": 0.162}
+
+
 def needed_windows(path, columns, rows, die):
     width, height = (float(part) for part in die.split("x"))
     step_x, step_y = width / columns, height / rows
@@ -94,7 +98,9 @@ def needed_windows(path, columns, rows, die):
             if line.startswith(("#", "name,")) or len(parts) < 5:
                 continue
             x, y = float(parts[3]), float(parts[4])
-            for corner_x in (x, x + 1.35):
+            if parts[1] not in SPARE_WIDTH:
+                raise ValueError(f"{path}: spare {parts[0]} of unknown kind {parts[1]}")
+            for corner_x in (x, x + SPARE_WIDTH[parts[1]]):
                 for corner_y in (y, y + 0.27):
                     need.add((min(int(corner_x / step_x), columns - 1), min(int(corner_y / step_y), rows - 1)))
     else:
