@@ -33,6 +33,27 @@ read data [11:8], fed by seven bits of the one-hot committed word (bit 2, for
 groups. A mapping on NAND2, NOR2 and inverters alone would take about 21 gates
 in three groups. ABC's mapping is heuristic, so 14 may not be the fewest.
 
+Bench
+-----
+
+The bench patch checks the field in three runs. ``apb`` reads 0x0A0A after
+each ``presetn``, writes TRAP with data in [11:8] (0x0F07, 0xFFFF_F7F6, 0x0B0D,
+0x0D08) and sees only [3:0] change, sees the old committed *k* in [11:8] until
+COMMIT and the new one in both fields after it, and reads TRAP twice while the
+commit is pending. ``both_resets`` sets both fields away from 10 before each
+reset and reads 0x0A0A after ``presetn`` alone and after both, and both fields
+unchanged after ``rst_dpd_n`` alone. ``trap`` finds the *k* that the trap state
+uses from the outputs of each decay from full scale and compares it with
+[11:8], for every *k* from 6 to 13. The bench still has 12 runs. On release
+1.1's RTL the new checks fail in ``apb``, ``both_resets``, ``trap`` and
+``random`` (for example ``read at 00c: prdata 0000000a pslverr 0, expected
+prdata 00000a0a``), and release 1.1's own bench on release 1.2.1's RTL fails
+only at its TRAP reads, in ``apb``, ``both_resets`` and ``random``. Release
+1.1's bench was not run on release 1.2.1's netlist. The bench cannot tell a
+read-back from the ``clk_dpd`` copy of the committed word from one of the
+``pclk`` word, since the copy loads within about 4 ns; ``crossings`` would
+have to catch that.
+
 Metal-only round
 ----------------
 
