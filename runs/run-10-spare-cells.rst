@@ -108,19 +108,30 @@ against the windows that the spare list's cells reach::
     build/signoff/spare_cells_drc_41/drc: 36 windows, 6 not seen before, 123 of 144 seen so far
     build/signoff/spare_cells_drc_20/drc: 36 windows, 3 not seen before, 126 of 144 seen so far
     build/signoff/spare_cells_drc_24/drc: 36 windows, 3 not seen before, 129 of 144 seen so far
-    drc_windows: 129 of 144 windows checked; not checked: (3,0), (3,1), (3,2), (4,4), (5,1), (6,3), (6,5), (7,0), (8,3), (8,4), (8,5), (9,0), (9,1), (9,2), (10,4)
     drc_windows: 64 of 64 needed windows checked; not checked: none
 
-Every one of the 64 windows that hold a spare was judged. Fifteen windows
-without spares were not judged on this layout; their contents are release
-1.1's, with new fill only where a spare stands, so none of them changed. With
-the whole run's draw alone the tally fails, with 9 of 64 needed windows
-checked. Windows (3,1), (7,0) and (9,0) were drawn by none of the 46 seeds
-read. ``runs/window_cover.py`` shows that each holds standard-cell rows beside
-a lane-1 macro (24.8%, 10.3% and 4.7% of its area) and signal wire over the
-macro, so each has something to judge and stays unchecked. The command
-weights its draw by wire and via shapes, and these windows, mostly over
-macros, hold the fewest.
+With the whole run's draw alone the tally fails, with 9 of 64 needed windows
+checked.
+
+The stage also rerouted 39 neighbouring nets and placed the fill anew, so
+``eco/changed_layers.py`` was run on release 1.1's and release 1.2's DEFs to
+find every window whose wires changed, and the changed cells and fillers were
+placed in windows from the two DEFs' components. Of those windows, (6,3) and
+(8,5) were still unjudged, and seeds 26 and 1 judged them (31,191 and 29,011
+markers in the stock blocks' rules)::
+
+    build/signoff/spare_cells_drc_26/drc: 36 windows, 1 not seen before, 130 of 144 seen so far
+    build/signoff/spare_cells_drc_1/drc: 36 windows, 1 not seen before, 131 of 144 seen so far
+    drc_windows: 131 of 144 windows checked; not checked: (3,0), (3,1), (3,2), (4,4), (5,1), (6,5), (7,0), (8,3), (8,4), (9,0), (9,1), (9,2), (10,4)
+
+One changed window stays unjudged: (7,0), where a rerouted neighbouring net
+runs and no spare stands. It is one of the three windows, with (3,1) and
+(9,0), that none of the 46 seeds read draws. ``runs/window_cover.py`` shows
+that each of the three holds standard-cell rows beside a lane-1 macro (24.8%,
+10.3% and 4.7% of its area) and signal wire over the macro, so each has
+something to judge. The command weights its draw by wire and via shapes, and
+these windows, mostly over macros, hold the fewest. The other ten unjudged
+windows hold release 1.1's shapes unchanged.
 
 Own checks
 ----------
