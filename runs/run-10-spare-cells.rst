@@ -130,7 +130,7 @@ runs and no spare stands. It is one of the three windows, with (3,1) and
 that each of the three holds standard-cell rows beside a lane-1 macro (24.8%,
 10.3% and 4.7% of its area) and signal wire over the macro, so each has
 something to judge. The command weights its draw by wire and via shapes, and
-these windows, mostly over macros, hold the fewest. The other ten unjudged
+these windows, mostly over macros, hold the fewest. The other twelve unjudged
 windows hold release 1.1's shapes unchanged.
 
 Own checks
