@@ -903,7 +903,8 @@ For releases 1.2 and 1.2.1 the open and unchecked items are these:
   stays under the floorplan's 60% only with half as many columns there.
 * DRC windows holding spares or release 1.2.1's changed wires were judged by
   further draws, as listed in run-10 and run-11. The three windows that are
-  never drawn hold no spare.
+  never drawn hold no spare, but a neighbouring net that release 1.2 rerouted
+  runs through (7,0), which stays unchecked.
 * Release 1.2.1 changes M1 to M7 and V1 to V6, because the endpoints' old nets,
   which it rewires whole, ran up to M7. A round that kept the new wires low and
   trimmed the old nets in place could need fewer masks; it was not tried.
