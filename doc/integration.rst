@@ -896,9 +896,9 @@ For releases 1.2 and 1.2.1 the open and unchecked items are these:
 * Release 1.2's Liberty models stand open at ``apb_penable`` in the shift
   model at SS, as release 1.1's. Release 1.2.1's stand open at eleven APB
   inputs, 2.8 to 5.6 ps pessimistic in every model, whose worst paths now run
-  through the read-back's spare OAI22. The router's timer that writes the
-  models was not traced for these, and a mapping without the OAI22 was not
-  tried. All are listed in ``signoff/pending``.
+  through the read-back's spare OAI22, whose state-dependent arcs the router's
+  timer, which writes the models, and OpenSTA time 5 ps apart. A mapping
+  without the OAI22 was not tried. All are listed in ``signoff/pending``.
 * The spare groups are 42 rather than the plan's 60, because the datapath band
   stays under the floorplan's 60% only with half as many columns there.
 * DRC windows holding spares or release 1.2.1's changed wires were judged by

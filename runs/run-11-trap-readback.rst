@@ -183,9 +183,12 @@ OAI22x1 of group g18, with a 72 ps slew at the flop's D pin::
     spare_g18_oai22_0/Y (OAI22x1_ASAP7_75t_R) 42.5  4623.1 ^   (slew 72.3 ps)
     u_apb_regs.prdata[11]$_SDFF_PP0_/D                4623.9   slack 5459.8 ps
 
-The router's timer, which writes the models, was not traced, so the cause is
-not settled. The rows stand in ``signoff/pending`` under
-``trap_readback_timing_models_*``. Release 1.0's unsafe ``apb_penable`` miss
+The router's timer, which writes the models, gives the same flat path 5455.0
+ps, within 0.8 ps of the model, against OpenSTA's 5459.8 ps. The two timers
+take different state-dependent arcs of the OAI22x1: its B2-to-Y rise takes
+47.5 ps in the router's timer and 42.5 ps in OpenSTA, with the same slew and
+load, as release 1.0's AO332x1 rows. The rows stand in ``signoff/pending``
+under ``trap_readback_timing_models_*``. Release 1.0's unsafe ``apb_penable`` miss
 in the shift model at SS does not recur, since that port's worst path now runs
 through the read-back. A mapping on NAND2, NOR2 and inverters alone, which
 would take about 21 gates in three groups, was not tried.
