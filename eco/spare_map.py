@@ -194,15 +194,19 @@ def write_gate_blif(gates, inputs, outputs, path):
         handle.write(".end\n")
 
 
-def genlib(path):
+def genlib(path, kinds=None):
     with open(path, "w") as handle:
         for kind, (_, inputs, output, function, _) in KINDS.items():
+            if kinds is not None and kind not in kinds:
+                continue
             if not inputs:
                 handle.write(f"GATE {kind} 1 {output}=CONST{function};\n")
                 continue
             phase = {"buf": "NONINV", "xor2": "UNKNOWN"}.get(kind, "INV")
             handle.write(f"GATE {kind} 1 {output}={function}; PIN * {phase} 1 999 1 0 1 0\n")
         for name, (kind, _, function, _) in JOINED.items():
+            if kinds is not None and kind not in kinds:
+                continue
             handle.write(f"GATE {name} 1 Y={function}; PIN * INV 1 999 1 0 1 0\n")
 
 
@@ -254,7 +258,7 @@ def count_kinds(kinds):
     return counts
 
 
-def map_cone(cone, abc, folder):
+def map_cone(cone, abc, folder, kinds=None):
     """Best mapping over the scripts, as gates on the cone's signal names."""
     inputs = {f"i{index}": cone.inputs[name] for index, name in enumerate(sorted(cone.inputs))}
     input_names = {f"i{index}": name for index, name in enumerate(sorted(cone.inputs))}
@@ -265,7 +269,7 @@ def map_cone(cone, abc, folder):
     output_names = {f"o{index}": net for index, net in enumerate(mapped_nets)}
     outputs = {signal: cone.outputs[net] for signal, net in output_names.items()}
     write_aig_blif(cone.graph, inputs, outputs, os.path.join(folder, "cone.blif"))
-    genlib(os.path.join(folder, "spare.genlib"))
+    genlib(os.path.join(folder, "spare.genlib"), kinds)
     trials = []
     for index, script in enumerate(SCRIPTS):
         mapped = os.path.join(folder, f"mapped{index}.blif")
@@ -437,7 +441,14 @@ def main():
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--conflicts", type=int, default=1000000)
     parser.add_argument("--plant-fault", action="store_true", help="corrupt one mapped gate, to see the proof fail")
+    parser.add_argument("--kinds", help="comma-separated spare kinds that the mapping may use (default: all)")
     arguments = parser.parse_args()
+    kinds = None
+    if arguments.kinds:
+        kinds = set(arguments.kinds.split(","))
+        unknown = kinds - set(KINDS)
+        if unknown:
+            parser.error(f"unknown spare kinds: {', '.join(sorted(unknown))}")
 
     written = arguments.tcl + ".new"
     for path in (arguments.tcl, arguments.json, written, arguments.tcl + ".rejected"):
@@ -451,7 +462,7 @@ def main():
         cone = Cone(difference, library)
         with tempfile.TemporaryDirectory() as folder:
             if cone.outputs:
-                (script, gates), trials, input_names, output_names = map_cone(cone, arguments.abc, folder)
+                (script, gates), trials, input_names, output_names = map_cone(cone, arguments.abc, folder, kinds)
                 gates = name_gates(gates, input_names, output_names, arguments.prefix)
             else:
                 script, trials, gates = None, [], []
