@@ -26,12 +26,16 @@ $(READBACK_DIFFERENCE).tcl: $(READBACK_DIFFERENCE).sha256
 	@grep -v ' equal ' $(READBACK_DIFFERENCE).log
 
 # Spare mapping of the stopped cone, which fails unless the mapped gates are proved equal to it
+# The mapping keeps to NAND2, NOR2 and inverters. With the OAI22 that ABC first chose, laypnr's
+# timer, which writes the Liberty models, and OpenSTA took different state-dependent arcs of it and
+# differed by 4.8 ps on every APB input; on these three kinds they agree within 0.6 ps.
+readback_spare_kinds := nand2,nor2,inv
 $(readback_spare_map).sha256: FORCE | $(READBACK_DIFFERENCE).tcl
-	$(call refresh_stamp,$(READBACK_DIFFERENCE).json eco/spare_map.py eco/netlist_difference.py $(synth_libs),$(abc_version))
+	$(call refresh_stamp,$(READBACK_DIFFERENCE).json eco/spare_map.py eco/netlist_difference.py $(synth_libs),$(abc_version) $(readback_spare_kinds))
 
 $(READBACK_SPARE_MAP): $(readback_spare_map).sha256
 	@$(PYTHON) eco/spare_map.py $(READBACK_DIFFERENCE).json $(addprefix --lib ,$(synth_libs)) --prefix trap_readback \
-	  --tcl $@ --json $(readback_spare_map).json > $(readback_spare_map).log 2>&1 \
+	  --kinds $(readback_spare_kinds) --tcl $@ --json $(readback_spare_map).json > $(readback_spare_map).log 2>&1 \
 	  || { tail -5 $(readback_spare_map).log; exit 1; }
 	@cat $(readback_spare_map).log
 
