@@ -97,8 +97,8 @@ patch = "tests/faults/trap_readback/readback_kept_over_presetn.patch"
 build = "make trap-readback-sources"
 fails = "bench:run/test=both_resets"
 
-# the change's size, from the mapped cone (release 1.2.1 record): 14 gate outputs, 13 boundary nets
-# that gain loads, the tie nets of the four groups used and the 4 endpoints' old nets, 39 nets
+# the change's size, from the mapped cone (release 1.2.1 record): 21 gate outputs, 13 boundary nets
+# that gain loads, the tie nets of the three groups used and the 4 endpoints' old nets, 44 nets
 # whose pins change, with at most one neighbouring net rerouted for each
 [[goal]]
 figure = "cells_added"
@@ -118,4 +118,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 78
+max = 88
