@@ -100,4 +100,4 @@ raffia_dpd_trap_readback,power_mw,51.2204
 raffia_dpd_trap_readback,setup_slack_ns,0.030725
 raffia_dpd_trap_readback,synth_cells,34432
 raffia_dpd_trap_readback,timed_endpoints,25127
-raffia_dpd_trap_readback,wire_length_um,240978
+raffia_dpd_trap_readback,wire_length_um,240981
