@@ -386,8 +386,8 @@ fail.
      - Four NAND2 and four NOR2 a group, a fix may span groups, and the
        difference's cone stops at nets proved equal or complementary to a net
        of the routed block.
-     - Release 1.2.1 record: cone of 10 cells (37 without the stop), 14 spare
-       gates in 4 groups
+     - Release 1.2.1 record: cone of 10 cells (37 without the stop), 21 spare
+       gates in 3 groups
    * - S-4
      - ``spare_<group>_<kind>`` names two NAND2 of one group alike, so the
        second cannot be created.
@@ -409,9 +409,9 @@ fail.
        about 20, and the 37-cell synthesized cone), and by its own tally the
        NAND2 count did not fit two groups.
      - Minor
-     - The specification gives the mapped cone as made: 14 spare gates (6
-       NAND2, 3 NOR2, 4 OAI22, 1 INV) in 4 groups, four because a group holds
-       one OAI22.
+     - The specification gives the mapped cone as made: 21 spare gates (9
+       NAND2, 8 NOR2, 4 INV) in 3 groups. A first mapping of 14 gates used
+       the OAI22 and was dropped, because the timers differ on its arcs.
      - Release 1.2.1 record (run-11)
    * - M-2
      - The interface said that a TRAP read returns the shadow, while release

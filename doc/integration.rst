@@ -788,7 +788,10 @@ A metal-only fix is made as release 1.2.1 was made:
    synthesis merely rebuilt is read where it stands and not built again.
 2. The cone is mapped onto the spare kinds alone and proved equal to the
    cone it replaces. Each gate is bound to the nearest unused spare of its
-   kind, and a fix may span several groups.
+   kind, and a fix may span several groups. Release 1.2.1 keeps to NAND2,
+   NOR2 and inverters, since the two timers of the flow and of sign-off take
+   different arcs of the AOI22 and OAI22, which would open rows in the
+   Liberty models' check.
 3. The bound spares' inputs are taken off their ties and wired into the block,
    the changed endpoints move onto the new cone, and the old cone is left in
    place with nothing reading it. No cell is added, removed, moved or resized,
@@ -821,8 +824,9 @@ the committed decay shift in [11:8] and resets to 0x0000_0A0A, so software
 tells it from the earlier releases by reading TRAP after reset: 0x0000_000A in
 releases 1.1 and 1.2, 0x0000_0A0A in release 1.2.1. Setup at SS is +30.7 ps in
 both. Hold at FF is +10.8 ps in release 1.2 and +12.7 ps in release 1.2.1
-(run-10, run-11). Release 1.2.1's Liberty models are up to 5.6 ps pessimistic
-at eleven APB inputs, which leaves the chip's APB budget on the safe side.
+(run-10, run-11). The Liberty models of both match the flat block within 2 ps
+at every data port but ``apb_penable`` in the shift model at SS, as in the
+earlier releases.
 
 Open items
 ----------
@@ -893,12 +897,12 @@ For release 1.1 the open and unchecked items are these:
 
 For releases 1.2 and 1.2.1 the open and unchecked items are these:
 
-* Release 1.2's Liberty models stand open at ``apb_penable`` in the shift
-  model at SS, as release 1.1's. Release 1.2.1's stand open at eleven APB
-  inputs, 2.8 to 5.6 ps pessimistic in every model, whose worst paths now run
-  through the read-back's spare OAI22, whose state-dependent arcs the router's
-  timer, which writes the models, and OpenSTA time 5 ps apart. A mapping
-  without the OAI22 was not tried. All are listed in ``signoff/pending``.
+* The Liberty models of releases 1.2 and 1.2.1 stand open at ``apb_penable``
+  in the shift model at SS (3.7 and 3.3 ps optimistic), as release 1.1's, and
+  are listed in ``signoff/pending``. A fix that uses AOI22 or OAI22 spares on
+  a path to a port can open more such rows, because the router's timer, which
+  writes the models, and OpenSTA take different state-dependent arcs of them
+  (4.8 ps on release 1.2.1's first mapping).
 * The spare groups are 42 rather than the plan's 60, because the datapath band
   stays under the floorplan's 60% only with half as many columns there.
 * DRC windows holding spares or release 1.2.1's changed wires were judged by

@@ -917,7 +917,7 @@ is a scan path inside a complex multiplier.
 **Spare cells (release 1.2).** A group holds four NAND2, four NOR2, an AOI22,
 an OAI22, two inverters, an XOR2, a BUFx4, an SDFHx1 and a TIELO and TIEHI,
 17 cells in 6.64 um of row or 1.79 um². The first metal-only fix, the TRAP
-read-back of release 1.2.1, needs 14 gates, so a fix must be able to reach
+read-back of release 1.2.1, needs 21 gates, so a fix must be able to reach
 several groups within a few tens of microns wherever it lands. The
 grid has four lines 13.97 um apart (a quarter of the 55.89 um core) and
 columns spread evenly over each floorplan band:
@@ -1322,11 +1322,14 @@ and the difference of release 1.2's routed netlist and the patched synthesis
 gives the changed cone. The cone stops at every net proved equal or
 complementary to a net of the routed block, so that the address decode and
 read qualifier, which synthesis rebuilt, are read where they stand. That cuts
-the cone from 37 cells to 10. Mapped onto the spare kinds alone, it becomes 14
-gates (6 NAND2, 3 NOR2, 4 OAI22 and an inverter), which are proved equal to the
-cone and wired to the nearest unused spares. A group holds one OAI22, so the
-fix spans four groups. No cell is added, removed, moved or resized, so only
-metal and via layers change.
+the cone from 37 cells to 10. Mapped onto spare kinds, it becomes 21
+gates, 9 NAND2, 8 NOR2 and 4 inverters, which are proved equal to the cone and
+wired to the nearest unused spares of three groups. The mapping keeps to those
+three kinds. A first one with OAI22 gates needed only 14, but the router's
+timer, which writes the Liberty models, and OpenSTA take different
+state-dependent arcs of the OAI22 and differed by 4.8 ps on every APB input
+through it, against 0.6 ps or less on the simple gates (run-11). No cell is
+added, removed, moved or resized, so only metal and via layers change.
 
 .. list-table:: Release 1.2.1 against release 1.1, synthesis only
    :header-rows: 1
@@ -1352,11 +1355,11 @@ metal and via layers change.
      - 10
    * - Spare gates after mapping
      - --
-     - 14, in 4 groups
+     - 21, in 3 groups
 
 The two cell counts come from the same script and settings, and their
 difference is synthesis's own variation, not the change. In the layout (run-11)
-the 14 gates took spares of groups g18, g19, g20 and g31, 36 nets were
+the 21 gates took spares of groups g19, g20 and g31, 43 nets were
 rerouted on M1 to M7, and no cell or filler moved. Setup at SS stays +30.7 ps,
 the trap loop +12.8 ps, and the APB read paths through the spares have over 9
 ns of slack.

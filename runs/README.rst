@@ -154,6 +154,15 @@ standard-cell area without macros, taps and fill.
      - 0
      - 5,552
      - release 1.2 layout
+   * - run-11, 14 gates
+     - metal-only round, whole sign-off
+     - +30.7 (trap loop +12.8)
+     - 0
+     - +12.7
+     - 0 (fresh route)
+     - 0
+     - 5,552
+     - OAI22 arcs split the timers, simple gates only
    * - run-11
      - metal-only round, whole sign-off
      - +30.7 (trap loop +12.8)
