@@ -40,6 +40,11 @@ to the working build's, as before.
 Most of release 1.1's time is the sign-off command's ``equiv`` (2,958 s), which
 proves the interpolators' multipliers, rebuilt by the patched synthesis in
 another structure, against release 1.0's. Release 1.2.1's configuration has the
-same proof to make. With releases 1.2 and 1.2.1 added, a clean-clone ``make
-signoff`` of the four releases needs about 5 hours at this load, which the
-session that made them could not fit; that run is still to be made.
+same proof to make (3,319 s in run-11), while release 1.2's compares with
+release 1.1's final netlist and takes 226 s. From the times of this run and of
+run-10 and run-11, a clean-clone ``make signoff`` of the four releases needs
+about 5.5 hours at this load (about 4,000 s for release 1.0, 5,850 s for 1.1,
+3,600 s for 1.2 and 6,000 s for 1.2.1), over an hour and a half of it in the
+two proofs. It has not been run. A patched synthesis that keeps the untouched
+units' structure from release 1.0's netlist would shorten both proofs; it was
+not tried.
