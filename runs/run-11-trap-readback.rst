@@ -125,7 +125,19 @@ The mapping now keeps to NAND2, NOR2 and inverters
     changed_layers: layers M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
     changed_layers: windows (1,3) (1,4) (1,5) (2,3)
 
-The 43 nets are the new gate outputs, the boundary nets that gained loads, the
+The spares used, by group (from the round's summary, which lists each gate's
+spare):
+
+=======  =====  =====  ===
+Group    NAND2  NOR2   INV
+=======  =====  =====  ===
+g19      4      4      2
+g20      4      1      0
+g31      1      3      2
+=======  =====  =====  ===
+
+Group g19 gave all its NAND2, NOR2 and inverters, so the fix spilled into g20
+and g31. The 43 nets are the new gate outputs, the boundary nets that gained loads, the
 tie nets of the groups used and the endpoints' old nets. The old read-data
 logic of bits [11:8] stays in place with nothing reading it. No cell, filler
 or supply shape changed, so the revision needs new masks for M1 to M7 and V1
