@@ -178,7 +178,10 @@ the interpolators' multipliers, which the patched synthesis rebuilds in
 another structure, as for release 1.1. The faults are release 1.2.1's three
 (the field read from the shadow, two encoder bits swapped, a read-back copy
 that ``presetn`` does not clear), caught by ``+test=apb``, ``+test=trap`` and
-``+test=both_resets``.
+``+test=both_resets``. On the same layout ``signoff run --release`` gave::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS raffia_dpd_trap_readback: 31 passed; not applicable: antenna, rebuilt, levels
 
 Hold at FF reads +12.7 ps against release 1.2's +10.8 ps. Release 1.2's worst
 hold path, in ``shift`` at FF, ran from ``committed_decay_select[0]`` to its
