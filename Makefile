@@ -113,6 +113,36 @@ changed-layers-selftest:
 	! $(PYTHON) eco/changed_layers.py $(readback_layers_cases)/start.def $(readback_layers_cases)/supply_changed.def > /dev/null
 	! $(PYTHON) eco/changed_layers.py $(readback_layers_cases)/start.def $(readback_layers_cases)/no_nets.def > /dev/null
 
+# Release 1.1's bench on the routed netlists. On release 1.1's own netlist every run must pass. On
+# release 1.2.1's a run may also fail on TRAP reads alone, where [11:8] now holds the committed decay
+# shift. The bench's error limit is raised there, so that every error of such a run is seen.
+.PHONY: trap-readback-bench-netlist bench-netlist-selftest
+bench_netlist_runs := workload lags commit apb dpd_reset apb_reset both_resets handshake_reset trap saturation \
+                      vectors random:7
+trap_decay_bench := $(TRAP_SRC)/tb/raffia_dpd_tb.sv
+trap-readback-bench-netlist: trap-decay-sources trap-decay-eco trap-readback-eco
+	bash checks/bench_netlist.sh $(trap_results)/6_final.v $(trap_decay_bench) $(bench_netlist_runs)
+	bash checks/bench_netlist.sh --trap-field --error-limit 1000 $(readback_results)/6_final.v $(trap_decay_bench) \
+	  $(bench_netlist_runs)
+
+# The check on its bad inputs: two output bits' drivers swapped, TRAP's read-back bits 0 and 1
+# swapped, a run past its time-out and a missing netlist
+bench_netlist_bad := build/checks/bench_netlist/bad_inputs
+bench-netlist-selftest: trap-decay-sources trap-decay-eco trap-readback-eco
+	@mkdir -p $(bench_netlist_bad)
+	sed -e 's/\.Y(dac_i0\[0\])/.Y(swapped)/' -e 's/\.Y(dac_i0\[1\])/.Y(dac_i0[0])/' -e 's/\.Y(swapped)/.Y(dac_i0[1])/' \
+	  $(trap_results)/6_final.v > $(bench_netlist_bad)/dac_swapped.v
+	sed -e 's/\.Y(apb_prdata\[0\])/.Y(swapped)/' -e 's/\.Y(apb_prdata\[1\])/.Y(apb_prdata[0])/' \
+	  -e 's/\.Y(swapped)/.Y(apb_prdata[1])/' $(readback_results)/6_final.v > $(bench_netlist_bad)/prdata_swapped.v
+	bash checks/bench_netlist.sh --name bad_dac $(bench_netlist_bad)/dac_swapped.v $(trap_decay_bench) workload; \
+	  test $$? -eq 1
+	bash checks/bench_netlist.sh --name bad_prdata --trap-field --error-limit 1000 $(bench_netlist_bad)/prdata_swapped.v \
+	  $(trap_decay_bench) apb | grep '^bench_netlist: FAIL apb .* TRAP reads that differ in \[11:8\] alone$$'
+	bash checks/bench_netlist.sh --name bad_timeout --timeout 2 $(trap_results)/6_final.v $(trap_decay_bench) \
+	  handshake_reset; test $$? -eq 2
+	bash checks/bench_netlist.sh --name bad_missing $(bench_netlist_bad)/missing.v $(trap_decay_bench) workload; \
+	  test $$? -eq 2
+
 # What CI runs on every landing
 ci: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed early floorplan-check \
     trap-decay-model-check trap-decay-function trap-readback-model-check trap-readback-function changed-layers-selftest
