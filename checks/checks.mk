@@ -85,8 +85,9 @@ check-timing_models: views
 	$(call run_check,timing_models,$(PYTHON) checks/timing_models.py $(VIEWS_DIR) --pending signoff/pending \
 	  $(if $(TIMING_MODELS_PREFIX),--key-prefix $(TIMING_MODELS_PREFIX)))
 
-# The model check fails on a model with one arc moved by 10 ps and on the model before its reset
-# arcs were measured, and cannot run without its model
+# The model check fails on a model with one arc moved by 10 ps, on the model before its reset
+# arcs were measured and on the model before its APB arcs were corrected, and cannot run without
+# its model
 TIMING_MODELS_BAD := build/checks/timing_models_bad
 timing-models-selftest: views
 	@mkdir -p $(TIMING_MODELS_BAD)
@@ -99,6 +100,9 @@ timing-models-selftest: views
 	! $(PYTHON) checks/timing_models.py $(VIEWS_DIR) --models func_ss --tag propagated --pending signoff/pending \
 	  --library func_ss=$(VIEWS_WORK)/model_func_ss_propagated.lib > $(TIMING_MODELS_BAD)/propagated.log 2>&1
 	grep -E '^timing_models func_ss: rst_dpd_n setup .* \+[0-9]+\.[0-9]+ ps FAIL$$' $(TIMING_MODELS_BAD)/propagated.log
+	! $(PYTHON) checks/timing_models.py $(VIEWS_DIR) --models func_ss --tag uncorrected --pending signoff/pending \
+	  --library func_ss=$(VIEWS_WORK)/model_func_ss_reset.lib > $(TIMING_MODELS_BAD)/uncorrected.log 2>&1
+	grep -E '^timing_models func_ss: apb_pwrite hold .* -[0-9]+\.[0-9]+ ps FAIL$$' $(TIMING_MODELS_BAD)/uncorrected.log
 	$(PYTHON) checks/timing_models.py $(VIEWS_DIR) --models func_ss --tag missing \
 	  --library func_ss=$(TIMING_MODELS_BAD)/missing.lib > $(TIMING_MODELS_BAD)/missing.log 2>&1; \
 	  test $$? -eq 2 && tail -n 1 $(TIMING_MODELS_BAD)/missing.log
