@@ -255,7 +255,8 @@ trap-readback-checks: trap-readback-eco
 
 # Whole sign-off from a clean checkout: release 1.0's layout and its views, the own checks, the ECO
 # round on the closed layout and the command, then for releases 1.1, 1.2 and 1.2.1 in turn the
-# layout stage, views, own checks and command. Each release gives its own verdict, and a failure of
+# layout stage, views, own checks and command; release 1.2.1's own checks include release 1.1's bench
+# on both routed netlists. Each release gives its own verdict, and a failure of
 # one does not keep the next from running.
 signoff-release-1.0: views checks timing-models-selftest eco-closed
 	signoff run $(SIGNOFF_CONFIG)
@@ -268,7 +269,7 @@ signoff-release-1.2: spare-cells-views spare-cells-checks
 	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=spare_cells
 	signoff run signoff/raffia_dpd_spare_cells.toml
 
-signoff-release-1.2.1: trap-readback-views trap-readback-checks
+signoff-release-1.2.1: trap-readback-views trap-readback-checks trap-readback-bench-netlist bench-netlist-selftest
 	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=trap_readback
 	signoff run signoff/raffia_dpd_trap_readback.toml
 
