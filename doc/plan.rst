@@ -1178,21 +1178,23 @@ The project's own checks (``make checks``) ran on the same layout. These pass:
        hold, 449 are held constant and 3 are fed by a reset pin. None is
        untimed.
 
-The Liberty model check stays open. At every data port but six, the models
-match the flat block within 1.7 ps in both modes at SS and FF (run-08 layout,
-models with measured reset arcs). The reset pins are bounded by a maximum
-delay that ignores clock latency, which a model written with propagated clocks
-takes as 89 to 222 ps of extra margin; their arcs are therefore measured in a
-session of their own and written into each model, which brings them within
-1.2 ps, on the safe side. The six APB ports ``apb_pwrite``, ``apb_penable``,
-``apb_paddr[2]``, ``apb_pwdata[4]``, ``apb_pwdata[11]`` and ``apb_pwdata[12]``
-differ by 2.0 to 7.5 ps and stand open in ``signoff/pending``. Traced on run-08,
-the router's timer, which writes the models, gives the flat block the models'
-figures within 0.2 ps, while OpenSTA takes other state-dependent arcs of the
-AO332x1 cells in the APB decode and carries merged slews on. Every model errs on
-the safe side there except at ``apb_penable`` in ``shift`` at SS, where it gives
-4.1 ps more setup slack than the flat block. The block is therefore not signed
-off in full, although the sign-off command passes.
+The Liberty model check passes since run-12. At every data port but six, the
+models written by the router's timer match the flat block within 1.7 ps in both
+modes at SS and FF (run-08 layout, models with measured reset arcs). The reset
+pins are bounded by a maximum delay that ignores clock latency, which a model
+written with propagated clocks takes as 89 to 222 ps of extra margin; their
+arcs are therefore measured in a session of their own and written into each
+model, which brings them within 1.2 ps, on the safe side. The six APB ports
+``apb_pwrite``, ``apb_penable``, ``apb_paddr[2]``, ``apb_pwdata[4]``,
+``apb_pwdata[11]`` and ``apb_pwdata[12]`` differed by 2.0 to 7.5 ps. Traced on
+run-08, the router's timer gives the flat block the models' figures within
+0.2 ps, while OpenSTA takes other state-dependent arcs of the AO332x1 cells in
+the APB decode and carries merged slews on; every model erred on the safe side
+there except at ``apb_penable`` in ``shift`` at SS, 4.1 ps optimistic. Run-12
+measures the setup and hold slack of every APB input in OpenSTA, on the flat
+block and on the model, at the transitions that index the model's tables, and
+moves each constraint table by the difference. The models of all four releases
+then match within 1.86 ps at every port and 0.71 ps at the APB inputs.
 
 The four-state simulation runs from X with the kit's cell models and no
 timing, on the RTL and, since run-06, on the final netlist as well

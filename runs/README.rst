@@ -172,6 +172,15 @@ standard-cell area without macros, taps and fill.
      - 0
      - 5,552
      - release 1.2.1 layout
+   * - run-12
+     - hand-off views of releases 1.0 to 1.2.1
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - APB input arcs of the models corrected to OpenSTA
 
 Each run has a short record in this folder, titled by its run name, with the
 report lines, the diagnosis and the figures before and after. ``signoff.csv``

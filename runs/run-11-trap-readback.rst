@@ -57,7 +57,8 @@ uses from the outputs of each decay from full scale and compares it with
 ``random`` (for example ``read at 00c: prdata 0000000a pslverr 0, expected
 prdata 00000a0a``), and release 1.1's own bench on release 1.2.1's RTL fails
 only at its TRAP reads, in ``apb``, ``both_resets`` and ``random``. Release
-1.1's bench was not run on release 1.2.1's netlist. The bench cannot tell a
+1.1's bench on the routed netlists is in the section of that name below. The
+bench cannot tell a
 read-back from the ``clk_dpd`` copy of the committed word from one of the
 ``pclk`` word, since the copy loads within about 4 ns; ``crossings`` would
 have to catch that.
@@ -246,3 +247,30 @@ failed on the ten rows of them still listed in ``signoff/pending`` but met,
 which were then taken out. The one row left is ``apb_penable`` in the shift
 model at SS, 3.32 ps on the unsafe side, the same port and cause as in
 releases 1.0 to 1.2, listed as ``trap_readback_timing_models_apb_penable``.
+After run-12 corrected the models' APB input arcs, the check passes with no
+row listed (``timing_models: PASS``, largest difference func_ss 1.70 ps,
+func_ff 1.63 ps, shift_ss 1.86 ps, shift_ff 1.67 ps), and the row was taken out.
+
+Release 1.1's bench on the routed netlists
+------------------------------------------
+
+``make trap-readback-bench-netlist`` (``checks/bench_netlist.sh``) runs release
+1.1's bench, unchanged but for its error limit on release 1.2.1's netlist, in
+zero-delay simulation of each routed netlist with the kit's cell models, 12
+runs each. On release 1.1's netlist every run must pass; on release 1.2.1's a
+run may also end with errors that are all TRAP reads differing from the
+expected word in [11:8] alone, with [11:8] a *k* from 6 to 13, reported as TRAP
+ONLY. The run of 2026-12-24 on the working build::
+
+    bench_netlist: 12 passed, 0 failed, 0 could not run (trap_decay)
+    bench_netlist: TRAP ONLY apb (trap_readback, 5 s): every one of 58 errors is a TRAP read that differs in [11:8] alone
+    bench_netlist: TRAP ONLY both_resets (trap_readback, 5 s): every one of 6 errors is a TRAP read that differs in [11:8] alone
+
+and ``random:7`` TRAP ONLY with 7 errors; the other nine runs pass on release
+1.2.1's netlist. ``make bench-netlist-selftest`` shows the check failing on a
+netlist with two ``dac_i0`` drivers swapped and calling a netlist with two
+read-data bits swapped something other than TRAP ONLY. The check is weaker
+than release 1.2.1's own bench in three ways: it is zero-delay, it accepts any
+*k* from 6 to 13 in [11:8] rather than the committed one, and its bench is a
+copy with the error limit raised. Both targets run in ``make signoff`` among
+release 1.2.1's own checks since commit 5924bfc.
