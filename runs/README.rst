@@ -172,6 +172,15 @@ standard-cell area without macros, taps and fill.
      - 0
      - 5,552
      - release 1.2.1 layout
+   * - releases 1.0 to 1.2.1, decd671
+     - clean-clone ``make signoff``
+     - as run-08 to run-11
+     - 0
+     - as run-08 to run-11
+     - 0 (fresh routes)
+     - 0
+     - as run-08 to run-11
+     - four SIGNOFF PASS in 14,665 s, models not yet corrected
    * - run-12
      - hand-off views of releases 1.0 to 1.2.1
      - unchanged
@@ -197,3 +206,6 @@ each window of a final DEF the share of its area under macros, under their
 halos and in standard-cell rows, with its signal wire. The overflow of the ECO
 layouts (run-09 to run-11) comes from a fresh global route of a copy of each
 final database (``make overflow``), since their incremental routes print none.
+``release-1.0.rst``, ``release-1.1.rst`` and ``release-1.2.rst`` record the
+clean-clone runs of ``make signoff``, the last of them with all four
+releases.
