@@ -144,5 +144,23 @@ expect 0 python3 checks/eco_unchanged.py --no-change "$eco_cases/summary_unchang
 expect 2 python3 checks/eco_unchanged.py "$eco_cases/summary_incomplete.txt" "$work/eco/start" "$work/eco/same"
 expect 2 python3 checks/eco_unchanged.py "$eco_cases/summary_unchanged.txt" "$work/eco/start" "$work/missing"
 
+# abstract of a grade against the released one
+lefs=tests/cases/drop_in
+expect_line "obstructions   not compared" 0 python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/good.lef"
+expect_line "pin apb_paddr[3] moved: M4 (0 31.968 0.084 31.992) -> M4 (0 32.160 0.084 32.184)" 1 \
+  python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/pin_moved.lef"
+expect_line "pin apb_paddr[3] is missing" 1 python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/pin_renamed.lef"
+expect_line "pin apb_addr[3] is extra" 1 python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/pin_renamed.lef"
+expect_line "SIZE 232.200 BY 58.050 -> 232.200 BY 60.480" 1 \
+  python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/size_changed.lef"
+expect_line "VSS changed: M9 (4.280 0 5.880 58.050) -> M9 (4.320 0 5.920 58.050)" 1 \
+  python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/vss_moved.lef"
+expect_line "pin dac_valid DIRECTION OUTPUT -> INOUT" 1 \
+  python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/pin_direction.lef"
+expect 2 python3 checks/drop_in.py "$lefs/reference.lef" "$work/missing.lef"
+expect 2 python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/unparsed.lef"
+expect 2 python3 checks/drop_in.py "$lefs/unparsed.lef" "$lefs/reference.lef"
+expect 2 python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/no_macro.lef"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
