@@ -2,7 +2,10 @@
 
 PNR_EXE      ?= /usr/local/bin/laypnr
 PNR_THREADS  ?= 4
-FLOW_WORK    := $(CURDIR)/build/flow
+# A speed grade gives its own flow folder, layout settings, netlist and constraints.
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_CONFIG  ?= $(CURDIR)/flow/config.mk
+FLOW_SDC_FILES ?= $(wildcard constraints/*.sdc)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/raffia_dpd/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
 FLOW_VARS    := $(FLOW_WORK)/objects/asap7/raffia_dpd/base/vars.sh
@@ -17,7 +20,7 @@ CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_inverters \
 PNR_SETTINGS := CTS_ARGS='$(CTS_ARGS)' PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/clock_trunk.tcl
 
 ORFS := env PRESERVE_PATHS=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) $(PNR_SETTINGS) $(PNR_OVERRIDES)
 
 .PHONY: flow-vars
@@ -50,9 +53,9 @@ SDC_IN_PLACE := (. $(FLOW_VARS) && printf 'source %s\n' "$$$$SDC_FILE" > $(FLOW_
 
 # The flow's first stage only reads the synthesized netlist into its database
 .PHONY: flow-netlist
-flow-netlist: build/synth/raffia_dpd.v
+flow-netlist: $(SYNTH_DIR)/raffia_dpd.v
 
-$(eval $(call flow_stage,flow-netlist,,synth,$(ORFS) do-yosys && $(SDC_IN_PLACE) && $(ORFS) do-1_synth,1_synth.odb,floorplan place cts route final,$(wildcard constraints/*.sdc)))
+$(eval $(call flow_stage,flow-netlist,,synth,$(ORFS) do-yosys && $(SDC_IN_PLACE) && $(ORFS) do-1_synth,1_synth.odb,floorplan place cts route final,$(FLOW_SDC_FILES)))
 $(eval $(call flow_stage,floorplan,flow-netlist,floorplan,$(ORFS) do-floorplan,2_floorplan.odb,place cts route final,))
 $(eval $(call flow_stage,place,floorplan,place,$(ORFS) do-place,3_place.odb,cts route final,))
 $(eval $(call flow_stage,cts,place,cts,$(ORFS) do-cts,4_cts.odb,grt route final,))

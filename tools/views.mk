@@ -88,12 +88,12 @@ $(VIEWS_DIR)/raffia_dpd_%.lib: $(VIEWS_WORK)/model_%.sha256 $(VIEWS_DIR)/raffia_
 # Clock offsets, measured in the func mode at SS
 offsets: $(VIEWS_WORK)/clock_offsets.csv
 
-offsets_inputs = $(final_db) $(final_spef) $(wildcard constraints/*.sdc) flow/clock_offsets.tcl $(call corner_libs,SS)
+offsets_inputs = $(final_db) $(final_spef) $(wildcard $(CONSTRAINTS_DIR)/*.sdc) flow/clock_offsets.tcl $(call corner_libs,SS)
 
 $(VIEWS_WORK)/offsets.sha256: FORCE | $(FINAL_STEP)
 	$(call refresh_stamp,$(offsets_inputs),$(views_version))
 
 $(VIEWS_WORK)/clock_offsets.csv: $(VIEWS_WORK)/offsets.sha256
 	$(call views_session,flow/clock_offsets.tcl,offsets,OFFSETS_LIBS='$(call corner_libs,SS)' \
-	  OFFSETS_DB=$(final_db) OFFSETS_SPEF=$(final_spef) OFFSETS_SDC=constraints/raffia_dpd_func.sdc OFFSETS_CSV=$@)
+	  OFFSETS_DB=$(final_db) OFFSETS_SPEF=$(final_spef) OFFSETS_SDC=$(CONSTRAINTS_DIR)/raffia_dpd_func.sdc OFFSETS_CSV=$@)
 	@grep '^clock offsets:' $(VIEWS_WORK)/offsets.log
