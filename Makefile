@@ -6,6 +6,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/raffia_dpd.toml
 
+# Constraints and the committed offset list of the layout; the speed grade gives its own
+CONSTRAINTS_DIR ?= constraints
+OFFSETS_LIST ?= flow/clock_offsets.csv
+
 .PHONY: all bench mutants model-check checks-selftest place-gate place-gate-selftest floorplan-check early ci views signoff clean
 
 all: views
@@ -21,22 +25,24 @@ include tools/spare_cells.mk
 include tools/trap_readback_eco.mk
 include tools/trap_readback_layout.mk
 include tools/overflow.mk
+include tools/grade_1200mhz.mk
 
 # Layout that the views and the own checks read: the timing ECO's (eco), which sign-off reads too,
 # the flow's final one (base) for a comparison, or the later releases' (trap_decay for release 1.1,
-# spare_cells for 1.2, trap_readback for 1.2.1)
+# spare_cells for 1.2, trap_readback for 1.2.1, and timing_eco in the 1.2 GHz grade's folder)
 FINAL_LAYOUT ?= eco
-ifeq ($(filter base eco trap_decay spare_cells trap_readback,$(FINAL_LAYOUT)),)
-$(error FINAL_LAYOUT is base, eco, trap_decay, spare_cells or trap_readback, not $(FINAL_LAYOUT))
+ifeq ($(filter base eco trap_decay spare_cells trap_readback timing_eco,$(FINAL_LAYOUT)),)
+$(error FINAL_LAYOUT is base, eco, trap_decay, spare_cells, trap_readback or timing_eco, not $(FINAL_LAYOUT))
 endif
 FINAL_RESULTS := $(FLOW_WORK)/results/asap7/raffia_dpd/$(FINAL_LAYOUT)
-final_steps := base=final eco=eco trap_decay=trap-decay-eco spare_cells=spare-cells trap_readback=trap-readback-eco
+final_steps := base=final eco=eco trap_decay=trap-decay-eco spare_cells=spare-cells trap_readback=trap-readback-eco \
+  timing_eco=grade-layout-stage
 FINAL_STEP := $(patsubst $(FINAL_LAYOUT)=%,%,$(filter $(FINAL_LAYOUT)=%,$(final_steps)))
 
-# The later releases' settings reach this make on its command line. They must not reach the flow's
-# own make as command-line variables, which its variable file lists and the stage digests count, or
-# every stage of release 1.0 would run again. As environment variables the flow leaves them out.
-ifneq ($(filter trap_decay spare_cells trap_readback,$(FINAL_LAYOUT)),)
+# The later releases' and the speed grade's settings reach this make on its command line. They must
+# not reach the flow's own make as command-line variables, which its variable file lists and the
+# stage digests count, or every stage of release 1.0 would run again. As environment variables the flow leaves them out.
+ifneq ($(filter trap_decay spare_cells trap_readback,$(FINAL_LAYOUT))$(GRADE),)
 MAKEOVERRIDES :=
 endif
 
@@ -78,7 +84,7 @@ place-gate-selftest: place
 	grep -q "place_gate: FAIL 1 constraints match nothing" $(GATE_BAD)/gate.log
 
 floorplan-check: placed-def
-	$(PYTHON) checks/floorplan_targets.py $(PLACED_DEF) flow/config.mk --pending signoff/pending
+	$(PYTHON) checks/floorplan_targets.py $(PLACED_DEF) $(FLOW_CONFIG) --pending signoff/pending
 
 # Constraints and taps of the placed block
 early: placed-def
@@ -162,7 +168,7 @@ HANDOFF_VIEWS := raffia_dpd.gds raffia_dpd.v raffia_dpd.lef raffia_dpd.spef cloc
                  $(foreach view,$(VIEW_MODES),raffia_dpd_$(view).lib raffia_dpd_$(view).sdc)
 
 # From release 1.2 the views list the spare cells too.
-ifneq ($(filter spare_cells trap_readback,$(FINAL_LAYOUT)),)
+ifneq ($(filter spare_cells trap_readback timing_eco,$(FINAL_LAYOUT)),)
 HANDOFF_VIEWS += raffia_dpd_spares.csv
 endif
 
@@ -182,7 +188,7 @@ $(VIEWS_DIR)/raffia_dpd.gds $(VIEWS_DIR)/raffia_dpd.v $(VIEWS_DIR)/raffia_dpd.sp
 # Reference registers of the port budgets, measured as sign-off measures them: in OpenROAD,
 # on the final layout, one session a mode and corner
 .PRECIOUS: $(VIEWS_WORK)/arrivals_%.sha256 $(VIEWS_WORK)/arrivals_%.txt
-arrivals_inputs = $(FINAL_DEF) $(final_spef) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl flow/port_arrivals.tcl \
+arrivals_inputs = $(FINAL_DEF) $(final_spef) $(wildcard $(CONSTRAINTS_DIR)/*.sdc) /opt/signoff/sdc.tcl flow/port_arrivals.tcl \
                   $(synth_lefs) $(call corner_libs,$(call view_corner,$(1)))
 
 $(VIEWS_WORK)/arrivals_%.sha256: FORCE | $(FINAL_STEP)
@@ -191,7 +197,7 @@ $(VIEWS_WORK)/arrivals_%.sha256: FORCE | $(FINAL_STEP)
 $(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_WORK)/arrivals_%.sha256
 	@echo "openroad flow/port_arrivals.tcl, log in $(VIEWS_WORK)/arrivals_$*.log"
 	@env ARRIVALS_LEFS='$(synth_lefs)' ARRIVALS_LIBS='$(call corner_libs,$(call view_corner,$*))' \
-	  ARRIVALS_DEF=$(FINAL_DEF) ARRIVALS_SPEF=$(final_spef) ARRIVALS_SDC=constraints/raffia_dpd_$(call view_mode,$*).sdc \
+	  ARRIVALS_DEF=$(FINAL_DEF) ARRIVALS_SPEF=$(final_spef) ARRIVALS_SDC=$(CONSTRAINTS_DIR)/raffia_dpd_$(call view_mode,$*).sdc \
 	  ARRIVALS_MODE=$(call view_mode,$*) ARRIVALS_CORNER=$(call view_corner,$*) ARRIVALS_FILE=$@ \
 	  openroad -no_init -threads 4 -exit flow/port_arrivals.tcl > $(VIEWS_WORK)/arrivals_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/arrivals_$*.log; exit 1; }
@@ -199,11 +205,11 @@ $(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_WORK)/arrivals_%.sha256
 
 # Standalone constraints, with the port budgets' reference registers written in as their arrivals
 $(VIEWS_DIR)/raffia_dpd_%.sdc: $(VIEWS_WORK)/arrivals_%.txt FORCE
-	$(call update_view,$(PYTHON) flow/inline_sdc.py constraints/raffia_dpd_$(call view_mode,$*).sdc \
+	$(call update_view,$(PYTHON) flow/inline_sdc.py $(CONSTRAINTS_DIR)/raffia_dpd_$(call view_mode,$*).sdc \
 	  --arrivals $(VIEWS_WORK)/arrivals_$*.txt)
 
 $(VIEWS_WORK)/model_%.sdc: $(VIEWS_WORK)/arrivals_%.txt FORCE
-	$(call update_view,$(PYTHON) flow/inline_sdc.py constraints/raffia_dpd_$(call view_mode,$*).sdc \
+	$(call update_view,$(PYTHON) flow/inline_sdc.py $(CONSTRAINTS_DIR)/raffia_dpd_$(call view_mode,$*).sdc \
 	  --arrivals $(VIEWS_WORK)/arrivals_$*.txt --drop set_driving_cell)
 
 $(VIEWS_DIR)/views_notes.rst: flow/views_notes.rst
@@ -212,10 +218,10 @@ $(VIEWS_DIR)/views_notes.rst: flow/views_notes.rst
 # The committed offset list against the final layout
 .PHONY: offsets-check
 offsets-check: offsets
-	$(PYTHON) flow/compare_offsets.py flow/clock_offsets.csv $(VIEWS_WORK)/clock_offsets.csv
+	$(PYTHON) flow/compare_offsets.py $(OFFSETS_LIST) $(VIEWS_WORK)/clock_offsets.csv
 
 $(VIEWS_DIR)/clock_offsets.csv: offsets-check
-	$(call update_view,cp flow/clock_offsets.csv)
+	$(call update_view,cp $(OFFSETS_LIST))
 
 # Release 1.1 on its own layout: the views and the own checks, in folders of their own
 TRAP_LAYOUT := FINAL_LAYOUT=trap_decay VIEWS_DIR=$(TRAP_DIR)/views CHECKS_RUN=$(TRAP_DIR)/checks_run \
@@ -233,7 +239,13 @@ READBACK_LAYOUT := FINAL_LAYOUT=trap_readback VIEWS_DIR=$(TRAP_READBACK_DIR)/vie
   design_files="$(readback_design_files)" stitch_report=$(TRAP_CHAINS) \
   TIMING_MODELS_PREFIX=trap_readback_ SIGNOFF_CONFIG=signoff/raffia_dpd_trap_readback.toml
 
+# The 1.2 GHz grade on its own layout, with its own constraints and offset list
+GRADE_LAYOUT = $(GRADE_VARS) FINAL_LAYOUT=timing_eco VIEWS_DIR=$(GRADE_DIR)/views CHECKS_RUN=$(GRADE_DIR)/checks_run \
+  OFFSETS_LIST=flow/clock_offsets_1200mhz.csv TIMING_MODELS_PREFIX=grade_1200mhz_ \
+  SIGNOFF_CONFIG=signoff/raffia_dpd_1200mhz.toml
+
 .PHONY: trap-decay-views trap-decay-checks spare-cells-views spare-cells-checks trap-readback-views trap-readback-checks
+.PHONY: grade-views grade-checks
 .PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.2.1
 trap-decay-views: trap-decay-eco
 	@$(MAKE) --no-print-directory views $(TRAP_LAYOUT)
@@ -252,6 +264,12 @@ trap-readback-views: trap-readback-eco
 
 trap-readback-checks: trap-readback-eco
 	@$(MAKE) --no-print-directory checks $(READBACK_LAYOUT)
+
+grade-views: grade-layout
+	@$(MAKE) --no-print-directory views $(GRADE_LAYOUT)
+
+grade-checks: grade-layout
+	@$(MAKE) --no-print-directory checks $(GRADE_LAYOUT)
 
 # Whole sign-off from a clean checkout: release 1.0's layout and its views, the own checks, the ECO
 # round on the closed layout and the command, then for releases 1.1, 1.2 and 1.2.1 in turn the

@@ -32,15 +32,15 @@ checks: $(addprefix check-,$(check_names))
 	@! grep -qv ' exit 0 ' $(CHECKS_RUN)/summary.txt
 
 check-floorplan_targets: | $(FINAL_STEP)
-	$(call run_check,floorplan_targets,$(PYTHON) checks/floorplan_targets.py $(FINAL_DEF) flow/config.mk --pending signoff/pending)
+	$(call run_check,floorplan_targets,$(PYTHON) checks/floorplan_targets.py $(FINAL_DEF) $(FLOW_CONFIG) --pending signoff/pending)
 
 check-clock_offsets: offsets
-	$(call run_check,clock_offsets,$(PYTHON) flow/compare_offsets.py flow/clock_offsets.csv $(VIEWS_WORK)/clock_offsets.csv)
+	$(call run_check,clock_offsets,$(PYTHON) flow/compare_offsets.py $(OFFSETS_LIST) $(VIEWS_WORK)/clock_offsets.csv)
 
 check-clock_tree: | $(FINAL_STEP)
 	$(call run_check,clock_tree,$(PYTHON) checks/clock_tree.py $(FINAL_DEF) $(final_spef) \
-	  --func-sdc constraints/raffia_dpd_func.sdc --shift-sdc constraints/raffia_dpd_shift.sdc \
-	  --offsets flow/clock_offsets.csv)
+	  --func-sdc $(CONSTRAINTS_DIR)/raffia_dpd_func.sdc --shift-sdc $(CONSTRAINTS_DIR)/raffia_dpd_shift.sdc \
+	  --offsets $(OFFSETS_LIST))
 
 check-hold_buffers: | $(FINAL_STEP)
 	$(call run_check,hold_buffers,$(PYTHON) checks/hold_buffers.py $(FINAL_DEF))
@@ -50,7 +50,7 @@ check-vt_share: | $(FINAL_STEP)
 
 check-trap_loop: | $(FINAL_STEP)
 	$(call run_check,trap_loop,$(PYTHON) checks/trap_loop.py $(FINAL_DEF) $(final_spef) \
-	  --sdc constraints/raffia_dpd_func.sdc)
+	  --sdc $(CONSTRAINTS_DIR)/raffia_dpd_func.sdc)
 
 check-scan_shift: | $(FINAL_STEP)
 	$(call run_check,scan_shift,$(PYTHON) checks/scan_shift.py $(FINAL_RESULTS)/6_final.v $(stitch_report) \
@@ -69,12 +69,12 @@ output-flops: synth
 
 check-shift_timing: synth
 	$(call run_check,shift_timing,$(PYTHON) checks/shift_timing.py $(SYNTH_DIR)/raffia_dpd.v \
-	  --sdc constraints/raffia_dpd_shift.sdc)
+	  --sdc $(CONSTRAINTS_DIR)/raffia_dpd_shift.sdc)
 
 # Hold paths of the shift mode on the synthesized netlist, long before the layout's sign-off
 # times them. A case value on scan_en at the clock gates would leave the gated flops untimed.
 shift-timing: synth
-	$(PYTHON) checks/shift_timing.py $(SYNTH_DIR)/raffia_dpd.v --sdc constraints/raffia_dpd_shift.sdc
+	$(PYTHON) checks/shift_timing.py $(SYNTH_DIR)/raffia_dpd.v --sdc $(CONSTRAINTS_DIR)/raffia_dpd_shift.sdc
 check-four_state_netlist: | $(FINAL_STEP)
 	$(call run_check,four_state_netlist,sh checks/four_state.sh --netlist $(FINAL_RESULTS)/6_final.v \
 	  sim/fakeregfile_64x64.sv)

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -81,6 +82,11 @@ def core_box(design, masters):
 def read_config(path):
     settings = {}
     for number, line in enumerate(read_text(path).splitlines(), 1):
+        # a grade's settings start from the 1 GHz file beside them
+        included = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"\s*(?:export\s+)?(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*[:?]?=\s*(\S*)", line)
         if match:
             if "$" in match.group(2) or not match.group(2):
