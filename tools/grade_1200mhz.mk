@@ -19,7 +19,7 @@ GRADE_VARS = GRADE=1200mhz FLOW_WORK=$(GRADE_FLOW) FLOW_CONFIG=$(CURDIR)/flow/co
   synth_constraints="$(grade_constraints)" design_files="$(grade_design_files)"
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-place-report
-.PHONY: grade-placed-def grade-stage-report
+.PHONY: grade-placed-def grade-stage-report grade-stage-classes
 
 $(GRADE_DIR)/sources.sha256: FORCE
 	$(call refresh_stamp,$(grade_patches) $(shell find $(trap_copied) -type f | sort) grade_1200mhz/design.json,$(trap_copied))
@@ -39,13 +39,15 @@ grade-sources: $(GRADE_SRC)/done
 grade-synth: grade-sources
 	@$(MAKE) --no-print-directory synth $(GRADE_VARS)
 
-grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-place-report grade-placed-def grade-stage-report: grade-%: grade-sources
+grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-place-report grade-placed-def grade-stage-report grade-stage-classes: grade-%: grade-sources
 	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
 
 # The grade's layout after routing: release 1.2's spare groups by the same stage, then release
-# 1.0's timing round, each a flow variant in the grade's own folder. They run in the grade's make.
-grade_spares := $(GRADE_RESULTS)/spares
-grade_layout_inputs = $(GRADE_RESULTS)/base/6_final.odb $(GRADE_RESULTS)/base/6_final.spef eco/spare_cells.tcl \
+# 1.0's timing round, each a flow variant beside the flow's own. They run in the grade's make, so
+# that a trial in another flow folder can run them too.
+layout_results = $(FLOW_WORK)/results/asap7/raffia_dpd
+layout_logs    = $(FLOW_WORK)/logs/asap7/raffia_dpd
+grade_layout_inputs = $(layout_results)/base/6_final.odb $(layout_results)/base/6_final.spef eco/spare_cells.tcl \
   eco/layout_state.tcl flow/eco.tcl flow/config.mk flow/config_1200mhz.mk tools/eco.mk tools/eco_wiring.tcl \
   tools/grade_1200mhz.mk $(grade_constraints)
 
@@ -54,19 +56,18 @@ grade_layout_inputs = $(GRADE_RESULTS)/base/6_final.odb $(GRADE_RESULTS)/base/6_
 grade-layout: grade-final
 	@$(MAKE) --no-print-directory grade-layout-stage $(GRADE_VARS)
 
-$(GRADE_DIR)/layout/inputs.sha256: FORCE
+$(FLOW_WORK)/stamps/layout.sha256: FORCE
 	$(call refresh_stamp,$(grade_layout_inputs),$(eco_version) $(ECO_SETTINGS))
 
-$(GRADE_RESULTS)/timing_eco/6_final.gds: $(GRADE_DIR)/layout/inputs.sha256
-	@mkdir -p $(GRADE_FLOW)/logs/asap7/raffia_dpd/spares
-	@rm -f $(grade_spares)/6_final.*
-	@echo "grade: spare groups and ties, log in $(GRADE_FLOW)/logs/asap7/raffia_dpd/spares/6_spare_cells.log"
+$(layout_results)/timing_eco/6_final.gds: $(FLOW_WORK)/stamps/layout.sha256
+	@mkdir -p $(layout_logs)/spares
+	@rm -f $(layout_results)/spares/6_final.*
+	@echo "grade: spare groups and ties, log in $(layout_logs)/spares/6_spare_cells.log"
 	@$(ORFS) $(ECO_SETTINGS) FLOW_VARIANT=spares run RUN_SCRIPT=$(CURDIR)/eco/spare_cells.tcl \
-	  RUN_LOG_NAME_STEM=6_spare_cells SPARE_START_DB=$(GRADE_RESULTS)/base/6_final.odb \
-	  SPARE_START_SPEF=$(GRADE_RESULTS)/base/6_final.spef > /dev/null 2>&1; \
-	  status=$$?; grep '^spare_cells:' $(GRADE_FLOW)/logs/asap7/raffia_dpd/spares/6_spare_cells.log \
-	  | grep -v 'left out, on'; \
-	  if [ $$status -ne 0 ]; then tail -5 $(GRADE_FLOW)/logs/asap7/raffia_dpd/spares/6_spare_cells.log; exit 1; fi
-	$(call eco_round,timing_eco,$(grade_spares)/6_final.odb,$(grade_spares)/6_final.spef)
+	  RUN_LOG_NAME_STEM=6_spare_cells SPARE_START_DB=$(layout_results)/base/6_final.odb \
+	  SPARE_START_SPEF=$(layout_results)/base/6_final.spef > /dev/null 2>&1; \
+	  status=$$?; grep '^spare_cells:' $(layout_logs)/spares/6_spare_cells.log | grep -v 'left out, on'; \
+	  if [ $$status -ne 0 ]; then tail -5 $(layout_logs)/spares/6_spare_cells.log; exit 1; fi
+	$(call eco_round,timing_eco,$(layout_results)/spares/6_final.odb,$(layout_results)/spares/6_final.spef)
 
-grade-layout-stage: $(GRADE_RESULTS)/timing_eco/6_final.gds
+grade-layout-stage: $(layout_results)/timing_eco/6_final.gds

@@ -101,3 +101,9 @@ crossings: place
 columns: grt
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_columns.tcl RUN_LOG_NAME_STEM=5_1_columns \
 	  COLUMNS_REPORT=$(FLOW_WORK)/reports/asap7/raffia_dpd/base/5_1_grt_columns.txt
+
+# Worst setup slack by class of pipeline stage, of a saved stage such as FLOW_STAGE=3_place
+.PHONY: stage-classes
+stage-classes:
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage_classes.tcl REPORT_STAGE=$(FLOW_STAGE) \
+	  RUN_LOG_NAME_STEM=$(FLOW_STAGE)_classes

@@ -112,6 +112,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 equivalence-placed: place
 	@rm -f $(FLOW_RESULTS)/3_place.odb.v
 	@$(ORFS) 3_place.odb.v
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(FLOW_RESULTS)/3_place.odb.v
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(FLOW_RESULTS)/3_place.odb.v \
+	  $(if $(GRADE),$(GRADE_VARS))
 
 comma := ,
