@@ -49,7 +49,7 @@ for file in apb.hex stimulus.hex expected.hex; do
 done
 
 [ -n "$name" ] || name=$(basename "$(dirname "$netlist")")
-work=$root/build/checks/bench_netlist/$name
+work=${CHECKS_WORK:-$root/build/checks}/bench_netlist/$name
 mkdir -p "$work/cells" || cannot_run "cannot make $work"
 
 # The bench stops at its error limit. A copy with a higher limit shows every error of a run, and

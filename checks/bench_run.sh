@@ -4,7 +4,7 @@
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 simulate=${SIMULATE:-$root/tools/simulate.sh}
-work=$root/build/checks/bench_run
+work=${CHECKS_WORK:-$root/build/checks}/bench_run
 bench=$root/tb/raffia_dpd_tb.sv
 
 patch=

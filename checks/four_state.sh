@@ -16,7 +16,7 @@ if [ "$1" = "--netlist" ]; then
   netlist=$2
   shift 2
 fi
-work=$root/build/checks/four_state/$kind
+work=${CHECKS_WORK:-$root/build/checks}/four_state/$kind
 
 if [ "$kind" = rtl ] && [ $# -eq 0 ]; then
   echo "four_state: CANNOT RUN: no source files given"

@@ -12,7 +12,7 @@ import sys
 from readers import CannotRun, is_spare, read_text
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-WORK = os.path.join(ROOT, "build", "checks", "scan_shift")
+WORK = os.path.join(os.environ.get("CHECKS_WORK") or os.path.join(ROOT, "build", "checks"), "scan_shift")
 TAIL = 96
 
 

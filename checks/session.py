@@ -7,7 +7,7 @@ import subprocess
 from readers import CannotRun, platform_lefs
 
 CHECKS = os.path.dirname(os.path.abspath(__file__))
-LOGS = os.path.join(os.path.dirname(CHECKS), "build", "checks", "logs")
+LOGS = os.path.join(os.environ.get("CHECKS_WORK") or os.path.join(os.path.dirname(CHECKS), "build", "checks"), "logs")
 
 # the platform's own library sets, by group and date stamp
 GROUPS = [("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"), ("SEQ", "220123")]
