@@ -19,7 +19,7 @@ GRADE_VARS = GRADE=1200mhz FLOW_WORK=$(GRADE_FLOW) FLOW_CONFIG=$(CURDIR)/flow/co
   synth_constraints="$(grade_constraints)" design_files="$(grade_design_files)"
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-place-report
-.PHONY: grade-placed-def grade-stage-report grade-stage-classes
+.PHONY: grade-placed-def grade-stage-report grade-stage-classes grade-crossings grade-columns
 
 $(GRADE_DIR)/sources.sha256: FORCE
 	$(call refresh_stamp,$(grade_patches) $(shell find $(trap_copied) -type f | sort) grade_1200mhz/design.json,$(trap_copied))
@@ -39,7 +39,8 @@ grade-sources: $(GRADE_SRC)/done
 grade-synth: grade-sources
 	@$(MAKE) --no-print-directory synth $(GRADE_VARS)
 
-grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-place-report grade-placed-def grade-stage-report grade-stage-classes: grade-%: grade-sources
+grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-place-report grade-placed-def grade-stage-report grade-stage-classes \
+grade-crossings grade-columns: grade-%: grade-sources
 	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
 
 # The grade's layout after routing: release 1.2's spare groups by the same stage, then release
