@@ -149,9 +149,25 @@ bench-netlist-selftest: trap-decay-sources trap-decay-eco trap-readback-eco
 	bash checks/bench_netlist.sh --name bad_missing $(bench_netlist_bad)/missing.v $(trap_decay_bench) workload; \
 	  test $$? -eq 2
 
-# What CI runs on every landing
-ci: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed early floorplan-check \
-    trap-decay-model-check trap-decay-function trap-readback-model-check trap-readback-function changed-layers-selftest
+# What CI runs on every landing: the 1 GHz grade's checks, and beside them the 1.2 GHz grade's flow
+# through global placement with its gate, early sign-off, equivalence and floorplan targets
+.PHONY: ci-1ghz ci-grade
+ci-1ghz: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed \
+    early floorplan-check trap-decay-model-check trap-decay-function trap-readback-model-check trap-readback-function \
+    changed-layers-selftest
+
+ci-grade: grade-sources
+	@$(MAKE) --no-print-directory place-gate early equivalence-placed floorplan-check $(GRADE_VARS) \
+	  SIGNOFF_CONFIG=signoff/raffia_dpd_1200mhz.toml
+
+ci:
+	@mkdir -p $(RELEASE_LOGS)
+	@$(MAKE) --no-print-directory ci-grade > $(RELEASE_LOGS)/ci-grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-1ghz; status=$$?; \
+	wait $$grade; grade_status=$$?; \
+	echo "== 1.2 GHz grade ($(RELEASE_LOGS)/ci-grade.log)"; cat $(RELEASE_LOGS)/ci-grade.log; \
+	echo "ci: 1 GHz grade exit $$status, 1.2 GHz grade exit $$grade_status"; \
+	[ $$status -eq 0 ] && [ $$grade_status -eq 0 ]
 
 # Hand-off views
 # A view is rewritten only when its content changes.
@@ -240,64 +256,121 @@ READBACK_LAYOUT := FINAL_LAYOUT=trap_readback VIEWS_DIR=$(TRAP_READBACK_DIR)/vie
   TIMING_MODELS_PREFIX=trap_readback_ SIGNOFF_CONFIG=signoff/raffia_dpd_trap_readback.toml
 
 # The 1.2 GHz grade on its own layout, with its own constraints and offset list
+# Its checks keep their work in a folder of their own, so that they can run beside the 1 GHz ones.
 GRADE_LAYOUT = $(GRADE_VARS) FINAL_LAYOUT=timing_eco VIEWS_DIR=$(GRADE_DIR)/views CHECKS_RUN=$(GRADE_DIR)/checks_run \
-  OFFSETS_LIST=flow/clock_offsets_1200mhz.csv TIMING_MODELS_PREFIX=grade_1200mhz_ \
+  CHECKS_WORK=$(CURDIR)/$(GRADE_DIR)/checks OFFSETS_LIST=flow/clock_offsets_1200mhz.csv TIMING_MODELS_PREFIX=grade_1200mhz_ \
   SIGNOFF_CONFIG=signoff/raffia_dpd_1200mhz.toml
 
 .PHONY: trap-decay-views trap-decay-checks spare-cells-views spare-cells-checks trap-readback-views trap-readback-checks
 .PHONY: grade-views grade-checks
 .PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.2.1
 trap-decay-views: trap-decay-eco
-	@$(MAKE) --no-print-directory views $(TRAP_LAYOUT)
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views $(TRAP_LAYOUT)
 
 trap-decay-checks: trap-decay-eco
-	@$(MAKE) --no-print-directory checks $(TRAP_LAYOUT)
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target checks $(TRAP_LAYOUT)
 
 spare-cells-views: spare-cells
-	@$(MAKE) --no-print-directory views $(SPARE_LAYOUT)
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views $(SPARE_LAYOUT)
 
 spare-cells-checks: spare-cells
-	@$(MAKE) --no-print-directory checks $(SPARE_LAYOUT)
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target checks $(SPARE_LAYOUT)
 
 trap-readback-views: trap-readback-eco
-	@$(MAKE) --no-print-directory views $(READBACK_LAYOUT)
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views $(READBACK_LAYOUT)
 
 trap-readback-checks: trap-readback-eco
-	@$(MAKE) --no-print-directory checks $(READBACK_LAYOUT)
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target checks $(READBACK_LAYOUT)
 
 grade-views: grade-layout
-	@$(MAKE) --no-print-directory views $(GRADE_LAYOUT)
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views $(GRADE_LAYOUT)
 
 grade-checks: grade-layout
-	@$(MAKE) --no-print-directory checks $(GRADE_LAYOUT)
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target checks $(GRADE_LAYOUT)
 
-# Whole sign-off from a clean checkout: release 1.0's layout and its views, the own checks, the ECO
-# round on the closed layout and the command, then for releases 1.1, 1.2 and 1.2.1 in turn the
-# layout stage, views, own checks and command; release 1.2.1's own checks include release 1.1's bench
-# on both routed netlists. Each release gives its own verdict, and a failure of
-# one does not keep the next from running.
-signoff-release-1.0: views checks timing-models-selftest eco-closed
-	signoff run $(SIGNOFF_CONFIG)
+# Whole sign-off from a clean checkout
+# Each release has a build target (its layout, views, own checks and stand-ins) and a run target
+# (the command alone), and signoff-release-X does both. The 1 GHz releases build in turn, each on
+# the layout of the one before, and each one's command starts in the background as soon as its
+# build is done. The 1.2 GHz grade depends on none of them and builds and signs off beside them
+# from the start. Release 1.2.1's own checks include release 1.1's bench on both routed netlists,
+# and the grade's drop-in check compares its abstract with release 1.2.1's once both are built.
+# A failure of one release does not keep the others from running, and each gives its own verdict.
+SIGNOFF_JOBS       ?= 3
+# Views and own checks of one layout run this many sessions at a time, of up to four threads each.
+PARALLEL_JOBS      ?= 2
+GRADE_SIGNOFF_JOBS ?= 4
+RELEASE_LOGS       := build/logs
 
-signoff-release-1.1: trap-decay-views trap-decay-checks trap-decay-netlist-difference trap-decay-equivalence
+release_config_1.0   := $(SIGNOFF_CONFIG)
+release_config_1.1   := signoff/raffia_dpd_trap_decay.toml
+release_config_1.2   := signoff/raffia_dpd_spare_cells.toml
+release_config_1.2.1 := signoff/raffia_dpd_trap_readback.toml
+release_config_1.3   := signoff/raffia_dpd_1200mhz.toml
+release_jobs_1.3     := $(GRADE_SIGNOFF_JOBS)
+releases_1ghz        := 1.0 1.1 1.2 1.2.1
+
+.PHONY: $(foreach release,$(releases_1ghz) 1.3,release-$(release)-build release-$(release)-run signoff-release-$(release))
+.PHONY: grade-drop-in grade-overflow
+
+release-1.0-build: eco
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target checks
+	@$(MAKE) --no-print-directory timing-models-selftest eco-closed
+
+release-1.1-build: trap-decay-views trap-decay-checks trap-decay-netlist-difference trap-decay-equivalence
 	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=trap_decay
-	signoff run signoff/raffia_dpd_trap_decay.toml
 
-signoff-release-1.2: spare-cells-views spare-cells-checks
+release-1.2-build: spare-cells-views spare-cells-checks
 	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=spare_cells
-	signoff run signoff/raffia_dpd_spare_cells.toml
 
-signoff-release-1.2.1: trap-readback-views trap-readback-checks trap-readback-bench-netlist bench-netlist-selftest
+release-1.2.1-build: trap-readback-views trap-readback-checks trap-readback-bench-netlist bench-netlist-selftest
 	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=trap_readback
-	signoff run signoff/raffia_dpd_trap_readback.toml
 
+release-1.3-build: grade-views grade-checks grade-overflow
+
+grade-overflow: grade-layout
+	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=timing_eco OVERFLOW_WORK=$(GRADE_DIR)/overflow $(GRADE_VARS)
+
+# The grade's abstract against release 1.2.1's: outline, pins, places and the M9 supply straps
+grade-drop-in: grade-views trap-readback-views
+	$(PYTHON) checks/drop_in.py $(TRAP_READBACK_DIR)/views/raffia_dpd.lef $(GRADE_DIR)/views/raffia_dpd.lef
+
+define release_targets
+release-$(1)-run:
+	signoff run $$(release_config_$(1)) -j $$(or $$(release_jobs_$(1)),$$(SIGNOFF_JOBS))
+
+signoff-release-$(1): release-$(1)-build
+	@$$(MAKE) --no-print-directory release-$(1)-run
+endef
+$(foreach release,$(releases_1ghz) 1.3,$(eval $(call release_targets,$(release))))
+
+# The drop-in check needs both chains' views, so it runs once both are done.
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-release-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-release-1.2 || status=1; \
-	$(MAKE) --no-print-directory signoff-release-1.2.1 || status=1; \
-	exit $$status
+	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/*.status
+	@run() { name=$$1; shift; "$$@" > $(RELEASE_LOGS)/$$name.log 2>&1; echo $$? > $(RELEASE_LOGS)/$$name.status; }; \
+	echo "signoff: release 1.3 builds and signs off beside the 1 GHz releases, logs in $(RELEASE_LOGS)"; \
+	run release-1.3 $(MAKE) --no-print-directory signoff-release-1.3 & \
+	for release in $(releases_1ghz); do \
+	  echo "signoff: release $$release builds"; \
+	  if run release-$$release-build $(MAKE) --no-print-directory release-$$release-build; then \
+	    echo "signoff: release $$release signs off in the background"; \
+	    run release-$$release $(MAKE) --no-print-directory release-$$release-run & \
+	  else \
+	    echo 1 > $(RELEASE_LOGS)/release-$$release.status; \
+	  fi; \
+	done; \
+	wait; \
+	run grade-drop-in $(MAKE) --no-print-directory grade-drop-in; \
+	status=0; \
+	for name in $(addprefix release-,$(releases_1ghz) 1.3) grade-drop-in; do \
+	  code=$$(cat $(RELEASE_LOGS)/$$name.status 2>/dev/null || echo none); \
+	  verdict=$$(grep -h -E '^(SIGNOFF|drop_in:) ' $(RELEASE_LOGS)/$$name.log 2>/dev/null | tail -n 1); \
+	  if [ -z "$$verdict" ]; then verdict="no verdict: build failed, see $(RELEASE_LOGS)/$$name-build.log"; fi; \
+	  printf '%-14s exit %-4s %s\n' $$name $$code "$$verdict"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done | tee $(RELEASE_LOGS)/summary.txt; \
+	! grep -qv ' exit 0 ' $(RELEASE_LOGS)/summary.txt
 
 clean:
 	rm -rf build/*

@@ -12,7 +12,11 @@ of its RTL patch against the requirements and the specification. S-1 to S-5
 come from the review of the plan for release 1.2 (spare cells) and release
 1.2.1 (the first metal-only revision), and M-1 and M-2 from the review of
 release 1.2.1's RTL patch against the requirements and the specification,
-made before its ECO ran. No requirement was relaxed.
+made before its ECO ran. G-1 to G-4 come from the review of the plan for
+release 1.3, the 1.2 GHz grade. G-5 to G-9 come from one reviewer who was given
+only the requirements and the specification with the grade's section, after
+the trial layouts at placement densities of 0.65 to 0.58 (run-13, run-14) and
+before the grade's final layout and its sign-off. No requirement was relaxed.
 
 Bench runs are named by their plusarg (``+test=lags`` and so on). A planted
 fault is a patch in ``tests/faults/`` that re-creates a finding. The sign-off
@@ -419,3 +423,94 @@ fail.
      - Minor
      - A read of [3:0] returns the shadow.
      - ``+test=apb`` (write of 0x0F07, read-back before and after COMMIT)
+   * - G-1
+     - Raised: ``dac_*`` must be valid 353 ps after the edge, and the east-end
+       output flops launch at the balanced insertion (about 280 to 305 ps)
+       plus 118 ps, so the port misses by 70 to 150 ps.
+     - Serious as raised, rejected
+     - None needed. The sign-off counts port budgets from the mean clock
+       arrival at the registers, so insertion cancels and the path is about
+       150 ps against 353 ps. The proposed -100 ps offset on the output flops
+       would break the sign-off's rule that port registers stay within 5% of
+       the period of that mean. The specification gives the port budgets at
+       0.833 ns and forbids offsets on port registers.
+     - The grade's sign-off (``slack`` and ``clocks`` in ``func`` at SS and FF)
+   * - G-2
+     - A +60 ps late offset on the E14 flops gives those sinks 305 + 60 =
+       365 ps of insertion against the 350 ps limit.
+     - Serious
+     - Early offsets go to -100 ps, late ones only to 350 ps less the measured
+       balanced insertion at SS, and every offset group is checked for hold at
+       FF in both modes, scan links included. The grade uses only the early
+       macro ``rclk`` offsets.
+     - The own clock-tree and offset checks on the grade's layout, and the
+       sign-off hold in ``shift`` at FF
+   * - G-3
+     - 670 to 511 ps is 24% less delay, not 21%. With SLVT 37% faster per cell,
+       an all-gate path between bands needs about 64% of its cell delay in SLVT
+       against 57% inside a band, and its wire does not speed up.
+     - Minor
+     - Stages between bands are budgeted at 511 ps on their own, and SLVT is
+       set stage by stage from the trial's path reports.
+     - run-13, worst path of each stage class against its budget
+   * - G-4
+     - *k* = 13 gives 8192 × 0.833 ns = 6.8 us, below the 8 us top of release
+       1.1's range, and a driver that converts with the 1 GHz period sets every
+       decay 17% short.
+     - Minor
+     - The grade keeps the register and its range. The specification and the
+       integration notes give each grade's range, and the driver converts with
+       the clock of its path.
+     - Specification (Release 1.3) and integration notes; no test, since the
+       function is unchanged
+   * - G-5
+     - Raised: from release 1.0's 6% growth of cell area after global
+       placement plus the spares, none of the densities 0.57 to 0.59 keeps the
+       datapath band at or under 60%, and 0.58 or 0.59 would leave it near
+       62%.
+     - Serious as raised
+     - Taken in part. The density is set from trials through the spare stage
+       and the timing round, read by the floorplan check on the final layout,
+       since the growth depends on the repairs. Measured, 0.59 gives 59.6% in
+       the band and 59.9% over the core, and 0.58 takes the core to 60.1%.
+     - Floorplan check on the grade's final layout (``make grade-checks``),
+       and the density table in run-14
+   * - G-6
+     - Cells that the lower density moves into the macro band raise the
+       routing demand through the columns between the macros, while the
+       floorplan check compares only their fixed 27.9 um of free height with
+       the 22 um derived from run-07's busiest column (305 of 538 M4 tracks).
+     - Serious
+     - The nets across each column and their track use are read on the grade's
+       global route (``make grade-crossings grade-columns``) against run-07's,
+       and the final layout's overflow is measured by a fresh global route.
+     - run-14 (column figures and overflow)
+   * - G-7
+     - The specification gave the loop +117 ps routed against +40.5 ps at
+       placement, a gain that routing never gave before, and allowed tie
+       reroutes of loop nets on the strength of about 100 ps of extra slack.
+     - Minor
+     - The +40.5 ps is the stage into *T* from the magnitude registers. The
+       loop from *T* back to *T* has +79.1 ps at placement, and its routed
+       figure comes from the loop check on the final layout. The spare stage
+       keeps release 1.2's rule that no tie reroutes a loop net. At the
+       grade's density none is rerouted, and the allowance was removed.
+     - The own trap-loop check on the grade's final layout, and the spare
+       stage's count of rerouted loop nets
+   * - G-8
+     - At 2.4 mW per macro and about 62 mW in all, the drop rises from 1.31%
+       to about 1.6%. A chip share taken as 3% less the 1 GHz figure then adds
+       up to over 3% with the grade.
+     - Minor
+     - The grade's sign-off runs the static drop with its own limits (2.4 mW
+       per macro) and its own workload power. The integration notes give the
+       chip's share as 3% less the larger of the two grades' drops.
+     - ``ir`` in the grade's sign-off, and the integration notes
+   * - G-9
+     - At 1.2 GHz *k* = 6 to 13 gives 53 ns to 6.83 us (the section said 6.82),
+       and the reset setting is 0.85 us, not about 1 us.
+     - Minor
+     - The specification's table is corrected, and the grade section and the
+       integration notes state the range and the reset value. No *k* = 14 is
+       added, since it would change the register map that both grades share.
+     - Specification (Release 1.3) and integration notes

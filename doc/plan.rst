@@ -1365,3 +1365,153 @@ the 21 gates took spares of groups g19, g20 and g31, 43 nets were
 rerouted on M1 to M7, and no cell or filler moved. Setup at SS stays +30.7 ps,
 the trap loop +12.8 ps, and the APB read paths through the spares have over 9
 ns of slack.
+
+Release 1.3: the 1.2 GHz grade
+------------------------------
+
+Release 1.3 is a faster grade of release 1.2.1 for transmit paths at 2.4 GS/s.
+It has release 1.2.1's function cycle for cycle, with ``clk_dpd`` at 1.2 GHz
+(0.833 ns). The ports, the 16-cycle latency, the register map, the outline and
+the pin places do not change, so either grade drops into the same slot of the
+strip and software sees the same block. The grade is a new implementation of
+release 1.2.1's patched sources, synthesized, placed, clocked and routed at
+0.833 ns in a build folder of its own (``make grade-layout``). The 1 GHz grade
+stays the default build, and none of its files changes its output.
+
+**Budget.** The stage budget of Sizes and margins at 0.833 ns gives
+(833 - 30 - 40 - 23) / 1.05 - 118 = 587 ps of logic and wire inside a band and,
+with the whole 80 ps skew, 511 ps between bands, against 746 and 670 ps at
+1 GHz. A stage therefore needs 21% less delay inside a band and 24% less
+between bands, and no stage may be added. The port budgets keep their
+nanoseconds and count from the mean clock arrival at the registers, as at
+1 GHz. ``dac_*`` then has 833 - 450 - 30 = 353 ps for a flop's clock-to-output
+and the wire to the pin, and ``cfr_*`` has 833 - 400 - 30 = 403 ps to the
+input flops, so no port register needs or may take a clock offset.
+
+.. list-table:: Grade budget at SS
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Term (ps)
+     - Inside a band
+     - Across bands
+   * - Period
+     - 833
+     - 833
+   * - Setup uncertainty, setup time, clock derate
+     - -93
+     - -93
+   * - Skew
+     - 0
+     - -80
+   * - Divided by 1.05
+     - 705
+     - 629
+   * - Clock-to-output of a scan flop
+     - -118
+     - -118
+   * - Logic and wire
+     - 587
+     - 511
+
+**Threshold voltage by stage.** Synthesis at 0.833 ns maps the sources with
+LVT, RVT and SLVT cells and times every stage by fan-out. The trial through
+placement (run-13) then shows which stages miss with the placed wires. Only
+fraction times slope (E9 to E10) missed, by 75 ps, because synthesis had
+left its partial-product adders in LVT. The layout therefore gives every
+combinational cell between the E9 registers and the ``step_*_e10`` registers
+its SLVT flavour right after global placement, where the placer's own repairs
+can no longer trade it back (``flow/vt_stages.tcl``, stages listed in
+``DPD_SLVT_STAGES``). That is about 2,500 cells. Every other stage keeps the
+mix that synthesis and the flow's repairs choose from slack. The trap loop, the
+sample select and the multipliers, which the plan first named for SLVT, met
+0.833 ns at placement without it (+79.1 ps from *T* back to *T*, +51.2 and
++16.5 ps). The post-route repairs then swap further cells where slack is
+short, so the SLVT share is read on the final layout, where it must stay at or
+under 28% of cells. Its leakage and FF hold are measured there too.
+
+**Trap loop.** Release 1.1 put the shift select into the loop by an ECO on
+release 1.0's placed cells, which left +12.8 ps at 1 GHz. Synthesized and
+placed afresh, the loop keeps the one-hot copy of *T*\ [25:6] and its
+lookahead subtractor and lies in one compact area of the west band beside the
+magnitude units. From *T* back to *T* it has +79.1 ps at placement with ideal
+clocks and more after the repairs behind the clock tree (the loop check's
+figure on the final layout is in run-14). The stage into *T* from the
+magnitude registers is the tighter one at placement, +40.5 ps. No RTL
+restructuring is needed.
+
+**Floorplan.** The outline, the rows, the pin places and the macro places are
+release 1.2.1's, and so are the band edges and unit regions. The grade's cells
+take about 2% more area than the 1 GHz grade's, mostly from the repairs at
+the shorter period, and at the 1 GHz placement density of 0.65 the datapath
+band east of the macros filled 62.1% of its area with the spares in, against
+the floorplan's 60%. The grade places at a target density of 0.59
+(``PLACE_DENSITY``), which moves cells into the output band and the macro
+columns. The density was set from three trials to the final layout, since the
+growth of the cells from placement to the end depends on the repairs (run-14).
+
+.. list-table:: Placement density against the floorplan check, final layouts with spares
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Density
+     - Whole core
+     - Datapath band
+     - Output band
+   * - 0.65
+     - 59.9%
+     - 62.1%
+     - 36.4%
+   * - 0.59
+     - 59.9%
+     - 59.6%
+     - 58.4%
+   * - 0.58
+     - 60.1%
+     - 59.7%
+     - 60.0%
+
+Cells moved into the macro band raise the demand on the routing channels
+between the macros, which the 22 um free height of Sizes and margins was
+derived from. The nets across each column and their track use on the grade's
+global route are therefore read again (run-14).
+
+**Spare cells.** Release 1.2's stage places the same groups on the grade's
+routed database, with the same grid, margins and rule that no tie may reroute
+a net of the trap loop, and then release 1.0's timing round runs. At a density
+of 0.65 the ties of a west-band group rerouted one loop net, which a 6 um ring
+round the loop did not avoid. At 0.59 the loop lies elsewhere and none is
+rerouted.
+
+**Clock offsets.** The only offsets are again the early macro ``rclk``
+offsets, chosen as at 1 GHz (10 to 90 ps ahead of the register mean) and
+listed in ``flow/clock_offsets_1200mhz.csv``. No offset is taken on the trap
+loop or a port register. A late offset could go only as far as 350 ps less the
+measured balanced insertion, and none is needed.
+
+**Decay range.** The decay shift *k* counts ``clk_dpd`` cycles, so one register
+setting gives a time constant of 2\ :sup:`k` cycles in either grade. The grade
+keeps TRAP, its reset value and its range of 6 to 13, so the testbench and
+software see the same block. A driver converts a time constant with the clock
+of the path that it configures.
+
+.. list-table:: Decay time constants by grade
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - *k*
+     - 1 GHz grade
+     - 1.2 GHz grade
+   * - 6
+     - 64 ns
+     - 53 ns
+   * - 10 (reset)
+     - 1.02 us
+     - 0.85 us
+   * - 13
+     - 8.19 us
+     - 6.83 us
+
+The grade's longest setting is therefore 15% short of the 8 us top that release
+1.1 was made for. A PA whose trap time constant lies between 6.8 and 8 us is
+served by *k* = 13 within the factor of two between settings.

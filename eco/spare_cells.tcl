@@ -438,16 +438,7 @@ set expected [expr {$group_count * 17}]
 if {$spare_count != $expected || $cells_added != $expected} {
   error "spare_cells: $spare_count spares and $cells_added cells added, against $expected for $group_count groups"
 }
-# The 1.2 GHz grade's loop has about 100 ps more slack than the 1 GHz grade's, and its layout
-# settings may let the ties move a few of the loop's nets, which its own loop check then times.
-set loop_reroutes_allowed 0
-if {[info exists ::env(DPD_SPARE_LOOP_REROUTES)]} {
-  set loop_reroutes_allowed $::env(DPD_SPARE_LOOP_REROUTES)
-}
-if {$loop_nets_rerouted > $loop_reroutes_allowed} {
-  error "spare_cells: $loop_nets_rerouted trap loop nets rerouted, $loop_reroutes_allowed allowed"
-}
-if {$cells_removed + $cells_moved + $cells_resized + $routing_violations + $antenna_violations \
+if {$cells_removed + $cells_moved + $cells_resized + $loop_nets_rerouted + $routing_violations + $antenna_violations \
     + $wiring_faults + $unrouted > 0} {
   error "spare_cells: the result misses, see above"
 }

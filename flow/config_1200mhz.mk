@@ -11,8 +11,10 @@ export DPD_LAYOUT_DIR        = $(LAYOUT_DIR)
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/post_global_place_1200mhz.tcl
 export DPD_SLVT_STAGES       = *u_interpolate.step_*_e10*
 
-# Spare groups after routing
-# Their ties reroute one net of the trap loop (a fanout net into the west band), which a wider
-# ring round the loop did not avoid. The loop has over 100 ps of slack at 0.833 ns, and the own
-# loop check times the final layout.
-export DPD_SPARE_LOOP_REROUTES = 2
+# Placement
+# At the 1 GHz grade's 0.65 the datapath band east of the macros ended at 62.1% against the
+# floorplan's 60%. At 0.59 the placer moves the excess into the output band and the macro
+# columns, and the band ends at 59.6% with the spares in (run-14); at 0.58 the whole core went
+# over 60%.
+export PLACE_DENSITY = 0.59
+

@@ -66,5 +66,17 @@ foreach {name patterns} [concat $classes {other {}}] {
   lassign [dict get $worst $name] slack from to
   puts $report [format "  %-42s %8.1f ps  %s -> %s" $name $slack $from $to]
 }
+# The loop itself, from the trap-state registers back to them
+set loop_registers {}
+foreach cell [all_registers -cells] {
+  if {[string match *u_trap_state.trap_state* [get_full_name $cell]]} {
+    lappend loop_registers $cell
+  }
+}
+set loop_path [lindex [find_timing_paths -path_delay max -corner slow -from $loop_registers -to $loop_registers] 0]
+if {$loop_path ne ""} {
+  puts $report [format "  %-42s %8.1f ps  %s -> %s" "trap loop, T to T" [get_property $loop_path slack] \
+    [get_full_name [get_property $loop_path startpoint]] [get_full_name [get_property $loop_path endpoint]]]
+}
 close $report
 puts "stage classes: $::env(REPORTS_DIR)/${stage}_stage_classes.txt"
