@@ -83,6 +83,7 @@ check-four_state_netlist: | $(FINAL_STEP)
 TIMING_MODELS_PREFIX ?=
 check-timing_models: views
 	$(call run_check,timing_models,$(PYTHON) checks/timing_models.py $(VIEWS_DIR) --pending signoff/pending \
+	  --constraints $(CONSTRAINTS_DIR) \
 	  $(if $(TIMING_MODELS_PREFIX),--key-prefix $(TIMING_MODELS_PREFIX)))
 
 # The model check fails on a model with one arc moved by 10 ps, on the model before its reset
