@@ -875,6 +875,91 @@ both. Hold at FF is +10.8 ps in release 1.2 and +12.7 ps in release 1.2.1
 at every data port, with the APB arcs corrected as in the earlier releases
 (run-12).
 
+The 1.2 GHz grade at the boundary
+---------------------------------
+
+Release 1.3 is release 1.2.1 built again for ``clk_dpd`` at 1.2 GHz (0.833 ns).
+It has release 1.2.1's ports, pin places, outline, M9 supply straps, register
+map, reset values and 16-cycle latency, so either grade drops into the same
+slot of the strip and software sees the same block. The drop-in check compares
+the two abstracts (``checks/drop_in.py``): outline, pin names, directions,
+layers and places, and the M9 straps are alike, and only the obstructions
+under the outline differ. Its views are written by ``make grade-views`` into
+``build/grade_1200mhz/views/`` with the same names as the 1 GHz grade's, and
+its offset list is ``flow/clock_offsets_1200mhz.csv``.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1 GHz grade (release 1.2.1)
+     - 1.2 GHz grade (release 1.3)
+   * - ``clk_dpd`` period
+     - 1.0 ns
+     - 0.833 ns
+   * - Bounds of one ``clk_dpd`` period (commit crossing, reset pins)
+     - 1,000 ps
+     - 833 ps
+   * - Decay time constant, *k* = 6 / 10 / 13
+     - 64 ns / 1.02 us / 8.19 us
+     - 53 ns / 0.85 us / 6.83 us
+   * - Setup at SS, ``func`` (sign-off)
+     - +30.7 ps
+     - +26.9 ps
+   * - Hold at SS and FF, both modes (sign-off)
+     - +32.6 and +12.7 ps
+     - +29.0 and +11.8 ps
+   * - Mean ``clk_dpd`` arrival at the registers, SS (sign-off)
+     - 248.8 ps
+     - 249.8 ps
+   * - Macro ``rclk`` offsets (offset list)
+     - -15 to -69 ps
+     - -15 to -60 ps
+   * - Trap loop in one cycle, SS (own check)
+     - +12.8 ps
+     - +69.3 ps
+   * - SLVT share (own check)
+     - 4.30% of 38,648 cells
+     - 13.73% of 40,978 cells
+   * - Standard-cell area (sign-off)
+     - 5,552 um²
+     - 5,728 um²
+   * - Spare groups (spare list)
+     - 42, 714 cells
+     - 43, 731 cells
+   * - Power on the workload at TT, and leakage (sign-off)
+     - 51.2 mW, 1.07 mW
+     - 60.2 mW, 1.11 mW
+   * - Static drop, worst rail (sign-off)
+     - 1.31% with 2.0 mW per macro
+     - 1.55% with 2.4 mW per macro
+
+Port budgets keep their nanoseconds in both grades (``cfr_*`` 400 ps in,
+``dac_*`` 450 ps out, APB 4.0 and 4.5 ns), counted from the mean clock arrival
+at the registers. A driver must convert a decay time constant with the clock
+of the path that it configures, since *k* counts ``clk_dpd`` cycles.
+
+The chip's share of the 3% static drop must allow for the larger of the two
+grades' own drops, 1.55% for the 1.2 GHz grade, when either grade can sit in a slot.
+
+For the grade these items are open or unchecked:
+
+* The grade is not signed off. Two runs of the locked bench, ``+test=commit``
+  and ``+test=handshake_reset``, fail at 0.833 ns because the bench cannot put
+  a ``pclk`` edge on a ``clk_dpd`` edge at that period (its clock runs at
+  834 ps), so the late landing of the commit synchronizer is never simulated on
+  the grade, and the sign-off takes no coverage and judges no mutant. The RTL
+  is release 1.2.1's, whose bench, coverage and mutants pass at 1 ns. The items
+  stand in ``signoff/pending``.
+* DRC was judged on one draw, 36 of the 144 windows, with no further seed.
+* The command's release option was not run on the grade, since its open items
+  fail it.
+* The grade's datapath band is at 59.4% and its core at 59.7% against the
+  floorplan's 60%, so a later metal-only fix there has little room.
+* Power, the static drop and every path through a macro rest on the macros'
+  assumed power and typical-only timing view, as in the 1 GHz grade.
+
 Open items
 ----------
 

@@ -23,6 +23,22 @@ raffia_dpd,setup_slack_ns,0.046221
 raffia_dpd,synth_cells,33936
 raffia_dpd,timed_endpoints,24927
 raffia_dpd,wire_length_um,237524
+raffia_dpd_1200mhz,bench_latency_cycles,16
+raffia_dpd_1200mhz,bench_samples_per_clock,2
+raffia_dpd_1200mhz,cell_area_um2,5727.9
+raffia_dpd_1200mhz,core_area_um2,12856.9
+raffia_dpd_1200mhz,die_area_um2,13479.2
+raffia_dpd_1200mhz,excepted_endpoints,106
+raffia_dpd_1200mhz,exceptions,11
+raffia_dpd_1200mhz,hold_slack_ns,0.011758
+raffia_dpd_1200mhz,latency_spread_cycles,0
+raffia_dpd_1200mhz,max_delays_ns,0.833
+raffia_dpd_1200mhz,period_ns,0.833
+raffia_dpd_1200mhz,power_mw,60.1868
+raffia_dpd_1200mhz,setup_slack_ns,0.026855
+raffia_dpd_1200mhz,synth_cells,36384
+raffia_dpd_1200mhz,timed_endpoints,25127
+raffia_dpd_1200mhz,wire_length_um,254401
 raffia_dpd_spare_cells,bench_commit_early_landings,6
 raffia_dpd_spare_cells,bench_commit_late_landings,6
 raffia_dpd_spare_cells,bench_latency_cycles,16

@@ -72,18 +72,19 @@ from = ["rst_dpd_n", "presetn"]
 to = ["u_rst_dpd_sync.u_sync.first_stage", "u_prst_sync.u_sync.first_stage", "u_config_sync.u_cfg_rst_sync.u_sync.first_stage"]
 reason = "reset pins are asynchronous and each reaches only the first stage of a two-flop synchronizer"
 
-# release 1.2.1's planted faults, which the grade's copy of the sources takes as well
+# release 1.2.1's planted faults, which the grade's copy of the sources takes as well; its bench runs are
+# named with their period
 [[fault]]
 patch = "tests/faults/trap_readback/readback_from_shadow.patch"
 build = "make grade-sources"
-fails = "bench:run/test=apb"
+fails = "bench:run/test=apb,period_ns=0.833"
 
 [[fault]]
 patch = "tests/faults/trap_readback/encoder_bits_swapped.patch"
 build = "make grade-sources"
-fails = "bench:run/test=trap"
+fails = "bench:run/test=trap,period_ns=0.833"
 
 [[fault]]
 patch = "tests/faults/trap_readback/readback_kept_over_presetn.patch"
 build = "make grade-sources"
-fails = "bench:run/test=both_resets"
+fails = "bench:run/test=both_resets,period_ns=0.833"
