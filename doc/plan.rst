@@ -1435,8 +1435,8 @@ release 1.0's placed cells, which left +12.8 ps at 1 GHz. Synthesized and
 placed afresh, the loop keeps the one-hot copy of *T*\ [25:6] and its
 lookahead subtractor and lies in one compact area of the west band beside the
 magnitude units. From *T* back to *T* it has +79.1 ps at placement with ideal
-clocks and more after the repairs behind the clock tree (the loop check's
-figure on the final layout is in run-14). The stage into *T* from the
+clocks, and the project's loop check gives +69.3 ps in one cycle of 833 ps on
+the final layout (run-14). The stage into *T* from the
 magnitude registers is the tighter one at placement, +40.5 ps. No RTL
 restructuring is needed.
 

@@ -190,12 +190,32 @@ standard-cell area without macros, taps and fill.
      - unchanged
      - unchanged
      - APB input arcs of the models corrected to OpenSTA
+   * - run-13
+     - placement, 1.2 GHz grade
+     - -75.1 / +17.5
+     - -330.6 / 0
+     - not read
+     - not routed
+     - --
+     - placement only
+     - SLVT on fraction times slope after global placement
+   * - run-14
+     - GDS, whole sign-off, 1.2 GHz grade
+     - +26.9
+     - 0
+     - +11.8
+     - 0 (fresh route)
+     - 0
+     - 5,727.9
+     - density 0.59, pins at release 1.2.1's places; bench open at 0.833 ns
 
 Each run has a short record in this folder, titled by its run name, with the
 report lines, the diagnosis and the figures before and after. ``signoff.csv``
 holds the main figures of run-08 and, under the names ``raffia_dpd_trap_decay``,
-``raffia_dpd_spare_cells`` and ``raffia_dpd_trap_readback``, those of run-09,
-run-10 and run-11, written by the sign-off command with ``--record``.
+``raffia_dpd_spare_cells``, ``raffia_dpd_trap_readback`` and
+``raffia_dpd_1200mhz``, those of run-09, run-10, run-11 and run-14, written by
+the sign-off command with ``--record``. ``raffia_dpd_1200mhz_layout.png`` is
+the 1.2 GHz grade's final layout (run-14), drawn the same way.
 ``raffia_dpd_layout.png`` is the run-08 block after the timing ECO, drawn by
 ``flow/layout_image.tcl`` from the ECO's DEF and scaled to 800 pixels, and
 ``raffia_dpd_trap_decay_layout.png`` and ``raffia_dpd_spare_cells_layout.png``

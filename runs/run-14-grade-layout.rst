@@ -150,3 +150,97 @@ grade-columns``):
 
 The busiest column has more nets but uses fewer M4 tracks than run-07's, and
 M6 is two points fuller, so the 22 um of free height still holds.
+
+Sign-off
+--------
+
+The whole sign-off of ``signoff/raffia_dpd_1200mhz.toml`` on the final layout,
+with ``--record``, passed every check of the layout, timing, equivalence,
+power, drop and DRC::
+
+    PASS  equiv        6 of 6 items passed, 141 s
+    PASS  slack        36 of 36 items passed, 797 s
+    PASS  clocks       13 of 13 items passed, 1510 s
+    PASS  drc          3 of 3 items passed, 1645 s
+    PASS  power        5 of 5 items passed, 2067 s
+    PASS  ir           2 of 2 items passed, 2280 s
+    OPEN  bench        15 of 17 items passed, 1008 s
+    FAIL  faults       0 of 3 items passed, 328 s
+    SIGNOFF FAIL raffia_dpd_1200mhz (not signed off): 24 passed; failed: faults; open: bench, coverage, mutants, gatesim
+
+The three planted faults of release 1.2.1 were each caught, but ``faults``
+looked for them in runs named ``run/test=apb`` and so on, while the grade's
+runs carry their period (``run/test=apb,period_ns=0.833``). The configuration
+now names them so.
+
+The bench's ``commit`` and ``handshake_reset`` runs fail on the RTL and on both
+netlists::
+
+    FIGURE commit_early_landings 12
+    FIGURE commit_late_landings 0
+    ERROR ... (48799.01 ns): the commits did not land at both e3 and e4
+
+The bench puts a ``pclk`` rising edge on a ``clk_dpd`` edge to make the late
+landing, and finds that edge on a grid of ``period_ns``. Its clock toggles
+every ``period_ns / 2``, which its 1 ps precision makes 417 ps, so at
+``+period_ns=0.833`` the clock runs at 834 ps (58,512 cycles in 48,799.01 ns)
+and no ``pclk`` edge meets a ``clk_dpd`` edge. The bench is locked for this
+release, so the runs stay as they are. Coverage and mutants need every run to
+pass without a fault, so the command takes neither. The items are in
+``signoff/pending``, with their figures.
+
+.. list-table:: Release 1.2.1 at 1 GHz against the grade at 1.2 GHz
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2.1 (run-11)
+     - Release 1.3 (run-14)
+   * - Setup at SS, ``func`` / ``shift``
+     - +30.7 / +896.7 ps
+     - +26.9 / +731.0 ps
+   * - Hold at SS / FF
+     - +32.6 / +12.7 ps
+     - +29.0 / +11.8 ps
+   * - Trap loop in one cycle (own check)
+     - +12.8 ps
+     - +69.3 ps
+   * - ``clk_dpd`` insertion / skew (own check, SS)
+     - 280.3 / 24.5 ps (worst clock)
+     - 280.3 / 24.4 ps
+   * - Macro ``rclk`` offsets
+     - -15 to -69 ps
+     - -15 to -60 ps
+   * - Hold buffers, share of cell area
+     - 0.92%
+     - 0.80%
+   * - SLVT share of cells
+     - 4.30% of 38,648
+     - 13.73% of 40,978
+   * - Standard-cell area
+     - 5,552.4 um²
+     - 5,727.9 um²
+   * - Power at TT on the workload, without macros, leakage
+     - 51.2, 10.5, 1.07 mW
+     - 60.2, 12.0, 1.11 mW
+   * - Static drop, worst rail
+     - 1.31% (2.0 mW a macro)
+     - 1.55% (2.4 mW a macro)
+   * - Overflow (fresh route) / DRC faults
+     - 0 / 0
+     - 0 / 0
+   * - Wire length
+     - 240,981 um
+     - 254,401 um
+
+Every own check passes on the grade's layout (``make grade-checks``,
+``make grade-overflow`` and the drop-in check): floorplan targets, offset list
+within 1 ps, clock tree, hold buffers, SLVT share, the trap loop, scan shift
+through all 16 chains (157 to 301 flops), four-state simulation of the RTL and
+the netlist, output flops, shift timing and the model check (every model
+within 1.44 ps of the flat block). The model check first failed with 328 faults
+of 167 ps, because it compared the grade's standalone constraints with the
+1 GHz grade's sign-off constraints; it now reads the layout's own. The power
+and the drop rest on the macros' assumed power and are estimates. The DRC
+covers the 36 windows of the one draw, and the command's release option was
+not run, since the open bench items fail it.
