@@ -1441,7 +1441,12 @@ magnitude registers is the tighter one at placement, +40.5 ps. No RTL
 restructuring is needed.
 
 **Floorplan.** The outline, the rows, the pin places and the macro places are
-release 1.2.1's, and so are the band edges and unit regions. The grade's cells
+release 1.2.1's, and so are the band edges and unit regions. The 1 GHz flow
+gives each interface a stretch of its edge and lets the IO placer choose the
+places inside it from the placed cells, which moved 85 pins in the grade's
+first layout. The grade therefore places every pin at the place that release
+1.2.1's abstract gives it, from a list written from that abstract
+(``flow/pin_places.csv``), and the drop-in check compares the two abstracts. The grade's cells
 take about 2% more area than the 1 GHz grade's, mostly from the repairs at
 the shorter period, and at the 1 GHz placement density of 0.65 the datapath
 band east of the macros filled 62.1% of its area with the spares in, against
