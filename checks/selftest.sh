@@ -44,6 +44,11 @@ expect 0 python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/
 expect 2 python3 checks/floorplan_targets.py "$work/missing.def" "$cases/floorplan_good_config.mk"
 expect 1 python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_good_config.mk" --pending "$cases/pending_met"
 
+# a grade's settings that start from another file's
+expect_line "routing        M2 to M9" 1 \
+  python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_grade_bad_config.mk"
+expect 0 python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_grade_good_config.mk"
+
 # spare flops: unused ones are left out, a used one is chained, a flop in no chain still fails
 for variant in "spares" "spares_used --used" "spares_missed --loose-flop" "spares_hung --hung-spare-flop" \
     "spares_no_xor2 --drop spare_g01_xor2_0" "spares_misnamed --rename spare_g02_nand2_3 spare_g2_nand2_3"; do

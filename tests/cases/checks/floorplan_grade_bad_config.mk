@@ -1,0 +1,1 @@
+include $(dir $(DESIGN_CONFIG))floorplan_bad_config.mk

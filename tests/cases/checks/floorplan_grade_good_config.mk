@@ -1,0 +1,1 @@
+include $(dir $(DESIGN_CONFIG))floorplan_good_config.mk
