@@ -171,7 +171,9 @@ power, drop and DRC::
 The three planted faults of release 1.2.1 were each caught, but ``faults``
 looked for them in runs named ``run/test=apb`` and so on, while the grade's
 runs carry their period (``run/test=apb,period_ns=0.833``). The configuration
-now names them so.
+now names them so, and a run of that check alone gave::
+
+    PASS  faults       3 of 3 items passed, 336 s
 
 The bench's ``commit`` and ``handshake_reset`` runs fail on the RTL and on both
 netlists::
