@@ -1494,6 +1494,17 @@ listed in ``flow/clock_offsets_1200mhz.csv``. No offset is taken on the trap
 loop or a port register. A late offset could go only as far as 350 ps less the
 measured balanced insertion, and none is needed.
 
+**Verification.** The grade is judged by release 1.2.1's testbench and vectors
+exactly as they are, run with ``+period_ns=0.833`` on the RTL and both
+netlists. The testbench makes the late landing of the commit synchronizer by
+putting a ``pclk`` edge on a ``clk_dpd`` edge that it computes on a grid of the
+period. At 1 ps precision its half period of 416.5 ps becomes 417 ps, so its
+clock runs at 834 ps, no ``pclk`` edge meets a ``clk_dpd`` edge, and the
+``commit`` and ``handshake_reset`` runs stop at their check that both landings
+occurred. The grade's crossing is release 1.2.1's, and its landing is counted
+in ``clk_dpd`` edges, so both landings remain covered by release 1.2.1's runs at
+1 ns; the grade's sign-off lists the two runs as open.
+
 **Decay range.** The decay shift *k* counts ``clk_dpd`` cycles, so one register
 setting gives a time constant of 2\ :sup:`k` cycles in either grade. The grade
 keeps TRAP, its reset value and its range of 6 to 13, so the testbench and
