@@ -952,7 +952,8 @@ For the grade these items are open or unchecked:
   the grade, and the sign-off takes no coverage and judges no mutant. The RTL
   is release 1.2.1's, whose bench, coverage and mutants pass at 1 ns. The items
   stand in ``signoff/pending``.
-* DRC was judged on one draw, 36 of the 144 windows, with no further seed.
+* DRC was judged on seven draws, 116 of the 144 windows, all clean. The 28
+  windows not drawn are listed in run-14 and stay unchecked.
 * The command's release option was not run on the grade, since its open items
   fail it.
 * The grade's datapath band is at 59.4% and its core at 59.7% against the

@@ -243,6 +243,21 @@ the netlist, output flops, shift timing and the model check (every model
 within 1.44 ps of the flat block). The model check first failed with 328 faults
 of 167 ps, because it compared the grade's standalone constraints with the
 1 GHz grade's sign-off constraints; it now reads the layout's own. The power
-and the drop rest on the macros' assumed power and are estimates. The DRC
-covers the 36 windows of the one draw, and the command's release option was
-not run, since the open bench items fail it.
+and the drop rest on the macros' assumed power and are estimates. The command's
+release option was not run, since the open bench items fail it.
+
+DRC ran on the sign-off's own draw and six further seeds (``--only drc
+--seed N``), each clean, and ``runs/drc_windows.py`` tallies the windows::
+
+    build/signoff/raffia_dpd_1200mhz/drc: 36 windows, 36 not seen before, 36 of 144 seen so far
+    build/signoff/grade_drc_1/drc: 36 windows, 23 not seen before, 59 of 144 seen so far
+    build/signoff/grade_drc_5/drc: 36 windows, 22 not seen before, 81 of 144 seen so far
+    build/signoff/grade_drc_8/drc: 36 windows, 11 not seen before, 92 of 144 seen so far
+    build/signoff/grade_drc_12/drc: 36 windows, 10 not seen before, 102 of 144 seen so far
+    build/signoff/grade_drc_14/drc: 36 windows, 8 not seen before, 110 of 144 seen so far
+    build/signoff/grade_drc_20/drc: 36 windows, 6 not seen before, 116 of 144 seen so far
+
+The 28 windows never drawn, (1,5), (2,0), (2,4), (3,1), (3,2), (3,4), (4,1),
+(4,4), (5,0), (5,3), (5,4), (6,2), (6,3), (6,4), (6,5), (7,0), (8,0), (8,3),
+(9,0), (9,1), (9,2), (10,0), (14,5), (16,3), (21,2), (22,1), (23,2) and (23,3),
+were not checked.
