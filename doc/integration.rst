@@ -1043,6 +1043,5 @@ For releases 1.2 and 1.2.1 the open and unchecked items are these:
 * Release 1.2.1 changes M1 to M7 and V1 to V6, because the endpoints' old nets,
   which it rewires whole, ran up to M7. A round that kept the new wires low and
   trimmed the old nets in place could need fewer masks; it was not tried.
-* A clean-clone ``make signoff`` of all four releases has not been run. The
-  last one, of commit 304c11d, signed off releases 1.0 and 1.1
-  (``runs/release-1.1.rst``).
+* The last clean-clone ``make signoff`` signed off releases 1.0 to 1.2.1
+  again beside the 1.2 GHz grade (``runs/release-1.3.rst``).

@@ -226,6 +226,6 @@ each window of a final DEF the share of its area under macros, under their
 halos and in standard-cell rows, with its signal wire. The overflow of the ECO
 layouts (run-09 to run-11) comes from a fresh global route of a copy of each
 final database (``make overflow``), since their incremental routes print none.
-``release-1.0.rst``, ``release-1.1.rst`` and ``release-1.2.rst`` record the
-clean-clone runs of ``make signoff``, the last of them with all four
-releases.
+``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst`` and
+``release-1.3.rst`` record the clean-clone runs of ``make signoff``, the last
+of them with the four 1 GHz releases and the 1.2 GHz grade.
