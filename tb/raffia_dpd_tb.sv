@@ -558,13 +558,69 @@ module raffia_dpd_tb;
 
   // Clocks
 
+  // clk_dpd runs at exactly period_ns on the 1 ps grid: low for period_ps / 2 and high for the rest
+  // (416 and 417 ps at 0.833 ns), so that its rising edges lie at period_ps / 2 + n * period_ps, where
+  // to_clk_edge puts them. A period that the grid cannot hold ends the run, and every rising edge is
+  // checked against that grid.
+  longint clock_period_ps = 1000;
+  longint clock_low_ps = 500;
+  longint clock_edges = 0;
+  longint clock_first_edge_ps = 0;
+  longint clock_last_edge_ps = 0;
+
+  function automatic void clock_error(input string message);
+    report_error(message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
   initial begin : clock_dpd
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    clock_period_ps = longint'(period_ns * 1000.0);
+    if (clock_period_ps < 2 || (period_ns * 1000.0 - real'(clock_period_ps)) > 1.0e-6 ||
+        (real'(clock_period_ps) - period_ns * 1000.0) > 1.0e-6)
+      clock_error($sformatf("bench: clk_dpd period %0.6f ns is not a whole number of ps of at least 2", period_ns));
+    clock_low_ps = clock_period_ps / 2;
+    $display("clk_dpd period %0d ps asked, low %0d ps, high %0d ps", clock_period_ps, clock_low_ps,
+             clock_period_ps - clock_low_ps);
     forever begin
-      #(period_ns / 2.0);
-      clk_dpd = ~clk_dpd;
+      #(real'(clock_low_ps) / 1000.0);
+      clk_dpd = 1'b1;
+      #(real'(clock_period_ps - clock_low_ps) / 1000.0);
+      clk_dpd = 1'b0;
     end
   end
+
+  // The edge's time goes through a real variable: cast straight to an integer, $realtime would be
+  // taken in whole time units by some simulators.
+  always @(posedge clk_dpd) begin : clock_dpd_check
+    real now_ns;
+    longint now_ps;
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    if (now_ps != clock_low_ps + clock_edges * clock_period_ps)
+      clock_error($sformatf("bench: clk_dpd rising edge %0d at %0d ps, %0d ps expected", clock_edges, now_ps,
+                            clock_low_ps + clock_edges * clock_period_ps));
+    if (clock_edges == 0) clock_first_edge_ps = now_ps;
+    clock_last_edge_ps = now_ps;
+    clock_edges = clock_edges + 1;
+  end
+
+  // The clk_dpd period measured over the run, against the period asked
+  function automatic void check_clock_period();
+    longint measured_ps;
+    if (clock_edges < 2) begin
+      report_error("bench: fewer than two clk_dpd rising edges, no period measured");
+      return;
+    end
+    measured_ps = (clock_last_edge_ps - clock_first_edge_ps) / (clock_edges - 1);
+    $display("clk_dpd period %0d ps measured over %0d cycles (%0d ps from the first rising edge to the last), %0d ps asked",
+             measured_ps, clock_edges - 1, clock_last_edge_ps - clock_first_edge_ps, clock_period_ps);
+    if (clock_last_edge_ps - clock_first_edge_ps != (clock_edges - 1) * clock_period_ps)
+      report_error($sformatf("bench: clk_dpd ran %0d ps over %0d cycles, %0d ps expected",
+                             clock_last_edge_ps - clock_first_edge_ps, clock_edges - 1,
+                             (clock_edges - 1) * clock_period_ps));
+  endfunction
 
   // Time from time_ns to the next clk_dpd rising edge, or 0 on an edge
   function automatic real to_clk_edge(input real time_ns);
@@ -1978,6 +2034,7 @@ module raffia_dpd_tb;
         report_error("rst_dpd_n was not first sampled by both the first and the second clk_dpd edge");
     end
 
+    check_clock_period();
     bench_done = 1'b1;
     $display("%0d clk_dpd cycles, %0d commits, %0d switches seen, %0d errors",
              cycle, commits_made, switches_seen, error_count);
