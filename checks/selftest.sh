@@ -135,6 +135,18 @@ expect 1 sh checks/bench_run.sh --patch tests/cases/bench/pins_between_edges.pat
 expect 0 sh checks/bench_run.sh +test=handshake_reset
 expect 2 sh checks/bench_run.sh --patch "$work/missing.patch" +test=handshake_reset
 
+# the bench's clk_dpd at exactly the period asked: a period off the 1 ps grid is refused, the old
+# generation (toggles every period_ns / 2, 834 ps at 0.833 ns) fails the edge check, and with the edge
+# check off it fails the period measured over the run
+expect_line "bench: clk_dpd period 0.833500 ns is not a whole number of ps of at least 2" 1 \
+  sh checks/bench_run.sh +test=workload +period_ns=0.8335
+expect_line "bench: clk_dpd rising edge 0 at 417 ps, 416 ps expected" 1 \
+  sh checks/bench_run.sh --patch tests/cases/bench/old_clock_generation.patch +test=commit +period_ns=0.833
+expect_line "bench: clk_dpd ran 7515174 ps over 9011 cycles, 7506163 ps expected" 1 \
+  sh checks/bench_run.sh --patch tests/cases/bench/old_clock_without_edge_check.patch +test=workload +period_ns=0.833
+expect_line "bench_run: PASS +test=commit +period_ns=0.833" 0 sh checks/bench_run.sh +test=commit +period_ns=0.833
+
+
 # timing ECO that changed nothing
 eco_cases=tests/cases/eco
 python3 "$eco_cases/layouts.py" "$work/eco" || exit 2
