@@ -146,6 +146,14 @@ expect_line "bench: clk_dpd ran 7515174 ps over 9011 cycles, 7506163 ps expected
   sh checks/bench_run.sh --patch tests/cases/bench/old_clock_without_edge_check.patch +test=workload +period_ns=0.833
 expect_line "bench_run: PASS +test=commit +period_ns=0.833" 0 sh checks/bench_run.sh +test=commit +period_ns=0.833
 
+# the output unit's rounding edges next to both saturation limits, which the bench's runs do not all
+# reach; the bad inputs move each limit by 16
+expect 0 sh checks/round_saturate.sh
+expect_line "ERROR I lane: sum 33537536 gave 32767, 32752 expected" 1 \
+  sh checks/round_saturate.sh --patch tests/cases/round_saturate/threshold_32751.patch
+expect_line "ERROR I lane: sum -33539072 gave -32768, -32753 expected" 1 \
+  sh checks/round_saturate.sh --patch tests/cases/round_saturate/threshold_minus_32752.patch
+expect 2 sh checks/round_saturate.sh --patch "$work/missing.patch"
 
 # timing ECO that changed nothing
 eco_cases=tests/cases/eco
