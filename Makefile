@@ -296,6 +296,7 @@ grade-checks: grade-layout
 # from the start. Release 1.2.1's own checks include release 1.1's bench on both routed netlists,
 # and the grade's drop-in check compares its abstract with release 1.2.1's once both are built.
 # A failure of one release does not keep the others from running, and each gives its own verdict.
+# The target fails unless every release's verdict is SIGNOFF PASS and the drop-in check passes.
 SIGNOFF_JOBS       ?= 3
 # Views and own checks of one layout run this many sessions at a time, of up to four threads each.
 PARALLEL_JOBS      ?= 2
@@ -362,15 +363,13 @@ signoff:
 	done; \
 	wait; \
 	run grade-drop-in $(MAKE) --no-print-directory grade-drop-in; \
-	status=0; \
 	for name in $(addprefix release-,$(releases_1ghz) 1.3) grade-drop-in; do \
 	  code=$$(cat $(RELEASE_LOGS)/$$name.status 2>/dev/null || echo none); \
 	  verdict=$$(grep -h -E '^(SIGNOFF|drop_in:) ' $(RELEASE_LOGS)/$$name.log 2>/dev/null | tail -n 1); \
 	  if [ -z "$$verdict" ]; then verdict="no verdict: build failed, see $(RELEASE_LOGS)/$$name-build.log"; fi; \
 	  printf '%-14s exit %-4s %s\n' $$name $$code "$$verdict"; \
-	  [ "$$code" = 0 ] || status=1; \
 	done | tee $(RELEASE_LOGS)/summary.txt; \
-	! grep -qv ' exit 0 ' $(RELEASE_LOGS)/summary.txt
+	! grep -qv -E ' exit 0 +(SIGNOFF PASS |drop_in: PASS)' $(RELEASE_LOGS)/summary.txt
 
 clean:
 	rm -rf build/*
