@@ -105,6 +105,11 @@ trap-decay-function: trap-decay-sources
 trap-readback-function: trap-readback-sources
 	signoff run signoff/raffia_dpd_trap_readback.toml --only lock,design,bench,coverage,mutants --out build/signoff/trap_readback_function
 
+# The 1.2 GHz grade's RTL and bench at 0.833 ns
+.PHONY: grade-function
+grade-function: grade-sources
+	signoff run signoff/raffia_dpd_1200mhz.toml --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
+
 # Metal and via layers that release 1.2.1 changed, the masks that it needs, and the script on its
 # own cases: one rerouted net, a changed supply strap, a DEF without nets
 .PHONY: trap-readback-layers changed-layers-selftest
@@ -159,6 +164,7 @@ ci-1ghz: model-check mutants checks-selftest output-flops shift-timing place-gat
 ci-grade: grade-sources
 	@$(MAKE) --no-print-directory place-gate early equivalence-placed floorplan-check $(GRADE_VARS) \
 	  SIGNOFF_CONFIG=signoff/raffia_dpd_1200mhz.toml
+	@$(MAKE) --no-print-directory grade-function
 
 ci:
 	@mkdir -p $(RELEASE_LOGS)
