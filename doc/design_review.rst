@@ -16,7 +16,8 @@ made before its ECO ran. G-1 to G-4 come from the review of the plan for
 release 1.3, the 1.2 GHz grade. G-5 to G-9 come from one reviewer who was given
 only the requirements and the specification with the grade's section, after
 the trial layouts at placement densities of 0.65 to 0.58 (run-13, run-14) and
-before the grade's final layout and its sign-off. No requirement was relaxed.
+before the grade's final layout and its sign-off. G-10 was found by the grade's
+sign-off. No requirement was relaxed.
 
 Bench runs are named by their plusarg (``+test=lags`` and so on). A planted
 fault is a patch in ``tests/faults/`` that re-creates a finding. The sign-off
@@ -514,3 +515,25 @@ fail.
        integration notes state the range and the reset value. No *k* = 14 is
        added, since it would change the register map that both grades share.
      - Specification (Release 1.3) and integration notes
+   * - G-10
+     - The testbench toggled ``clk_dpd`` every ``period_ns / 2``. At 0.833 ns
+       its 1 ps precision rounds each half to 417 ps, so its clock ran at
+       834 ps, while it computes the ``clk_dpd`` edge on which it puts a
+       ``pclk`` edge on an 833 ps grid. No ``pclk`` edge met a ``clk_dpd``
+       edge, every commit landed early, and ``+test=commit`` and
+       ``+test=handshake_reset`` stopped at their check that both landings
+       occurred, on the RTL and both netlists; coverage and mutants could not
+       run. Found by the grade's sign-off, not by a review.
+     - Serious
+     - The clock generation alone changes: low for ``period_ps / 2`` and high
+       for the rest (416 and 417 ps at 0.833 ns, 500 and 500 ps at 1 ns), so
+       its rising edges lie on the grid that the testbench computes. The
+       testbench refuses a period that the 1 ps grid cannot hold, checks every
+       rising edge against the grid, and fails when the period measured over
+       the run differs from the period asked. Its patches and the vectors do
+       not change, and the 1 GHz releases' runs print what they printed
+       before, apart from the check's two lines.
+     - The grade's ``+test=commit`` and ``+test=handshake_reset`` at 0.833 ns
+       on the RTL and both netlists, its coverage and mutants (run-15); the
+       clock check's failures on 0.8335 ns and on the old generation in the
+       checks' self-test

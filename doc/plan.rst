@@ -1012,7 +1012,21 @@ interface, not from the RTL. Its runs are ``workload`` (sustained traffic that
 prints ``FIGURE samples_per_clock`` and ``FIGURE latency_cycles``), ``lags``,
 ``commit``, ``apb``, ``dpd_reset``, ``apb_reset``, ``both_resets``,
 ``handshake_reset``, ``trap``, ``saturation``, ``vectors`` and a seeded
-``random`` run.
+``random`` run. Its ``clk_dpd`` runs at exactly ``+period_ns`` on the 1 ps
+grid, low for ``period_ps / 2`` and high for the rest; the testbench refuses a
+period that the grid cannot hold, checks every rising edge against the grid,
+and fails a run whose measured period differs from the period asked (Release
+1.3, Verification).
+
+The 1.2 GHz grade's mutant run (run-15) left one mutant alive: the positive
+saturation limit of lane 0's Q output moved from 32,767 to 32,751. No run of
+the testbench therefore gives that output a rounded value of 32,752 to 32,767;
+the other outputs were not probed. Since the testbench and the vectors are
+locked, the round-and-saturate unit has a boundary test of its own
+(``checks/round_saturate.sh``, run in the checks' self-test): every rounding
+edge of the values 32,700 to 32,800 and their negations on both lanes, against
+the rounding rule, failing with either limit moved by 16. The sign-off's mutant
+count judges the testbench alone and still counts the mutant as a survivor.
 
 A commit may switch the datapath at the 13th or the 14th ``clk_dpd`` edge,
 depending on when the synchronizer takes the request toggle. In zero-delay
@@ -1494,16 +1508,24 @@ listed in ``flow/clock_offsets_1200mhz.csv``. No offset is taken on the trap
 loop or a port register. A late offset could go only as far as 350 ps less the
 measured balanced insertion, and none is needed.
 
-**Verification.** The grade is judged by release 1.2.1's testbench and vectors
-exactly as they are, run with ``+period_ns=0.833`` on the RTL and both
-netlists. The testbench makes the late landing of the commit synchronizer by
-putting a ``pclk`` edge on a ``clk_dpd`` edge that it computes on a grid of the
-period. At 1 ps precision its half period of 416.5 ps becomes 417 ps, so its
-clock runs at 834 ps, no ``pclk`` edge meets a ``clk_dpd`` edge, and the
-``commit`` and ``handshake_reset`` runs stop at their check that both landings
-occurred. The grade's crossing is release 1.2.1's, and its landing is counted
-in ``clk_dpd`` edges, so both landings remain covered by release 1.2.1's runs at
-1 ns; the grade's sign-off lists the two runs as open.
+**Verification.** The grade is judged by release 1.2.1's testbench and vectors,
+run with ``+period_ns=0.833`` on the RTL and both netlists, with its coverage
+and mutants. The testbench's ``clk_dpd`` runs at exactly the period asked on the
+simulator's 1 ps grid: it is low for ``period_ps / 2`` and high for the rest
+(416 and 417 ps at 0.833 ns, 500 and 500 ps at 1 ns), so that its rising edges
+lie at ``period_ps / 2 + n * period_ps``, the grid from which the testbench puts
+a ``pclk`` edge on a ``clk_dpd`` edge (the commit synchronizer's late landing)
+and changes the reset pins on an edge. The testbench checks its own clock: it
+refuses a period that the 1 ps grid cannot hold (0.8335 ns, for example), checks
+every rising edge against the grid, and at the end of a run prints the period
+measured over the run against the period asked and fails when they differ. Its
+first clock toggled every ``period_ns / 2``, which 1 ps precision rounds to
+417 ps at 0.833 ns: that clock ran at 834 ps, no ``pclk`` edge met a ``clk_dpd``
+edge, and the ``commit`` and ``handshake_reset`` runs stopped at their check
+that both landings occurred (design review, G-10). Only the clock generation
+and its check changed; the testbench's patches of releases 1.1 and 1.2.1 and the
+vectors did not, and the 1 GHz releases' runs print what they printed before,
+apart from the check's two lines.
 
 **Decay range.** The decay shift *k* counts ``clk_dpd`` cycles, so one register
 setting gives a time constant of 2\ :sup:`k` cycles in either grade. The grade
