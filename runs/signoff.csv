@@ -23,8 +23,18 @@ raffia_dpd,setup_slack_ns,0.046221
 raffia_dpd,synth_cells,33936
 raffia_dpd,timed_endpoints,24927
 raffia_dpd,wire_length_um,237524
+raffia_dpd_1200mhz,bench_commit_early_landings,7
+raffia_dpd_1200mhz,bench_commit_late_landings,6
 raffia_dpd_1200mhz,bench_latency_cycles,16
+raffia_dpd_1200mhz,bench_presetn_early_clears,57
+raffia_dpd_1200mhz,bench_presetn_late_clears,57
+raffia_dpd_1200mhz,bench_presetn_pclk_early_clears,282
+raffia_dpd_1200mhz,bench_presetn_pclk_late_clears,6
+raffia_dpd_1200mhz,bench_rst_dpd_n_early_clears,144
+raffia_dpd_1200mhz,bench_rst_dpd_n_late_clears,144
 raffia_dpd_1200mhz,bench_samples_per_clock,2
+raffia_dpd_1200mhz,bench_trap_early_landings,4
+raffia_dpd_1200mhz,bench_trap_late_landings,4
 raffia_dpd_1200mhz,cell_area_um2,5727.9
 raffia_dpd_1200mhz,core_area_um2,12856.9
 raffia_dpd_1200mhz,die_area_um2,13479.2
@@ -34,7 +44,7 @@ raffia_dpd_1200mhz,hold_slack_ns,0.011758
 raffia_dpd_1200mhz,latency_spread_cycles,0
 raffia_dpd_1200mhz,max_delays_ns,0.833
 raffia_dpd_1200mhz,period_ns,0.833
-raffia_dpd_1200mhz,power_mw,60.1868
+raffia_dpd_1200mhz,power_mw,60.2217
 raffia_dpd_1200mhz,setup_slack_ns,0.026855
 raffia_dpd_1200mhz,synth_cells,36384
 raffia_dpd_1200mhz,timed_endpoints,25127
