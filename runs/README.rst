@@ -208,13 +208,23 @@ standard-cell area without macros, taps and fill.
      - 0
      - 5,727.9
      - density 0.59, pins at release 1.2.1's places; bench open at 0.833 ns
+   * - run-15
+     - whole sign-off, 1.2 GHz grade, on run-14's layout
+     - +26.9
+     - 0
+     - +11.8
+     - 0 (run-14's fresh route)
+     - 0
+     - 5,727.9
+     - bench clock at exactly its period; grade SIGNOFF PASS
 
 Each run has a short record in this folder, titled by its run name, with the
 report lines, the diagnosis and the figures before and after. ``signoff.csv``
 holds the main figures of run-08 and, under the names ``raffia_dpd_trap_decay``,
 ``raffia_dpd_spare_cells``, ``raffia_dpd_trap_readback`` and
-``raffia_dpd_1200mhz``, those of run-09, run-10, run-11 and run-14, written by
-the sign-off command with ``--record``. ``raffia_dpd_1200mhz_layout.png`` is
+``raffia_dpd_1200mhz``, those of run-09, run-10, run-11 and run-15 (the grade's
+layout figures unchanged from run-14), written by the sign-off command with
+``--record``. ``raffia_dpd_1200mhz_layout.png`` is
 the 1.2 GHz grade's final layout (run-14), drawn the same way.
 ``raffia_dpd_layout.png`` is the run-08 block after the timing ECO, drawn by
 ``flow/layout_image.tcl`` from the ECO's DEF and scaled to 800 pixels, and
@@ -226,6 +236,10 @@ each window of a final DEF the share of its area under macros, under their
 halos and in standard-cell rows, with its signal wire. The overflow of the ECO
 layouts (run-09 to run-11) comes from a fresh global route of a copy of each
 final database (``make overflow``), since their incremental routes print none.
+``compare_bench_logs.py`` compares the bench run logs of two sign-off runs of
+one configuration with the bench clock check's lines set aside, and
+``gds_compare.py`` compares two GDS files record by record with the writers'
+time stamps set aside (run-15).
 ``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst`` and
 ``release-1.3.rst`` record the clean-clone runs of ``make signoff``, the last
 of them with the four 1 GHz releases and the 1.2 GHz grade.
