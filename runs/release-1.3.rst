@@ -75,3 +75,71 @@ all 18 of its recorded figures again. Its own checks all passed, with the
 figures of run-14, and so did its overflow (0 on every layer) and the drop-in
 check against release 1.2.1's abstract. The grade's verdict is SIGNOFF OPEN,
 with only the bench items of ``signoff/pending`` open.
+
+Run of commit 60b6b17
+---------------------
+
+Commit 60b6b17 carries the bench's exact clock and its check, the empty
+``signoff/pending`` and the grade's record of run-15; ``make signoff`` fails
+from this commit on unless every release reads SIGNOFF PASS and the drop-in
+check passes. Started 2026-12-25 04:13 UTC on a fresh clone with ``build/`` and
+``HOME`` empty. Beside it ran the grade's release run (04:13 to 04:37), the
+last three minutes of one CI run of a clean clone and the whole of another
+(04:40 to 05:00), probes of the grade's DRC draws from 05:56 and its DRC runs
+(``--only drc``, two to four at a time of two threads each) from 06:12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 18 18
+
+   * - Release
+     - Verdict
+     - Build done
+     - Command done
+   * - 1.0
+     - SIGNOFF PASS, 30 checks passed (frozen, antenna, rebuilt and levels not
+       applicable), record 26 of 26, faults 10 of 10
+     - 04:51
+     - 05:38
+   * - 1.1
+     - SIGNOFF PASS, 31 checks passed, record 28 of 28, ``equiv`` 2,480 s
+     - 05:26
+     - 06:20
+   * - 1.2
+     - SIGNOFF PASS, 31 checks passed, record 28 of 28
+     - 05:47
+     - 06:31
+   * - 1.2.1
+     - SIGNOFF PASS, 31 checks passed, record 28 of 28, ``equiv`` 3,223 s
+     - 06:21
+     - 07:19
+   * - 1.3
+     - SIGNOFF PASS, 30 checks passed (frozen, antenna, rebuilt and levels not
+       applicable), record 28 of 28, bench 17 of 17, coverage 3 of 3, mutants
+       2 of 2, gatesim 24 of 24, faults 3 of 3
+     - --
+     - 05:23
+   * - drop-in
+     - ``drop_in: PASS``, the grade's abstract against release 1.2.1's in
+       outline, 252 pins and their places
+     - --
+     - 07:20
+
+The run ended at 07:20 after 11,241 s and exited 0, with every verdict SIGNOFF
+PASS. All 60 own-check lines of the five layouts exit 0, release 1.0's second
+ECO round changed nothing, release 1.2.1's netlist bench and its self-test
+passed, and the fresh global routes of the three ECO layouts and of the grade
+found 0 overflow on every layer, each leaving its database unchanged.
+
+The grade's final database and DEF have the SHA-256 sums that run-14 wrote in
+the working build (``10982516950bc33c...`` and ``0670e8a4ccaf5f78...``), and
+``runs/gds_compare.py`` finds its GDS the same as run-14's in all 5,733,709
+records, 223 BGNLIB/BGNSTR records differing in their time stamps alone. Its
+own checks gave run-14's figures: trap loop +69.3 ps in 833 ps, clock tree
+281.6 ps insertion and 24.4 ps skew at worst, SLVT 13.73% of 40,978 cells,
+hold buffers 0.80%, every model within 1.44 ps.
+
+The bench logs of releases 1.0 to 1.2.1 in this run equal those of the run of
+commit e9f3074 above, made with the bench's old clock, apart from the clock
+check's two lines (``runs/compare_bench_logs.py``: 12 of 12 runs the same for
+each of the four configurations).

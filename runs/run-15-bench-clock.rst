@@ -195,3 +195,29 @@ record with those dates set aside, reads
 ``PASS 5733709 records the same; 223 BGNLIB/BGNSTR records differ in their
 time stamps alone``. It fails on release 1.2.1's GDS (record 41, a structure
 name) and cannot run on a cut copy.
+
+The clean-clone run of commit 60b6b17 (``runs/release-1.3.rst``) built the
+grade's layout afresh: its database and DEF have the same SHA-256 sums again,
+and ``runs/gds_compare.py`` finds its GDS the same as run-14's in every record
+but the 223 time stamps.
+
+DRC windows
+-----------
+
+Run-14 left 28 of the die's 144 windows undrawn. The windows that each seed
+draws were read from sign-off runs of ``--only drc --seed N`` stopped before
+the deck, for seeds 1 to 38 (the draw of seed 1 read this way equals that of
+its full run in run-14). Ten seeds together draw 25 of the 28: 4, 36, 13, 37,
+26, 33, 21, 28, 25 and 24. Each ran in full and passed (3 of 3 items, 996 to
+1,168 s at two threads), and ``runs/drc_windows.py`` over the sign-off's draw
+and the 16 seeds reads::
+
+    build/signoff/grade_drc_4/drc: 36 windows, 7 not seen before, 123 of 144 seen so far
+    build/signoff/grade_drc_36/drc: 36 windows, 5 not seen before, 128 of 144 seen so far
+    ...
+    build/signoff/grade_drc_24/drc: 36 windows, 1 not seen before, 141 of 144 seen so far
+    drc_windows: 141 of 144 windows checked; not checked: (3,1), (7,0), (9,0)
+
+No draw read, the sign-off's own and those of seeds 1 to 38, reaches (3,1),
+(7,0) or (9,0), the same three windows that no draw of the 1 GHz layouts
+reached; they stay unchecked.
