@@ -886,7 +886,9 @@ the two abstracts (``checks/drop_in.py``): outline, pin names, directions,
 layers and places, and the M9 straps are alike, and only the obstructions
 under the outline differ. Its views are written by ``make grade-views`` into
 ``build/grade_1200mhz/views/`` with the same names as the 1 GHz grade's, and
-its offset list is ``flow/clock_offsets_1200mhz.csv``.
+its offset list is ``flow/clock_offsets_1200mhz.csv``. The grade is signed off:
+its whole sign-off, with the testbench's clock at exactly 0.833 ns, passed on
+run-14's layout and again from a clean clone (run-15).
 
 .. list-table:: What differs between the grades
    :header-rows: 1
@@ -945,17 +947,17 @@ grades' own drops, 1.55% for the 1.2 GHz grade, when either grade can sit in a s
 
 For the grade these items are open or unchecked:
 
-* The grade is not signed off. Two runs of the locked bench, ``+test=commit``
-  and ``+test=handshake_reset``, fail at 0.833 ns because the bench cannot put
-  a ``pclk`` edge on a ``clk_dpd`` edge at that period (its clock runs at
-  834 ps), so the late landing of the commit synchronizer is never simulated on
-  the grade, and the sign-off takes no coverage and judges no mutant. The RTL
-  is release 1.2.1's, whose bench, coverage and mutants pass at 1 ns. The items
-  stand in ``signoff/pending``.
-* DRC was judged on seven draws, 116 of the 144 windows, all clean. The 28
-  windows not drawn are listed in run-14 and stay unchecked.
-* The command's release option was not run on the grade, since its open items
-  fail it.
+* The bench's late landings of the commit synchronizer and of the reset
+  synchronizers come from the phase of the clocks in zero-delay simulation, as
+  at 1 GHz; at 0.833 ns they need the bench's clock at exactly 833 ps, which
+  the bench now checks (run-15).
+* One mutant of the grade's draw survives the bench: it saturates lane 0's Q
+  output at rounded values of 32,752 to 32,767, which should pass unchanged.
+  The round-and-saturate unit's own boundary test catches it; the bench and
+  vectors were not extended.
+* DRC was judged on 17 draws, 141 of the 144 windows, all clean. Windows
+  (3,1), (7,0) and (9,0), which no draw of the sign-off or of seeds 1 to 38
+  reaches, stay unchecked (run-15), as in the 1 GHz grade.
 * The grade's datapath band is at 59.4% and its core at 59.7% against the
   floorplan's 60%, so a later metal-only fix there has little room.
 * Power, the static drop and every path through a macro rest on the macros'
