@@ -64,13 +64,41 @@ puts [format "Clock tree: mean arrival at %d clk_dpd registers %.1f ps" $registe
 # The buffer stands beside the net's driver, so that the tree net sees one
 # small input and the long wire to the macro hangs on the buffer. Hung on the
 # tree net itself, the macro's wire slowed that net's registers by up to 70 ps.
+# Behind a read clock gate the buffer drives the gate's clock pin instead. The
+# offset is still measured at the macro pin, and the window of tap arrivals
+# moves ahead by the gate's delay, measured with the buffer beside the gate.
 set early_least 10.0
 set early_most 90.0
 set macro_clock_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
+proc macro_clock_buffer {master macro_name clock_pin} {
+  set block [ord::get_db_block]
+  set buffer_name "macro_clock_buffer_[regsub -all {_+} [regsub -all {[^A-Za-z0-9]} $macro_name _] _]"
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  set buffer_net [odb::dbNet_create $block "${buffer_name}_out"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $clock_pin connect $buffer_net
+  return $buffer
+}
+
 foreach entry $::macro_clocks {
-  lassign $entry macro_name root_name
+  lassign $entry macro_name root_name gate_name
   set macro [$block findInst $macro_name]
   set pin [$macro findITerm rclk]
+  set gate_delay 0.0
+  if {$gate_name ne {}} {
+    set gate [$block findInst $gate_name]
+    set pin [$gate findITerm CLK]
+    set buffer [macro_clock_buffer $macro_clock_master $macro_name $pin]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet $root_name]
+    estimate_parasitics -placement
+    set gate_delay [expr {[rise_arrival $macro_name/rclk] - [rise_arrival $gate_name/CLK]}]
+    [$buffer findITerm A] disconnect
+    puts [format "Clock tree: %s delays %s/rclk by %.1f ps" $gate_name $macro_name $gate_delay]
+  }
   set pin_box [$pin getBBox]
   set candidates {}
   foreach net_name [tree_nets $root_name] {
@@ -79,7 +107,7 @@ foreach entry $::macro_clocks {
       continue
     }
     set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    set early [expr {$mean_arrival - [rise_arrival $driver_name]}]
+    set early [expr {$mean_arrival - [rise_arrival $driver_name] - $gate_delay}]
     if {$early < $early_least || $early > $early_most + 40.0} {
       continue
     }
@@ -88,12 +116,10 @@ foreach entry $::macro_clocks {
     lappend candidates [list $net_name [expr {double($distance) / $dbu}] [$box xMin] [$box yMin]]
   }
 
-  set buffer_name "macro_clock_buffer_[regsub -all {_+} [regsub -all {[^A-Za-z0-9]} $macro_name _] _]"
-  set buffer [odb::dbInst_create $block $macro_clock_master $buffer_name]
-  set buffer_net [odb::dbNet_create $block "${buffer_name}_out"]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm Y] connect $buffer_net
-  $pin connect $buffer_net
+  if {$gate_name eq {}} {
+    set buffer [macro_clock_buffer $macro_clock_master $macro_name $pin]
+  }
+  set buffer_name [$buffer getName]
   set buffer_input [$buffer findITerm A]
 
   set chosen {}
