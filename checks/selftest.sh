@@ -155,6 +155,21 @@ expect_line "ERROR I lane: sum -33539072 gave -32768, -32753 expected" 1 \
   sh checks/round_saturate.sh --patch tests/cases/round_saturate/threshold_minus_32752.patch
 expect 2 sh checks/round_saturate.sh --patch "$work/missing.patch"
 
+# gated table clocks: edge counts on the workload, a compare stuck at "differs", a read gate without the valid
+expect_line "GATED EDGES PASS rtl passes" 0 sh checks/gated_edges.sh
+expect_line "FAIL (b) branch 0 lane 0: 2517 rclk edges in the traffic phase, its own valids and addresses give 2170" 1 \
+  sh checks/gated_edges.sh --patch tests/cases/gated_tables/compare_always_differs.patch
+expect_line "FAIL (a) branch 3 lane 1: 5400 rclk edges in the load phase, none allowed" 1 \
+  sh checks/gated_edges.sh --patch tests/cases/gated_tables/valid_gate_removed.patch
+expect 2 sh checks/gated_edges.sh --netlist "$work/missing.v"
+expect 2 sh checks/gated_edges.sh --source "$work/missing_sources"
+
+# release 1.4 in lockstep with release 1.2.1, and a read gate that compares across a gap
+expect 0 sh checks/gated_lockstep.sh
+expect_line "GATED LOCKSTEP FAIL short form, seed 1 2 3: MISMATCH at" 1 \
+  sh checks/gated_lockstep.sh --patch tests/cases/gated_tables/compare_across_gap.patch
+expect 2 sh checks/gated_lockstep.sh "$work/missing"
+
 # timing ECO that changed nothing
 eco_cases=tests/cases/eco
 python3 "$eco_cases/layouts.py" "$work/eco" || exit 2
