@@ -26,6 +26,7 @@ include tools/trap_readback_eco.mk
 include tools/trap_readback_layout.mk
 include tools/overflow.mk
 include tools/grade_1200mhz.mk
+include tools/gated_tables.mk
 
 # Layout that the views and the own checks read: the timing ECO's (eco), which sign-off reads too,
 # the flow's final one (base) for a comparison, or the later releases' (trap_decay for release 1.1,
@@ -39,10 +40,10 @@ final_steps := base=final eco=eco trap_decay=trap-decay-eco spare_cells=spare-ce
   timing_eco=grade-layout-stage
 FINAL_STEP := $(patsubst $(FINAL_LAYOUT)=%,%,$(filter $(FINAL_LAYOUT)=%,$(final_steps)))
 
-# The later releases' and the speed grade's settings reach this make on its command line. They must
+# The later releases' settings reach this make on its command line. They must
 # not reach the flow's own make as command-line variables, which its variable file lists and the
 # stage digests count, or every stage of release 1.0 would run again. As environment variables the flow leaves them out.
-ifneq ($(filter trap_decay spare_cells trap_readback,$(FINAL_LAYOUT))$(GRADE),)
+ifneq ($(filter trap_decay spare_cells trap_readback,$(FINAL_LAYOUT))$(GRADE)$(GATED),)
 MAKEOVERRIDES :=
 endif
 
@@ -66,7 +67,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The project's checks on their own bad inputs
-checks-selftest:
+checks-selftest: trap-readback-sources gated-sources
 	bash checks/selftest.sh
 
 # Placed design: constraints, macros and supplies, then the floorplan and scan targets
@@ -109,6 +110,22 @@ trap-readback-function: trap-readback-sources
 .PHONY: grade-function
 grade-function: grade-sources
 	signoff run signoff/raffia_dpd_1200mhz.toml --only lock,design,bench,coverage,mutants --out build/signoff/grade_function
+
+# Release 1.4 against release 1.2.1 on one stimulus, the short form in CI and the long form for the release
+.PHONY: gated-lockstep gated-lockstep-long
+gated-lockstep: trap-readback-sources gated-sources
+	sh checks/gated_lockstep.sh
+
+gated-lockstep-long: trap-readback-sources gated-sources
+	sh checks/gated_lockstep.sh --long
+
+# Release 1.4's macro clock edges on the workload: the RTL, then a netlist held to the RTL's counts
+.PHONY: gated-edges gated-edges-synth
+gated-edges: gated-layout
+	sh checks/gated_edges.sh --netlist $(GATED_RESULTS)/timing_eco/6_final.v
+
+gated-edges-synth: gated-synth
+	sh checks/gated_edges.sh --netlist $(GATED_SYNTH_DIR)/raffia_dpd.v
 
 # Metal and via layers that release 1.2.1 changed, the masks that it needs, and the script on its
 # own cases: one rerouted net, a changed supply strap, a DEF without nets
@@ -159,7 +176,7 @@ bench-netlist-selftest: trap-decay-sources trap-decay-eco trap-readback-eco
 .PHONY: ci-1ghz ci-grade
 ci-1ghz: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed \
     early floorplan-check trap-decay-model-check trap-decay-function trap-readback-model-check trap-readback-function \
-    changed-layers-selftest
+    changed-layers-selftest gated-lockstep
 
 ci-grade: grade-sources
 	@$(MAKE) --no-print-directory place-gate early equivalence-placed floorplan-check $(GRADE_VARS) \
@@ -267,8 +284,13 @@ GRADE_LAYOUT = $(GRADE_VARS) FINAL_LAYOUT=timing_eco VIEWS_DIR=$(GRADE_DIR)/view
   CHECKS_WORK=$(CURDIR)/$(GRADE_DIR)/checks OFFSETS_LIST=flow/clock_offsets_1200mhz.csv TIMING_MODELS_PREFIX=grade_1200mhz_ \
   SIGNOFF_CONFIG=signoff/raffia_dpd_1200mhz.toml
 
+# Release 1.4 on its own layout, with its own offset list and release 1.0's constraints
+GATED_LAYOUT = $(GATED_VARS) FINAL_LAYOUT=timing_eco VIEWS_DIR=$(GATED_DIR)/views CHECKS_RUN=$(GATED_DIR)/checks_run \
+  CHECKS_WORK=$(CURDIR)/$(GATED_DIR)/checks OFFSETS_LIST=flow/clock_offsets_gated_tables.csv \
+  TIMING_MODELS_PREFIX=gated_tables_ SIGNOFF_CONFIG=signoff/raffia_dpd_gated_tables.toml
+
 .PHONY: trap-decay-views trap-decay-checks spare-cells-views spare-cells-checks trap-readback-views trap-readback-checks
-.PHONY: grade-views grade-checks
+.PHONY: grade-views grade-checks gated-views gated-checks
 .PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.2.1
 trap-decay-views: trap-decay-eco
 	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views $(TRAP_LAYOUT)
@@ -294,19 +316,27 @@ grade-views: grade-layout
 grade-checks: grade-layout
 	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target checks $(GRADE_LAYOUT)
 
+gated-views: gated-layout
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views $(GATED_LAYOUT)
+
+gated-checks: gated-layout
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target checks $(GATED_LAYOUT)
+
 # Whole sign-off from a clean checkout
 # Each release has a build target (its layout, views, own checks and stand-ins) and a run target
-# (the command alone), and signoff-release-X does both. The 1 GHz releases build in turn, each on
-# the layout of the one before, and each one's command starts in the background as soon as its
-# build is done. The 1.2 GHz grade depends on none of them and builds and signs off beside them
-# from the start. Release 1.2.1's own checks include release 1.1's bench on both routed netlists,
-# and the grade's drop-in check compares its abstract with release 1.2.1's once both are built.
+# (the command alone), and signoff-release-X does both. Releases 1.0 to 1.2.1 build in turn, each
+# on the layout of the one before, and each one's command starts in the background as soon as its
+# build is done. The 1.2 GHz grade and release 1.4 depend on none of them and build and sign off
+# beside them from the start. Release 1.2.1's own checks include release 1.1's bench on both routed
+# netlists, and the drop-in checks compare the grade's and release 1.4's abstracts with release
+# 1.2.1's once they are built.
 # A failure of one release does not keep the others from running, and each gives its own verdict.
 # The target fails unless every release's verdict is SIGNOFF PASS and the drop-in check passes.
 SIGNOFF_JOBS       ?= 3
 # Views and own checks of one layout run this many sessions at a time, of up to four threads each.
 PARALLEL_JOBS      ?= 2
 GRADE_SIGNOFF_JOBS ?= 4
+GATED_SIGNOFF_JOBS ?= 3
 RELEASE_LOGS       := build/logs
 
 release_config_1.0   := $(SIGNOFF_CONFIG)
@@ -315,10 +345,13 @@ release_config_1.2   := signoff/raffia_dpd_spare_cells.toml
 release_config_1.2.1 := signoff/raffia_dpd_trap_readback.toml
 release_config_1.3   := signoff/raffia_dpd_1200mhz.toml
 release_jobs_1.3     := $(GRADE_SIGNOFF_JOBS)
+release_config_1.4   := signoff/raffia_dpd_gated_tables.toml
+release_jobs_1.4     := $(GATED_SIGNOFF_JOBS)
 releases_1ghz        := 1.0 1.1 1.2 1.2.1
+releases_apart       := 1.3 1.4
 
-.PHONY: $(foreach release,$(releases_1ghz) 1.3,release-$(release)-build release-$(release)-run signoff-release-$(release))
-.PHONY: grade-drop-in grade-overflow
+.PHONY: $(foreach release,$(releases_1ghz) $(releases_apart),release-$(release)-build release-$(release)-run signoff-release-$(release))
+.PHONY: grade-drop-in grade-overflow gated-drop-in gated-overflow
 
 release-1.0-build: eco
 	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views
@@ -343,6 +376,16 @@ grade-overflow: grade-layout
 grade-drop-in: grade-views trap-readback-views
 	$(PYTHON) checks/drop_in.py $(TRAP_READBACK_DIR)/views/raffia_dpd.lef $(GRADE_DIR)/views/raffia_dpd.lef
 
+# Release 1.4: its layout's views and own checks, the lockstep run's long form against release
+# 1.2.1's RTL, the edge counts on the RTL and the final netlist, and the overflow
+release-1.4-build: gated-views gated-checks gated-lockstep-long gated-edges gated-overflow
+
+gated-overflow: gated-layout
+	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=timing_eco OVERFLOW_WORK=$(GATED_DIR)/overflow $(GATED_VARS)
+
+gated-drop-in: gated-views trap-readback-views
+	$(PYTHON) checks/drop_in.py $(TRAP_READBACK_DIR)/views/raffia_dpd.lef $(GATED_DIR)/views/raffia_dpd.lef
+
 define release_targets
 release-$(1)-run:
 	signoff run $$(release_config_$(1)) -j $$(or $$(release_jobs_$(1)),$$(SIGNOFF_JOBS))
@@ -350,14 +393,16 @@ release-$(1)-run:
 signoff-release-$(1): release-$(1)-build
 	@$$(MAKE) --no-print-directory release-$(1)-run
 endef
-$(foreach release,$(releases_1ghz) 1.3,$(eval $(call release_targets,$(release))))
+$(foreach release,$(releases_1ghz) $(releases_apart),$(eval $(call release_targets,$(release))))
 
-# The drop-in check needs both chains' views, so it runs once both are done.
+# The drop-in checks need release 1.2.1's views as well, so they run once every build is done.
 signoff:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/*.status
 	@run() { name=$$1; shift; "$$@" > $(RELEASE_LOGS)/$$name.log 2>&1; echo $$? > $(RELEASE_LOGS)/$$name.status; }; \
-	echo "signoff: release 1.3 builds and signs off beside the 1 GHz releases, logs in $(RELEASE_LOGS)"; \
-	run release-1.3 $(MAKE) --no-print-directory signoff-release-1.3 & \
+	for release in $(releases_apart); do \
+	  echo "signoff: release $$release builds and signs off beside releases 1.0 to 1.2.1, logs in $(RELEASE_LOGS)"; \
+	  run release-$$release $(MAKE) --no-print-directory signoff-release-$$release & \
+	done; \
 	for release in $(releases_1ghz); do \
 	  echo "signoff: release $$release builds"; \
 	  if run release-$$release-build $(MAKE) --no-print-directory release-$$release-build; then \
@@ -369,7 +414,8 @@ signoff:
 	done; \
 	wait; \
 	run grade-drop-in $(MAKE) --no-print-directory grade-drop-in; \
-	for name in $(addprefix release-,$(releases_1ghz) 1.3) grade-drop-in; do \
+	run gated-drop-in $(MAKE) --no-print-directory gated-drop-in; \
+	for name in $(addprefix release-,$(releases_1ghz) $(releases_apart)) grade-drop-in gated-drop-in; do \
 	  code=$$(cat $(RELEASE_LOGS)/$$name.status 2>/dev/null || echo none); \
 	  verdict=$$(grep -h -E '^(SIGNOFF|drop_in:) ' $(RELEASE_LOGS)/$$name.log 2>/dev/null | tail -n 1); \
 	  if [ -z "$$verdict" ]; then verdict="no verdict: build failed, see $(RELEASE_LOGS)/$$name-build.log"; fi; \
