@@ -127,6 +127,11 @@ gated-edges: gated-layout
 gated-edges-synth: gated-synth
 	sh checks/gated_edges.sh --netlist $(GATED_SYNTH_DIR)/raffia_dpd.v
 
+# Release 1.4's RTL and bench the same way, at 1 GHz
+.PHONY: gated-function
+gated-function: gated-sources
+	signoff run signoff/raffia_dpd_gated_tables.toml --only lock,design,bench,coverage,mutants --out build/signoff/gated_function
+
 # Metal and via layers that release 1.2.1 changed, the masks that it needs, and the script on its
 # own cases: one rerouted net, a changed supply strap, a DEF without nets
 .PHONY: trap-readback-layers changed-layers-selftest
@@ -171,9 +176,10 @@ bench-netlist-selftest: trap-decay-sources trap-decay-eco trap-readback-eco
 	bash checks/bench_netlist.sh --name bad_missing $(bench_netlist_bad)/missing.v $(trap_decay_bench) workload; \
 	  test $$? -eq 2
 
-# What CI runs on every landing: the 1 GHz grade's checks, and beside them the 1.2 GHz grade's flow
-# through global placement with its gate, early sign-off, equivalence and floorplan targets
-.PHONY: ci-1ghz ci-grade
+# What CI runs on every landing: the 1 GHz grade's checks, and beside them the 1.2 GHz grade's and
+# release 1.4's flows through global placement with their gate, early sign-off, equivalence and
+# floorplan targets, and their RTL and bench through sign-off's own checks
+.PHONY: ci-1ghz ci-grade ci-gated
 ci-1ghz: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed \
     early floorplan-check trap-decay-model-check trap-decay-function trap-readback-model-check trap-readback-function \
     changed-layers-selftest gated-lockstep
@@ -183,14 +189,22 @@ ci-grade: grade-sources
 	  SIGNOFF_CONFIG=signoff/raffia_dpd_1200mhz.toml
 	@$(MAKE) --no-print-directory grade-function
 
+ci-gated: gated-sources
+	@$(MAKE) --no-print-directory place-gate early equivalence-placed floorplan-check $(GATED_VARS) \
+	  SIGNOFF_CONFIG=signoff/raffia_dpd_gated_tables.toml
+	@$(MAKE) --no-print-directory gated-function
+
 ci:
 	@mkdir -p $(RELEASE_LOGS)
 	@$(MAKE) --no-print-directory ci-grade > $(RELEASE_LOGS)/ci-grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-gated > $(RELEASE_LOGS)/ci-gated.log 2>&1 & gated=$$!; \
 	$(MAKE) --no-print-directory ci-1ghz; status=$$?; \
 	wait $$grade; grade_status=$$?; \
+	wait $$gated; gated_status=$$?; \
 	echo "== 1.2 GHz grade ($(RELEASE_LOGS)/ci-grade.log)"; cat $(RELEASE_LOGS)/ci-grade.log; \
-	echo "ci: 1 GHz grade exit $$status, 1.2 GHz grade exit $$grade_status"; \
-	[ $$status -eq 0 ] && [ $$grade_status -eq 0 ]
+	echo "== release 1.4 ($(RELEASE_LOGS)/ci-gated.log)"; cat $(RELEASE_LOGS)/ci-gated.log; \
+	echo "ci: 1 GHz grade exit $$status, 1.2 GHz grade exit $$grade_status, release 1.4 exit $$gated_status"; \
+	[ $$status -eq 0 ] && [ $$grade_status -eq 0 ] && [ $$gated_status -eq 0 ]
 
 # Hand-off views
 # A view is rewritten only when its content changes.

@@ -161,6 +161,9 @@ expect_line "FAIL (b) branch 0 lane 0: 2517 rclk edges in the traffic phase, its
   sh checks/gated_edges.sh --patch tests/cases/gated_tables/compare_always_differs.patch
 expect_line "FAIL (a) branch 3 lane 1: 5400 rclk edges in the load phase, none allowed" 1 \
   sh checks/gated_edges.sh --patch tests/cases/gated_tables/valid_gate_removed.patch
+# the two control mutants of the sign-off that the bench cannot see, read_last stuck at 0
+expect_line "FAIL (b) branch 2 lane 1: 2517 rclk edges in the traffic phase, its own valids and addresses give 2184" 1 \
+  sh checks/gated_edges.sh --patch tests/cases/gated_tables/read_last_stuck_low.patch
 expect 2 sh checks/gated_edges.sh --netlist "$work/missing.v"
 expect 2 sh checks/gated_edges.sh --source "$work/missing_sources"
 
