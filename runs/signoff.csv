@@ -49,6 +49,32 @@ raffia_dpd_1200mhz,setup_slack_ns,0.026855
 raffia_dpd_1200mhz,synth_cells,36384
 raffia_dpd_1200mhz,timed_endpoints,25127
 raffia_dpd_1200mhz,wire_length_um,254401
+raffia_dpd_gated_tables,bench_commit_early_landings,6
+raffia_dpd_gated_tables,bench_commit_late_landings,6
+raffia_dpd_gated_tables,bench_latency_cycles,16
+raffia_dpd_gated_tables,bench_presetn_early_clears,56
+raffia_dpd_gated_tables,bench_presetn_late_clears,56
+raffia_dpd_gated_tables,bench_presetn_pclk_early_clears,282
+raffia_dpd_gated_tables,bench_presetn_pclk_late_clears,6
+raffia_dpd_gated_tables,bench_rst_dpd_n_early_clears,144
+raffia_dpd_gated_tables,bench_rst_dpd_n_late_clears,144
+raffia_dpd_gated_tables,bench_samples_per_clock,2
+raffia_dpd_gated_tables,bench_trap_early_landings,4
+raffia_dpd_gated_tables,bench_trap_late_landings,4
+raffia_dpd_gated_tables,cell_area_um2,5592.82
+raffia_dpd_gated_tables,core_area_um2,12856.9
+raffia_dpd_gated_tables,die_area_um2,13479.2
+raffia_dpd_gated_tables,excepted_endpoints,106
+raffia_dpd_gated_tables,exceptions,11
+raffia_dpd_gated_tables,hold_slack_ns,0.003714
+raffia_dpd_gated_tables,latency_spread_cycles,0
+raffia_dpd_gated_tables,max_delays_ns,1
+raffia_dpd_gated_tables,period_ns,1
+raffia_dpd_gated_tables,power_mw,32.1713
+raffia_dpd_gated_tables,setup_slack_ns,0.045365
+raffia_dpd_gated_tables,synth_cells,34590
+raffia_dpd_gated_tables,timed_endpoints,25455
+raffia_dpd_gated_tables,wire_length_um,224841
 raffia_dpd_spare_cells,bench_commit_early_landings,6
 raffia_dpd_spare_cells,bench_commit_late_landings,6
 raffia_dpd_spare_cells,bench_latency_cycles,16
