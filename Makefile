@@ -127,6 +127,27 @@ gated-edges: gated-layout
 gated-edges-synth: gated-synth
 	sh checks/gated_edges.sh --netlist $(GATED_SYNTH_DIR)/raffia_dpd.v
 
+# Power of release 1.4 and of release 1.2.1 in the workload's two phases: the sign-off's power check
+# alone, once over the table load (0 to 5,403 ns, up to the first clk_dpd edge that takes a valid
+# pair, as the edge count finds it) and once over the traffic, from copies of each configuration
+PHASE_DIR := $(GATED_DIR)/phase
+phase_windows := load:0:5403 traffic:5403:7940
+phase_configs := gated:signoff/raffia_dpd_gated_tables.toml readback:signoff/raffia_dpd_trap_readback.toml
+
+.PHONY: gated-phase-power
+gated-phase-power: gated-layout trap-readback-eco
+	@mkdir -p $(PHASE_DIR)
+	@for config in $(phase_configs); do \
+	  for window in $(phase_windows); do \
+	    IFS=: read release file <<< "$$config"; IFS=: read phase from to <<< "$$window"; \
+	    { cat $$file; printf '\n[power]\nfrom_ns = %s\nto_ns = %s\n' $$from $$to; } > $(PHASE_DIR)/$${release}_$$phase.toml; \
+	    signoff run $(PHASE_DIR)/$${release}_$$phase.toml --only power --out build/signoff/phase_$${release}_$$phase \
+	      > $(PHASE_DIR)/$${release}_$$phase.log 2>&1; \
+	    grep -h '^figures: power_mw=' $(PHASE_DIR)/$${release}_$$phase.log | sed "s/^/$$release $$phase: /" \
+	      || { echo "gated-phase-power: no power figure for $$release $$phase"; exit 1; }; \
+	  done; \
+	done
+
 # Release 1.4's RTL and bench the same way, at 1 GHz
 .PHONY: gated-function
 gated-function: gated-sources

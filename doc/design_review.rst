@@ -17,7 +17,8 @@ release 1.3, the 1.2 GHz grade. G-5 to G-9 come from one reviewer who was given
 only the requirements and the specification with the grade's section, after
 the trial layouts at placement densities of 0.65 to 0.58 (run-13, run-14) and
 before the grade's final layout and its sign-off. G-10 was found by the grade's
-sign-off. No requirement was relaxed.
+sign-off. H-1 to H-3 come from the review of the plan for release 1.4, the
+gated table clocks, before its RTL was written. No requirement was relaxed.
 
 Bench runs are named by their plusarg (``+test=lags`` and so on). A planted
 fault is a patch in ``tests/faults/`` that re-creates a finding. The sign-off
@@ -537,3 +538,50 @@ fail.
        on the RTL and both netlists, its coverage and mutants (run-15); the
        clock check's failures on 0.8335 ns and on the old generation in the
        checks' self-test
+   * - H-1
+     - ``power_mw`` is averaged over the whole 7,940 ns workload, whose first
+       5,120 ns load the tables with no traffic (68% of its ``clk_dpd`` edges
+       carry no valid pair), and 17 mW of the macros' 40.7 mW is the 2.0 mW a
+       macro that sign-off adds plus leakage. The gated design then draws
+       about 33 mW, not 42 mW, and a gate on the E7 valid alone about 34.5 mW,
+       so a compare stuck at "differs" passed the planned 46.0 mW target, the
+       lockstep run and the record.
+     - Serious
+     - The estimate is made over the whole run and gives about 33 mW, with
+       14.7 mW saved by stopping ``rclk`` without traffic, 2.3 mW by the
+       compare and 2.0 mW on ``wclk``. The target becomes ``power_mw`` at
+       most 34.0 mW, and the compare is judged on its own by an edge count per
+       macro on the workload.
+     - ``power_mw`` in release 1.4's sign-off, and the edge count
+       (``checks/gated_edges.sh``) on the RTL and the final netlist, which
+       fails on ``compare_always_differs.patch`` and
+       ``valid_gate_removed.patch``
+   * - H-2
+     - The pre-CTS hook took every macro ``rclk`` off the tree, which in
+       release 1.4 is the read gate's output, and the post-CTS hook looked for
+       a tap only among the nets reachable from that pin through buffers. For
+       branch 0, lane 0 the only candidate was the gate's own output, about
+       45 ps late against the register mean and outside the 10 to 130 ps
+       window, so the flow stopped at CTS.
+     - Serious
+     - The hooks find each read gate by query, as the clock gate whose output
+       drives a macro ``rclk``, take the gate's clock pin off the tree, place
+       the gate beside its macro's clock pin and join it to a tap whose window
+       is moved ahead by the gate's delay. Offsets are still measured at the
+       macro pin.
+     - The trial through CTS (run-16) and the layout (run-17), the own
+       clock-tree and offset checks, and the sign-off hold at FF in both modes;
+       release 1.0's and 1.3's final DEFs rebuilt with the changed hooks keep
+       their SHA-256 (run-17)
+   * - H-3
+     - A table write that completes at the ``pclk`` edge after ``presetn``
+       falls lands in bank 0 half a period later, after the ``clk_dpd`` copy
+       has cleared to bank 0, so the bank in use is written and the macro's
+       read register can hold the word from before the write.
+     - Minor
+     - None needed in the design. The loaded bit is clear, so the
+       interpolators take the unloaded gains whatever the word, and the next
+       COMMIT changes the bank bit, which forces a real read. The
+       specification states the exception and its reason.
+     - The lockstep run (``checks/gated_lockstep.sh``), whose random runs
+       include a table write that completes during ``presetn``

@@ -963,6 +963,72 @@ For the grade these items are open or unchecked:
 * Power, the static drop and every path through a macro rest on the macros'
   assumed power and typical-only timing view, as in the 1 GHz grade.
 
+Release 1.4 at the boundary
+---------------------------
+
+Release 1.4 is release 1.2.1 with the clocks of its gain table macros gated,
+laid out anew at 1 GHz. It has release 1.2.1's ports, pin places, outline, M9
+supply straps, register map, reset values, port budgets and 16-cycle latency,
+and its views take the place of release 1.2.1's one for one. The drop-in check
+(``checks/drop_in.py``) compares the two abstracts: outline, pin names,
+directions, layers and places. ``make gated-views`` writes the views into
+``build/gated_tables/views/`` under the 1 GHz grade's names, and the offset
+list is ``flow/clock_offsets_gated_tables.csv``. Its sign-off gave
+SIGNOFF PASS with 29 checks passed (run-17).
+
+Each macro takes its clocks through two clock gates of its own. The read gate
+on ``clk_dpd`` passes an edge only for a read of a new address, or for the
+first read after an edge without one (Raffia-DPD specification, section
+Release 1.4). The write gate on the inverted ``pclk`` passes only the falling
+edge that takes a write. Both have their test enable on ``scan_en``, like the
+block's 76 other gates, so in ``shift`` every gate passes ``scan_clk``. Each
+read gate sits beside its macro's clock pin and hangs on the ``clk_dpd`` tree
+through a BUFx6f of its own, at a tap that puts the macro pin 10 to 90 ps ahead
+of the register mean. The offsets are measured at the macro pins and listed,
+-27 to -56 ps in ``func`` at SS and -44 to -61 ps at FF. The 56 new flops are on the
+``clk_dpd`` chains (15 chains of 303 or 304 flops and the ``pclk`` chain of 157, of which chains 0, 7 and 15 read back inverted).
+
+.. list-table:: Power at TT on the testbench's workload
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Phase
+     - ``clk_dpd`` edges
+     - Release 1.2.1 (mW)
+     - Release 1.4 (mW)
+   * - Table load, no traffic
+     - 5,403
+     - 43.9
+     - 20.6
+   * - Traffic
+     - 2,537
+     - 66.7
+     - 56.8
+   * - Whole run (sign-off)
+     - 7,940
+     - 51.2
+     - 32.2
+
+The saving depends on the traffic's idle share and on the signal's
+statistics, so a chip budget should take the two phases apart. Without traffic
+every read gate is closed. In traffic a magnitude macro reads on every edge
+whose table index changes, and a trap macro whenever the trap state's index
+changes. A constant-envelope or slowly varying signal saves more than the
+workload, and full-scale random pairs like the workload's save least (about
+88% of their magnitude indices change from edge to edge). With no idle time
+only the compare saves on the read clocks, about 7 mW for full-scale random
+pairs by our estimate, most of it in the two trap macros. The write gates save
+about 2 mW whenever no table is written.
+
+For release 1.4 these items rest on models or were not checked:
+
+* The power rests on the macro's Liberty and the assumed 2.0 mW a macro, and
+  its activity comes from a simulation without cell delays, so glitches on the
+  gated clocks are not counted.
+* The lockstep run compares release 1.4's RTL with release 1.2.1's. The
+  netlists are judged by the locked testbench and the edge count, on the
+  workload alone.
+
 Open items
 ----------
 

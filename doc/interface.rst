@@ -194,6 +194,13 @@ reset value. Software tells the releases apart by reading TRAP after
 ``presetn``, since ID is the same in all of them: PSLVERR in release 1.0,
 0x0000_000A in releases 1.1 and 1.2, and 0x0000_0A0A in release 1.2.1.
 
+Release 1.4 shows nothing that release 1.2.1 does not. It has the same ports,
+port timing budgets, 16-cycle latency, register map and reset values, and every
+transfer and sample has the same outcome, so TRAP reads 0x0000_0A0A after
+``presetn`` in both and software need not tell them apart. Release 1.4 gates
+the clocks of its gain tables, which is internal to the block and changes only
+its power (Raffia-DPD specification, section Release 1.4).
+
 .. list-table::
    :header-rows: 1
    :widths: 24 16 8 12 40

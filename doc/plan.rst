@@ -1553,3 +1553,172 @@ of the path that it configures.
 The grade's longest setting is therefore 15% short of the 8 us top that release
 1.1 was made for. A PA whose trap time constant lies between 6.8 and 8 us is
 served by *k* = 13 within the factor of two between settings.
+
+Release 1.4: gated table clocks
+-------------------------------
+
+Release 1.4 lowers the power of the 1 GHz grade by gating the clocks of the
+eight gain table macros inside ``dpd_gain_table``. It has release 1.2.1's
+function cycle for cycle, with the same ports, latency, register map, outline
+and pin places, so it drops into the same slot and software sees the same
+block. Like the grade, it is a new implementation at 1 GHz of release 1.2.1's
+patched sources, with ``eco/gated_tables_rtl.patch`` applied last, release
+1.2.1's pin places, release 1.2's spare groups and the timing ECO round
+(``make gated-layout``). Releases 1.0 to 1.3 build exactly as before.
+
+**Where the power goes.** Release 1.2.1 draws 51.2 mW at TT on the testbench's
+workload, averaged over the whole 7,940 ns run, and 40.7 mW of it is counted in
+the macros. The macro's Liberty charges 1.345 pJ on every rising and falling
+edge of ``rclk`` and ``wclk``, whatever ``ren_in`` and ``wen_in`` are. The
+free-running clocks therefore cost 21.5 mW (``rclk``) and 2.15 mW (``wclk``)
+for the eight macros. The rest is the 2.0 mW a macro that sign-off adds for the
+IR drop and 1.03 mW of leakage, which no design change moves. The workload
+spends its first 5,120 ns loading the tables, and about 68% of its ``clk_dpd``
+edges carry no valid pair and read nothing.
+
+**Read clock.** Each macro's ``rclk`` comes from a clock gate of its own on
+``clk_dpd``. The gate passes the edge that ends E7 only if the E7 valid
+(``ren_in``) is set and either the E7 address (``raddr_in``) differs from the
+address at the edge before, or no read took place at the edge before.
+Otherwise the macro's read register keeps its word. ``ren_in`` is still the E7
+valid, and the previous address and its valid are cleared by ``rst_dpd_n``.
+
+The word held is the word that a read would return. Writes go to the shadow
+bank, and every write is refused while a commit is pending, so no write reaches
+the bank that the datapath still reads before a switch. A switch changes the
+address's bank bit, which makes the first read in the new bank a real one.
+Because the rule looks back one edge only, the first read after any gap in the
+traffic is a real read too, whatever happened to the banks in the gap (two
+commits with a write to the word last read between them, for example).
+
+One write can reach the bank in use. A table write that completes while
+``presetn`` clears the configuration still reaches the tables half a ``pclk``
+period later (Raffia-DPD interface, section Resets). If bank 1 was in use, it
+lands in bank 0, which the ``clk_dpd`` copy has by then made the bank in use,
+and the read register can hold the word from before the write (design review,
+H-3). This does no harm. The reset has cleared the loaded bit, so the
+interpolators take the unloaded gains whatever the word, and the next COMMIT
+changes the bank bit, which forces a real read.
+
+**Compare.** The previous address is kept as a copy, in ``address_last`` and
+``read_last``, which take ``raddr`` and ``ren`` at every ``clk_dpd`` edge. The
+6-bit compare then sits behind the E7 address register, on a path of a whole
+cycle less the gate's setup, the gate's delay and the macro's early offset,
+because the gate's clock pin sees the edge ahead of the macro pin by its own
+delay. The gate alone takes 108 ps at SS in front of the macro's clock pin,
+so with its setup and the offset the three take about 200 ps rather than the
+115 ps first estimated, and still the enable paths kept 293 to 393 ps of setup
+slack at SS after the clock tree (run-16). A registered compare of the next
+address against the present one would instead put the compare on the E6 path
+behind the 17-to-1 index select, which is the tighter stage.
+
+**Write clock.** Each macro's ``wclk`` comes from a clock gate on the inverted
+``pclk``, enabled by its branch's table write enable as launched at the rising
+``pclk`` edge. The gate's latch is open while ``pclk`` is high, so the gate
+passes exactly the falling edge that takes a write, with the half period of
+setup and hold that the write had before. ``wen_in`` does not change.
+
+.. list-table:: Clock gates and flops added in release 1.4
+   :header-rows: 1
+   :widths: 14 18 32 20 16
+
+   * - Clock
+     - Gate
+     - Enable
+     - Sinks
+     - Test enable
+   * - ``clk_dpd``
+     - 8 read gates
+     - ``ren`` and (not ``read_last``, or ``raddr`` differs from
+       ``address_last``)
+     - One macro ``rclk`` each
+     - ``scan_en``
+   * - ``pclk``, inverted
+     - 8 write gates
+     - The branch's ``tbl_wen``
+     - One macro ``wclk`` each
+     - ``scan_en``
+   * - ``clk_dpd``
+     - None
+     - --
+     - 56 scan flops (``address_last`` and ``read_last``, 7 a macro)
+     - --
+
+The gates are the kit's ICG behind ``dpd_clock_gate``, with ``scan_en`` as
+test enable like the block's other gates, and every one passes ``scan_clk`` in
+``shift``. The new flops are on the ``clk_dpd`` chains.
+
+**Clock tree.** Each read gate stands between the tree and its macro's
+``rclk``, so the CTS hooks act on the gate (design review, H-2). Before CTS,
+``flow/pre_cts.tcl`` finds each read gate by query, as the clock gate whose
+output drives a macro ``rclk``, takes its clock pin off the tree and places it
+beside the macro's clock pin, outside the halo. After CTS,
+``flow/post_cts.tcl`` measures the gate's own delay and joins its clock pin,
+through a BUFx6f of its own, to the nearest tree net that puts the macro pin
+10 to 90 ps ahead of the register mean. The window of
+tap arrivals thus moves ahead by the gate's delay. Offsets are measured at the
+macro pin, stay early and within 100 ps, and are listed in
+``flow/clock_offsets_gated_tables.csv``
+(-27 to -56 ps at SS in run-17). The insertion and skew limits
+cover the gated sinks, and hold at the macro pins is checked at FF in both
+modes with the gates in the tree.
+
+**Power.** The workload's traffic lasts about 2,517 clocks. In it the trap index
+repeats on nearly every edge, because the trap state stays at its top index,
+and a magnitude index on about 12% of edges. Each magnitude macro then takes
+about 2,215 real reads and each trap macro a handful, so ``rclk`` costs about
+4.5 mW, and ``wclk`` about 0.2 mW for 64 writes a macro.
+
+.. list-table:: Power at TT on the workload
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - mW
+   * - Release 1.2.1, sign-off
+     - 51.2
+   * - ``rclk`` stopped without traffic
+     - -14.7
+   * - ``rclk`` held on a repeated address
+     - -2.3
+   * - ``wclk`` only on writes
+     - -2.0
+   * - Release 1.4, estimate with the gates and compares
+     - about 33
+   * - Release 1.4, limit on ``power_mw``
+     - 34.0
+   * - Release 1.4, sign-off
+     - 32.2 (run-17)
+
+A gate on the valid alone would give about 34.5 mW (design review, H-1). The
+limit fails such a design by only about 0.5 mW, and the edge count below judges
+the compare on its own.
+
+**Verification.** The locked testbench runs on the RTL and both netlists, with
+coverage and mutants, through the release's own configuration
+(``signoff/raffia_dpd_gated_tables.toml``), which includes the locked limits
+and adds the power limit. Two checks of our own test the gates.
+
+The lockstep run (``checks/gated_lockstep.sh``) simulates release 1.2.1's RTL
+and release 1.4's side by side and compares every output and APB read in every
+cycle, over seeded random runs with gaps, commits in gaps and in traffic, two
+commits in one gap with a write to the word last read between them, table
+writes in traffic, a table write that completes during ``presetn``, and each
+reset alone in mid-traffic. A short form runs in CI and a long form in the
+release's checks (the short form runs seeds 1 to 3 over 91,641 ``clk_dpd`` cycles, the long form seeds 11 to 14 over 1,002,579). It fails on a
+variant that compares with the last read across a gap
+(``tests/cases/gated_tables/compare_across_gap.patch``).
+
+The edge count (``checks/gated_edges.sh``) runs the workload on the RTL and the
+final netlist with a counting copy of the macro model, and counts each macro's
+rising ``rclk`` and ``wclk`` edges in the load phase and in the traffic phase,
+which starts at the first edge that samples ``cfr_valid`` high. It fails unless
+the load phase has no ``rclk`` edge, each macro's traffic count equals what its
+own E7 valids and addresses give (on the netlist, also the RTL's count), each
+trap macro reads on at most 1% of the traffic's clocks, and each macro's
+``wclk`` edges equal its writes. It fails on ``compare_always_differs.patch``
+and ``valid_gate_removed.patch`` in ``tests/cases/gated_tables/``. On the
+release it gives 2,168 to 2,186 read edges a magnitude macro and 2 a trap macro in
+the 2,537 clocks of traffic, no read edge in the 5,403 clocks of the load,
+and 64 write edges a macro, on the RTL and the final netlist alike (run-16,
+run-17).

@@ -217,15 +217,35 @@ standard-cell area without macros, taps and fill.
      - 0
      - 5,727.9
      - bench clock at exactly its period; grade SIGNOFF PASS
+   * - run-16
+     - clock tree, release 1.4 trial
+     - +26.4
+     - 0
+     - +12.6
+     - not routed
+     - --
+     - trial only
+     - copy of the last address for the compare; gates tapped ahead by 108 ps
+   * - run-17
+     - GDS, whole sign-off, release 1.4
+     - +45.4
+     - 0
+     - +3.7
+     - 0 (fresh route)
+     - 0
+     - 5,592.8
+     - gated table clocks signed off, ``power_mw`` 32.17 mW
 
 Each run has a short record in this folder, titled by its run name, with the
 report lines, the diagnosis and the figures before and after. ``signoff.csv``
 holds the main figures of run-08 and, under the names ``raffia_dpd_trap_decay``,
-``raffia_dpd_spare_cells``, ``raffia_dpd_trap_readback`` and
-``raffia_dpd_1200mhz``, those of run-09, run-10, run-11 and run-15 (the grade's
-layout figures unchanged from run-14), written by the sign-off command with
-``--record``. ``raffia_dpd_1200mhz_layout.png`` is
-the 1.2 GHz grade's final layout (run-14), drawn the same way.
+``raffia_dpd_spare_cells``, ``raffia_dpd_trap_readback``,
+``raffia_dpd_1200mhz`` and ``raffia_dpd_gated_tables``, those of run-09,
+run-10, run-11, run-15 (the grade's layout figures unchanged from run-14) and
+run-17, written by the sign-off command with ``--record``.
+``raffia_dpd_1200mhz_layout.png`` is the 1.2 GHz grade's final layout (run-14)
+and ``raffia_dpd_gated_tables_layout.png`` release 1.4's (run-17), drawn the
+same way.
 ``raffia_dpd_layout.png`` is the run-08 block after the timing ECO, drawn by
 ``flow/layout_image.tcl`` from the ECO's DEF and scaled to 800 pixels, and
 ``raffia_dpd_trap_decay_layout.png`` and ``raffia_dpd_spare_cells_layout.png``
