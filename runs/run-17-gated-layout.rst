@@ -28,8 +28,12 @@ gives 0 tracks of overflow on every layer::
 
     overflow: timing_eco total 0 (M2 0, M3 0, M4 0, M5 0, M6 0, M7 0; max H 0, max V 0)
 
-The read gates sit beside their macros' clock pins, and each one's BUFx6f taps
-the root net of ``clk_dpd`` or its first buffer's net (run-16). Offsets at the
+The legalizer left each read gate in the channel west of its macro, 7.7 to
+11.4 um from the macro's ``rclk`` pin, except branch 0, lane 0, whose gate
+went 24.5 um away into the west band, since the west band ends at that
+macro's halo. Each gate's BUFx6f stands at the root of ``clk_dpd`` by the west
+edge and taps the root net or its first buffer's net (run-16), so the long
+wire runs from there to the gate. Offsets at the
 macro pins at SS, from ``flow/clock_offsets_gated_tables.csv``:
 
 .. list-table:: Macro read clock offsets from the balanced latency (ps)
