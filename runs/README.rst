@@ -260,6 +260,6 @@ final database (``make overflow``), since their incremental routes print none.
 one configuration with the bench clock check's lines set aside, and
 ``gds_compare.py`` compares two GDS files record by record with the writers'
 time stamps set aside (run-15).
-``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst`` and
-``release-1.3.rst`` record the clean-clone runs of ``make signoff``, the last
-of them with the four 1 GHz releases and the 1.2 GHz grade.
+``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst``,
+``release-1.3.rst`` and ``release-1.4.rst`` record the clean-clone runs of
+``make signoff``, the last of them with all six releases.

@@ -95,12 +95,16 @@ Sign-off
 with 29 checks passed (frozen, antenna, rebuilt and levels not applicable,
 record written), ``equiv`` proving the layout equal to the synthesis in 245 s.
 Its figures stand under ``raffia_dpd_gated_tables`` in ``runs/signoff.csv``
-(commit 4d3da04)::
+(commit 4d3da04). With the record committed, the command's release option gave
+SIGNOFF PASS with 30 checks passed, the record check finding all 28 figures
+again and ``signoff/pending`` empty::
 
     PASS  equiv        6 of 6 items passed, 245 s
     PASS  power        5 of 5 items passed, 1475 s
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS raffia_dpd_gated_tables: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS raffia_dpd_gated_tables: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 .. list-table:: Release 1.4 against release 1.2.1, whole sign-off
    :header-rows: 1
@@ -241,6 +245,26 @@ for every macro (run-16's table), and the drop-in check passed: the abstract
 matches release 1.2.1's in outline, 252 pins and their places and the M9
 supply pins. The lockstep run's long form passed over 1,002,579 ``clk_dpd``
 cycles and 5,761 APB reads.
+
+DRC
+---
+
+The sign-off's DRC draws 36 of the die's 144 windows, weighted by their wire
+and via shapes. The windows of seeds 1 to 30 were listed first by streaming
+them and stopping each run before its deck, and ten seeds were then chosen to
+add the most windows: 30, 14, 12, 16, 26, 21, 11, 22, 2 and 1, each a whole
+``signoff run signoff/raffia_dpd_gated_tables.toml --only drc --seed N``. With
+the sign-off's own draw, 11 draws judged 136 of the 144 windows, every one
+clean (0 violations; the markers in rules that stock blocks break too are not
+judged)::
+
+    PASS  drc          3 of 3 items passed, 963 s
+    windows never judged: (3,1) (6,5) (7,0) (8,3) (9,0) (9,2) (16,5) (23,5)
+
+(3,1), (7,0), (8,3), (9,0) and (16,5) are reached by no draw of the sign-off
+or of seeds 1 to 30. (6,5), (9,2) and (23,5) are reached by seeds 13, 20 and
+25, whose runs were stopped unfinished to keep the machine for the clean-clone
+sign-off and CI.
 
 What failed or went unchecked
 -----------------------------
