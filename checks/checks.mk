@@ -107,3 +107,9 @@ timing-models-selftest: views
 	$(PYTHON) checks/timing_models.py $(VIEWS_DIR) --models func_ss --tag missing \
 	  --library func_ss=$(TIMING_MODELS_BAD)/missing.lib > $(TIMING_MODELS_BAD)/missing.log 2>&1; \
 	  test $$? -eq 2 && tail -n 1 $(TIMING_MODELS_BAD)/missing.log
+
+# Horizontal routing demand through each macro column, on the guides of the overflow measurement's
+# fresh global route of the same layout
+.PHONY: column-demand
+column-demand:
+	$(PYTHON) checks/column_demand.py $(OVERFLOW_START)/6_final.def $(OVERFLOW_WORK)/route.guide $(FLOW_CONFIG)

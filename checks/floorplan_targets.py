@@ -9,7 +9,9 @@ import sys
 
 from readers import CannotRun, Def, is_spare, platform_lefs, read_lef, read_text
 
-BANDS = [(0, 10), (10, 43), (43, 95), (95, 100)]
+# Targets of releases 1.0 to 1.4, which a level's flow config can replace with DPD_CHECK_* settings
+TARGETS = {"DPD_CHECK_ASPECT": "4.0", "DPD_CHECK_UTILIZATION": "45 60", "DPD_CHECK_BAND_EDGES": "0 10 43 95 100",
+           "DPD_CHECK_BAND_LIMIT": "60", "DPD_CHECK_HALOS": "free"}
 WEST_PINS = ["cfr_*", "apb_*", "clk_dpd", "pclk", "scan_clk", "rst_dpd_n", "presetn",
              "test_mode", "scan_en", "scan_in*", "scan_out*"]
 EAST_PINS = ["dac_*"]
@@ -79,20 +81,66 @@ def core_box(design, masters):
             max(b[2] for b in boxes), max(b[3] for b in boxes)), boxes
 
 
-def read_config(path):
+def read_config(path, names=("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", *TARGETS)):
     settings = {}
     for number, line in enumerate(read_text(path).splitlines(), 1):
         # a grade's settings start from the 1 GHz file beside them
         included = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
         if included:
-            settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+            settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1)), names))
             continue
-        match = re.match(r"\s*(?:export\s+)?(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*[:?]?=\s*(\S*)", line)
-        if match:
+        match = re.match(r"\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*([^#]*?)\s*(?:#.*)?$", line)
+        if match and match.group(1) in names:
             if "$" in match.group(2) or not match.group(2):
                 raise CannotRun(f"{path}:{number}: cannot resolve '{line.strip()}'")
             settings[match.group(1)] = match.group(2)
     return settings
+
+
+class Targets:
+    """The level's outline targets: its flow config's DPD_CHECK_* settings over those of releases 1.0 to 1.4."""
+
+    def __init__(self, settings, args):
+        given = {**TARGETS, **{name: value for name, value in settings.items() if name in TARGETS}}
+        for name, option in (("DPD_CHECK_ASPECT", args.aspect), ("DPD_CHECK_UTILIZATION", args.utilization),
+                             ("DPD_CHECK_BAND_EDGES", args.band_edges), ("DPD_CHECK_BAND_LIMIT", args.band_limit),
+                             ("DPD_CHECK_HALOS", args.halos)):
+            if option is not None:
+                given[name] = " ".join(option) if isinstance(option, list) else option
+        self.aspect = self.numbers(given, "DPD_CHECK_ASPECT", 1)[0]
+        self.utilization = self.numbers(given, "DPD_CHECK_UTILIZATION", 2)
+        self.band_limit = self.numbers(given, "DPD_CHECK_BAND_LIMIT", 1)[0]
+        self.halos = given["DPD_CHECK_HALOS"]
+        if self.halos not in ("free", "occupied"):
+            raise CannotRun(f"DPD_CHECK_HALOS is '{self.halos}', not free or occupied")
+
+        # Band edges are percentages of the core width from the west edge. The word macros stands for
+        # the west halo edge of the westmost macro and the east halo edge of the eastmost one.
+        self.band_edges = []
+        for word in given["DPD_CHECK_BAND_EDGES"].split():
+            if word == "macros":
+                self.band_edges += ["macros west", "macros east"]
+            else:
+                self.band_edges.append(self.number("DPD_CHECK_BAND_EDGES", word))
+        numbers = [edge for edge in self.band_edges if not isinstance(edge, str)]
+        if len(self.band_edges) < 2 or numbers != sorted(numbers) or not all(0 <= edge <= 100 for edge in numbers):
+            raise CannotRun(f"DPD_CHECK_BAND_EDGES '{given['DPD_CHECK_BAND_EDGES']}' is not a rising list of "
+                            "percentages from 0 to 100, with macros for the macro band's two halo edges")
+        if self.utilization[0] > self.utilization[1]:
+            raise CannotRun(f"DPD_CHECK_UTILIZATION '{given['DPD_CHECK_UTILIZATION']}' is not MIN MAX")
+
+    @staticmethod
+    def number(name, word):
+        try:
+            return float(word)
+        except ValueError:
+            raise CannotRun(f"{name}: '{word}' is not a number")
+
+    def numbers(self, given, name, count):
+        words = given[name].split()
+        if len(words) != count:
+            raise CannotRun(f"{name} is '{given[name]}', {count} number{'s' if count > 1 else ''} wanted")
+        return [self.number(name, word) for word in words]
 
 
 def layer_number(layer):
@@ -100,31 +148,97 @@ def layer_number(layer):
     return int(match.group(1)) if match else None
 
 
-def check_outline(design, report, tolerance):
+def check_outline(design, report, aspect, tolerance):
     x0, y0, x1, y1 = design.die
     width, height = x1 - x0, y1 - y0
     ratio = width / height
-    good = abs(ratio - 4.0) <= 4.0 * tolerance
+    good = abs(ratio - aspect) <= aspect * tolerance
     report.line("outline", f"{width:.2f} x {height:.2f} um, east-west to north-south {ratio:.3f} "
-                f"(4 within {tolerance:.0%})", good)
+                f"({aspect:g} within {tolerance:.0%})", good)
 
 
-def check_utilization(design, masters, core, window, band_limit, report):
+def keepouts(macros, masters, core):
+    """Each macro's box grown by its DEF halo and cut back to the core."""
+    boxes = []
+    for macro in macros:
+        if not macro.halo:
+            raise CannotRun(f"macro {macro.name} has no HALO in the DEF, so its keep-out is unknown")
+        left, bottom, right, top = macro.halo
+        bx0, by0, bx1, by1 = placed_box(macro, masters[macro.master])
+        boxes.append((max(core[0], bx0 - left), max(core[1], by0 - bottom),
+                      min(core[2], bx1 + right), min(core[3], by1 + top)))
+    return boxes
+
+
+def union_area(boxes, low, high):
+    """Area of the union of boxes between x = low and x = high, since neighbouring halos overlap."""
+    cuts = sorted({low, high} | {x for box in boxes for x in (box[0], box[2]) if low < x < high})
+    area = 0.0
+    for left, right in zip(cuts, cuts[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        height = 0.0
+        top = None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                height += upper - bottom
+                top = upper
+            elif upper > top:
+                height += upper - top
+                top = upper
+        area += (right - left) * height
+    return area
+
+
+def band_edges(targets, macros, masters, core):
+    x0, x1 = core[0], core[2]
+    edges = []
+    for edge in targets.band_edges:
+        if edge == "macros west":
+            place = min(box[0] for box in keepouts(macros, masters, core))
+        elif edge == "macros east":
+            place = max(box[2] for box in keepouts(macros, masters, core))
+        else:
+            edges.append((x0 + (x1 - x0) * edge / 100, f"{edge:g}"))
+            continue
+        edges.append((place, f"{100.0 * (place - x0) / (x1 - x0):.1f}"))
+    places = [place for place, _ in edges]
+    if places != sorted(places):
+        raise CannotRun(f"band edges {', '.join(label for _, label in edges)}% do not rise from west to east")
+    return edges
+
+
+def check_utilization(design, masters, core, targets, report):
     cells = [c for c in design.components.values() if "SPACER" not in masters[c.master].kind]
     unplaced = [c.name for c in cells if c.x is None]
     if unplaced:
         raise CannotRun(f"{len(unplaced)} components are not placed, first {unplaced[0]}")
+    macros = [c for c in cells if masters[c.master].kind.startswith("BLOCK")]
+    if "macros west" in targets.band_edges and not macros:
+        raise CannotRun("the band edges follow the macros, but the DEF has none")
     x0, y0, x1, y1 = core
+    window = targets.utilization
     used = sum(masters[c.master].area for c in cells)
-    utilization = 100.0 * used / ((x1 - x0) * (y1 - y0))
-    report.line("utilization", f"{utilization:.1f}% of the core, cells, taps and macros "
-                f"(accepted {window[0]:g} to {window[1]:g}%)", window[0] <= utilization <= window[1])
+    core_area = (x1 - x0) * (y1 - y0)
+
+    # Counting halos as occupied, a level's figure is its cells and taps over the area that cells can use.
+    occupied = targets.halos == "occupied"
+    if occupied:
+        kept_out = keepouts(macros, masters, core)
+        used -= sum(masters[c.master].area for c in macros)
+        utilization = 100.0 * used / (core_area - union_area(kept_out, x0, x1))
+        report.line("utilization", f"{utilization:.1f}% of the core less macros and halos, cells and taps "
+                    f"(accepted {window[0]:g} to {window[1]:g}%)", window[0] <= utilization <= window[1])
+    else:
+        utilization = 100.0 * used / core_area
+        report.line("utilization", f"{utilization:.1f}% of the core, cells, taps and macros "
+                    f"(accepted {window[0]:g} to {window[1]:g}%)", window[0] <= utilization <= window[1])
 
     # A band's figure is its cells over the area that its macros leave free, as the plan's review
-    # (finding DR-5) reckons it; cells and macros over the whole band are printed beside it.
-    width = x1 - x0
-    for start, end in BANDS:
-        low, high = x0 + width * start / 100, x0 + width * end / 100
+    # (finding DR-5) reckons it, or over the area that cells can use where halos count as occupied.
+    # Cells and macros over the whole band are printed beside it.
+    edges = band_edges(targets, macros, masters, core)
+    free = "the area free of macros and halos" if occupied else "the area free of macros"
+    for (low, start), (high, end) in zip(edges, edges[1:]):
         cell_area = 0.0
         macro_area = 0.0
         for cell in cells:
@@ -135,10 +249,11 @@ def check_utilization(design, masters, core, window, band_limit, report):
             else:
                 cell_area += covered
         band_area = (high - low) * (y1 - y0)
-        share = 100.0 * cell_area / (band_area - macro_area)
+        blocked = union_area(kept_out, low, high) if occupied else macro_area
+        share = 100.0 * cell_area / (band_area - blocked)
         whole = 100.0 * (cell_area + macro_area) / band_area
-        report.line(f"band {start}-{end}%", f"{share:.1f}% of the area free of macros (at most {band_limit:g}%), "
-                    f"{whole:.1f}% with macros", share <= band_limit)
+        report.line(f"band {start}-{end}%", f"{share:.1f}% of {free} (at most {targets.band_limit:g}%), "
+                    f"{whole:.1f}% with macros", share <= targets.band_limit)
     return utilization
 
 
@@ -244,8 +359,6 @@ def check_macros(design, masters, core, rows, args, report):
                 bool(macros) and not problems)
     for problem in problems[1:]:
         print(f"{'':<14} {problem}")
-    report.line("macro columns", f"each column keeps {free:.1f} um of height free (at least {args.free_height:g})",
-                free >= args.free_height)
     report.line("keep-outs", f"{len(macros) - len(bare)} of {len(macros)} macros have a halo, a placement "
                 f"blockage or rows cut back by {args.keepout:g} um" + (f"; none at {bare[0]}" if bare else ""),
                 not bare)
@@ -409,15 +522,19 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("config", help="the flow's config.mk")
     parser.add_argument("--lef", action="append", help="cell and macro LEF (default: the platform's)")
-    parser.add_argument("--utilization", nargs=2, type=float, default=[45.0, 60.0], metavar=("MIN", "MAX"))
-    parser.add_argument("--band-limit", type=float, default=60.0)
+    # A level's targets come from its flow config; these options override the config.
+    parser.add_argument("--aspect", help="east-west to north-south (DPD_CHECK_ASPECT, default 4.0)")
+    parser.add_argument("--utilization", nargs=2, metavar=("MIN", "MAX"),
+                        help="accepted utilization in %% (DPD_CHECK_UTILIZATION, default 45 60)")
+    parser.add_argument("--band-edges", nargs="+", metavar="EDGE",
+                        help="band edges in %% of the core width, or macros (DPD_CHECK_BAND_EDGES, "
+                             "default 0 10 43 95 100)")
+    parser.add_argument("--band-limit", help="highest band utilization in %% (DPD_CHECK_BAND_LIMIT, default 60)")
+    parser.add_argument("--halos", choices=("free", "occupied"), help="DPD_CHECK_HALOS, default free")
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
     parser.add_argument("--macro-name", default=r"u_table_b(\d+)_l(\d+)|g_branch\[(\d+)\]\.g_lane\[(\d+)\]",
                         help="regular expression giving branch and lane of a macro instance")
     parser.add_argument("--flush", type=float, default=0.3, help="um between a macro and its core edge")
-    # free height that the columns need, derived from their routing demand in the
-    # specification's Sizes and margins
-    parser.add_argument("--free-height", type=float, default=22.0)
     parser.add_argument("--pending", help="signoff/pending: rows named floorplan_ITEM are open misses")
     parser.add_argument("--keepout", type=float, default=1.0)
     parser.add_argument("--top-layer", type=int, default=7)
@@ -444,8 +561,9 @@ def main():
             raise CannotRun(f"{len(unknown)} masters are in no LEF, first {unknown[0]}")
         core, rows = core_box(design, masters)
 
-        check_outline(design, report, args.aspect_tolerance)
-        utilization = check_utilization(design, masters, core, args.utilization, args.band_limit, report)
+        targets = Targets(settings, args)
+        check_outline(design, report, targets.aspect, args.aspect_tolerance)
+        utilization = check_utilization(design, masters, core, targets, report)
         check_pins(design, report, args.top_layer)
         check_macros(design, masters, core, rows, args, report)
         check_layers(settings, report)

@@ -49,6 +49,21 @@ expect_line "routing        M2 to M9" 1 \
   python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_grade_bad_config.mk"
 expect 0 python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_grade_good_config.mk"
 
+# a level's own outline targets: the compact outline of release 1.5, its halos counted as occupied
+python3 "$cases/floorplan_good_def.py" --compact > "$work/floorplan_compact.def" || exit 2
+python3 "$cases/floorplan_good_def.py" --compact --datapath-density 0.75 > "$work/floorplan_compact_dense.def" || exit 2
+expect_line "band 48.0-95%  64.5% of the area free of macros and halos (at most 68%)" 0 \
+  python3 checks/floorplan_targets.py "$work/floorplan_compact.def" "$cases/floorplan_compact_config.mk"
+expect_line "band 48.0-95%  74.1% of the area free of macros and halos (at most 68%), 74.1% with macros   FAIL" 1 \
+  python3 checks/floorplan_targets.py "$work/floorplan_compact_dense.def" "$cases/floorplan_compact_config.mk"
+expect_line "east-west to north-south 3.599 (4 within 5%)   FAIL" 1 \
+  python3 checks/floorplan_targets.py "$work/floorplan_compact.def" "$cases/floorplan_good_config.mk"
+expect_line "has no HALO in the DEF" 2 \
+  python3 checks/floorplan_targets.py "$work/floorplan_good.def" "$cases/floorplan_compact_config.mk"
+expect_line "is not a rising list of percentages" 2 \
+  python3 checks/floorplan_targets.py "$work/floorplan_compact.def" "$cases/floorplan_compact_config.mk" \
+  --band-edges 0 50 40 100
+
 # spare flops: unused ones are left out, a used one is chained, a flop in no chain still fails
 for variant in "spares" "spares_used --used" "spares_missed --loose-flop" "spares_hung --hung-spare-flop" \
     "spares_no_xor2 --drop spare_g01_xor2_0" "spares_misnamed --rename spare_g02_nand2_3 spare_g2_nand2_3"; do
@@ -204,6 +219,36 @@ expect 2 python3 checks/drop_in.py "$lefs/reference.lef" "$work/missing.lef"
 expect 2 python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/unparsed.lef"
 expect 2 python3 checks/drop_in.py "$lefs/unparsed.lef" "$lefs/reference.lef"
 expect 2 python3 checks/drop_in.py "$lefs/reference.lef" "$lefs/no_macro.lef"
+
+# routing demand through the macro columns, where the crowded guides put 500 nets on M4 across the first
+# column against its 468
+columns=$work/columns
+python3 tests/cases/columns/make_case.py "$columns" || exit 2
+expect_line "column 1       M2 100 of 504, M4 100 of 468, M6 100 of 735" 0 \
+  python3 checks/column_demand.py "$columns/layout.def" "$columns/route.guide" tests/cases/columns/config.mk
+expect_line "column 1       M2 100 of 504, M4 500 of 468, M6 100 of 735" 1 \
+  python3 checks/column_demand.py "$columns/layout.def" "$columns/crowded.guide" tests/cases/columns/config.mk
+expect 2 python3 checks/column_demand.py "$columns/layout.def" "$columns/unparsed.guide" tests/cases/columns/config.mk
+expect 2 python3 checks/column_demand.py "$columns/layout.def" "$columns/missing.guide" tests/cases/columns/config.mk
+
+# a shorter outline against the released one: rows, site grid, pins, and the east pins on the new edge
+abutment=$work/abutment
+python3 tests/cases/abutment/make_case.py "$abutment" || exit 2
+expect 0 python3 checks/abutment.py "$abutment/reference.lef" "$abutment/reference.def" \
+  "$abutment/reference.lef" "$abutment/reference.def"
+expect_line "2 east pins moved by -23.274 um" 0 python3 checks/abutment.py \
+  "$abutment/reference.lef" "$abutment/reference.def" "$abutment/compact.lef" "$abutment/compact.def"
+expect_line "pin apb_paddr[3] (west) wants M4 (0 31.968 0.084 31.992), has M4 (0 32.160 0.084 32.184)" 1 \
+  python3 checks/abutment.py "$abutment/reference.lef" "$abutment/reference.def" "$abutment/pin_moved.lef" \
+  "$abutment/compact.def"
+expect_line "a row at y 56.970 that the reference does not have" 1 python3 checks/abutment.py \
+  "$abutment/reference.lef" "$abutment/reference.def" "$abutment/taller.lef" "$abutment/taller.def"
+expect_line "pin dac_valid (east) wants M4 (208.842 30.144 208.926 30.168)" 1 python3 checks/abutment.py \
+  "$abutment/reference.lef" "$abutment/reference.def" "$abutment/east_stayed.lef" "$abutment/compact.def"
+expect_line "candidate: pin apb_pslverr on the north edge" 1 python3 checks/abutment.py \
+  "$abutment/reference.lef" "$abutment/reference.def" "$abutment/north_pin.lef" "$abutment/compact.def"
+expect 2 python3 checks/abutment.py "$abutment/reference.lef" "$abutment/reference.def" \
+  "$abutment/compact.lef" "$abutment/missing.def"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

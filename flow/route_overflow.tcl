@@ -40,6 +40,11 @@ pin_access
 set route_args [list -congestion_report_file $::env(OVERFLOW_REPORT) -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)]
 tee -variable route_text [list global_route {*}$route_args]
 
+# Guides beside the database copy, for the column check
+set guide_file [file join [file dirname $::env(OVERFLOW_DB)] route.guide]
+write_guides $guide_file
+puts "overflow: guides in $guide_file"
+
 # Final congestion table: one row a layer and a total, each ending in max H / max V / total overflow
 set start [string last "GRT-0096" $route_text]
 if {$start < 0} {

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write a placed DEF that meets every floorplan and scan target, for the floorplan check's self-test.
 
-The options add tied spare groups, and the faults around them that the checks must still find.
+The options add tied spare groups, and the faults around them that the checks must still find, or
+give the compact outline of release 1.5 with a band that can be filled past its limit.
 """
 
 import argparse
@@ -10,14 +11,8 @@ import sys
 SITE_WIDTH = 54
 ROW_HEIGHT = 270
 CORE_X0, CORE_Y0 = 1080, 1080
-SITES, ROWS = 4592, 224
-CORE_X1, CORE_Y1 = CORE_X0 + SITES * SITE_WIDTH, CORE_Y0 + ROWS * ROW_HEIGHT
-DIE = (0, 0, CORE_X1 + 972, CORE_Y1 + 1080)
 MACRO_WIDTH, MACRO_HEIGHT = 8360, 28000
 CHAINS, CHAIN_LENGTH = 16, 30
-
-# cell density per band from the west edge, tuned so each band stays under 60%
-DENSITY = [(0.15, 0.62), (0.40, 0.28), (0.95, 0.56), (1.00, 0.50)]
 
 # spare group: kind, master, count and input pins
 SPARE_KINDS = [("nand2", "NAND2x1_ASAP7_75t_R", 4, "A B"), ("nor2", "NOR2x1_ASAP7_75t_R", 4, "A B"),
@@ -34,8 +29,25 @@ parser.add_argument("--loose-flop", action="store_true", help="one more flop on 
 parser.add_argument("--drop", action="append", default=[], help="spare cell to leave out")
 parser.add_argument("--rename", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
                     help="spare cell to give another name")
+parser.add_argument("--compact", action="store_true",
+                    help="release 1.5's outline of 3,829 sites by 207 rows, with 2 um halos on the macros")
+parser.add_argument("--datapath-density", type=float, help="cell density from 40 to 95%% of the core width")
 args = parser.parse_args()
 renamed = dict(args.rename)
+
+# cell density per band from the west edge, tuned so each band stays under 60%, or in the compact
+# outline under 68% of the area that the macros and their halos leave
+if args.compact:
+    SITES, ROWS, DIE_MARGIN = 3829, 207, 1080
+    DENSITY = [(0.15, 0.64), (0.40, 0.50), (0.95, 0.64), (1.00, 0.56)]
+else:
+    SITES, ROWS, DIE_MARGIN = 4592, 224, 972
+    DENSITY = [(0.15, 0.62), (0.40, 0.28), (0.95, 0.56), (1.00, 0.50)]
+if args.datapath_density:
+    DENSITY[2] = (0.95, args.datapath_density)
+CORE_X1, CORE_Y1 = CORE_X0 + SITES * SITE_WIDTH, CORE_Y0 + ROWS * ROW_HEIGHT
+DIE = (0, 0, CORE_X1 + DIE_MARGIN, CORE_Y1 + 1080)
+HALO = " + HALO 2000 2000 2000 2000" if args.compact else ""
 
 components = []
 nets = {}
@@ -66,7 +78,7 @@ for branch in range(3):
         y = CORE_Y1 - MACRO_HEIGHT if lane == 0 else CORE_Y0
         orient = "N" if lane == 0 else "FS"
         name = f"u_datapath.u_table_b{branch}_l{lane}.u_macro"
-        components.append(f"- {name} fakeregfile_64x64 + FIXED ( {x} {y} ) {orient} ;")
+        components.append(f"- {name} fakeregfile_64x64 + FIXED ( {x} {y} ) {orient}{HALO} ;")
         macros.append((name, x, y))
 blockages = [f"- PLACEMENT + COMPONENT {name} RECT ( {x - 2000} {y - 2000} ) "
              f"( {x + MACRO_WIDTH + 2000} {y + MACRO_HEIGHT + 2000} ) ;" for name, x, y in macros]
