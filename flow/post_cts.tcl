@@ -113,7 +113,27 @@ foreach entry $::macro_clocks {
     }
     set box [[$driver getInst] getBBox]
     set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
-    lappend candidates [list $net_name [expr {double($distance) / $dbu}] [$box xMin] [$box yMin]]
+    set tap_x [$box xMin]
+    set tap_y [$box yMin]
+
+    # A gate on a site reserved at the floorplan taps the net at its pin nearest the gate rather
+    # than at its driver, so that its buffer hangs on a tree net near it. The root and the other
+    # macros' buffers are no such net.
+    if {$gate_name ne {} && [[$block findInst $gate_name] getPlacementStatus] eq "FIRM"} {
+      if {$net_name eq $root_name || [string match macro_clock_buffer_* $net_name]} {
+        continue
+      }
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set reach [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+        if {$reach < $distance} {
+          set distance $reach
+          set tap_x [$box xMin]
+          set tap_y [$box yMin]
+        }
+      }
+    }
+    lappend candidates [list $net_name [expr {double($distance) / $dbu}] $tap_x $tap_y]
   }
 
   if {$gate_name eq {}} {
@@ -140,7 +160,7 @@ foreach entry $::macro_clocks {
     error "Clock tree: no net near $macro_name clocks it $early_least to $early_most ps ahead of the registers"
   }
   set_dont_touch [get_cells $buffer_name]
-  puts [format "Clock tree: %s/rclk through %s on %s, driver %.1f um away, %+.1f ps from the mean register arrival" \
+  puts [format "Clock tree: %s/rclk through %s on %s, tap %.1f um away, %+.1f ps from the mean register arrival" \
     $macro_name $buffer_name {*}$chosen $offset]
 }
 global_connect

@@ -37,6 +37,12 @@ foreach inst [$block getInsts] {
   lappend ::macro_clocks [list [$inst getName] [$root getName] [$gate getName]]
   $gate_clock disconnect
 
+  # A gate that the floorplan placed beside its pin stays there
+  if {[$gate getPlacementStatus] eq "FIRM"} {
+    puts "Clock tree: [$gate getName]/CLK taken off [$root getName], gate kept on its reserved site"
+    continue
+  }
+
   # Against the macro edge that holds the pin; the legalizer after the tree
   # moves it to the nearest free site outside the halo
   set pin_box [$pin getBBox]

@@ -48,8 +48,9 @@ proc clock_ports {net depth} {
 # Flops by clock domain
 set domain_flops(clk_dpd) {}
 set domain_flops(pclk) {}
+# Spare flops reserved at the floorplan join no chain
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
