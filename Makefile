@@ -27,23 +27,24 @@ include tools/trap_readback_layout.mk
 include tools/overflow.mk
 include tools/grade_1200mhz.mk
 include tools/gated_tables.mk
+include tools/compact.mk
 
 # Layout that the views and the own checks read: the timing ECO's (eco), which sign-off reads too,
 # the flow's final one (base) for a comparison, or the later releases' (trap_decay for release 1.1,
 # spare_cells for 1.2, trap_readback for 1.2.1, and timing_eco in the 1.2 GHz grade's folder)
 FINAL_LAYOUT ?= eco
-ifeq ($(filter base eco trap_decay spare_cells trap_readback timing_eco,$(FINAL_LAYOUT)),)
-$(error FINAL_LAYOUT is base, eco, trap_decay, spare_cells, trap_readback or timing_eco, not $(FINAL_LAYOUT))
+ifeq ($(filter base eco trap_decay spare_cells trap_readback timing_eco compact_eco,$(FINAL_LAYOUT)),)
+$(error FINAL_LAYOUT is base, eco, trap_decay, spare_cells, trap_readback, timing_eco or compact_eco, not $(FINAL_LAYOUT))
 endif
 FINAL_RESULTS := $(FLOW_WORK)/results/asap7/raffia_dpd/$(FINAL_LAYOUT)
 final_steps := base=final eco=eco trap_decay=trap-decay-eco spare_cells=spare-cells trap_readback=trap-readback-eco \
-  timing_eco=grade-layout-stage
+  timing_eco=grade-layout-stage compact_eco=compact-layout-stage
 FINAL_STEP := $(patsubst $(FINAL_LAYOUT)=%,%,$(filter $(FINAL_LAYOUT)=%,$(final_steps)))
 
 # The later releases' settings reach this make on its command line. They must
 # not reach the flow's own make as command-line variables, which its variable file lists and the
 # stage digests count, or every stage of release 1.0 would run again. As environment variables the flow leaves them out.
-ifneq ($(filter trap_decay spare_cells trap_readback,$(FINAL_LAYOUT))$(GRADE)$(GATED),)
+ifneq ($(filter trap_decay spare_cells trap_readback,$(FINAL_LAYOUT))$(GRADE)$(GATED)$(COMPACT),)
 MAKEOVERRIDES :=
 endif
 
@@ -197,10 +198,10 @@ bench-netlist-selftest: trap-decay-sources trap-decay-eco trap-readback-eco
 	bash checks/bench_netlist.sh --name bad_missing $(bench_netlist_bad)/missing.v $(trap_decay_bench) workload; \
 	  test $$? -eq 2
 
-# What CI runs on every landing: the 1 GHz grade's checks, and beside them the 1.2 GHz grade's and
-# release 1.4's flows through global placement with their gate, early sign-off, equivalence and
-# floorplan targets, and their RTL and bench through sign-off's own checks
-.PHONY: ci-1ghz ci-grade ci-gated
+# What CI runs on every landing: the 1 GHz grade's checks, and beside them the 1.2 GHz grade's,
+# release 1.4's and release 1.5's flows through global placement with their gate, early sign-off,
+# equivalence and floorplan targets, and the first two's RTL and bench through sign-off's own checks
+.PHONY: ci-1ghz ci-grade ci-gated ci-compact ci-tables
 ci-1ghz: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed \
     early floorplan-check trap-decay-model-check trap-decay-function trap-readback-model-check trap-readback-function \
     changed-layers-selftest gated-lockstep
@@ -215,17 +216,37 @@ ci-gated: gated-sources
 	  SIGNOFF_CONFIG=signoff/raffia_dpd_gated_tables.toml
 	@$(MAKE) --no-print-directory gated-function
 
+# Release 1.5 reuses release 1.4's netlist and bench, so its stream is the flow through global
+# placement with its gate, early sign-off, equivalence and the floorplan targets of its level.
+ci-compact: gated-sources
+	@$(MAKE) --no-print-directory compact-pins
+	@$(MAKE) --no-print-directory place-gate early equivalence-placed floorplan-check $(COMPACT_VARS) \
+	  SIGNOFF_CONFIG=signoff/raffia_dpd_compact.toml
+
+# Releases 1.4 and 1.5 share one synthesis, which runs once before their two streams.
+ci-tables: gated-sources
+	@rm -f $(RELEASE_LOGS)/ci-gated.status $(RELEASE_LOGS)/ci-compact.status
+	@$(MAKE) --no-print-directory gated-synth > $(RELEASE_LOGS)/ci-gated.log 2>&1 \
+	  || { echo 1 > $(RELEASE_LOGS)/ci-gated.status; echo 1 > $(RELEASE_LOGS)/ci-compact.status; exit 1; }
+	@$(MAKE) --no-print-directory ci-compact > $(RELEASE_LOGS)/ci-compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory ci-gated >> $(RELEASE_LOGS)/ci-gated.log 2>&1; echo $$? > $(RELEASE_LOGS)/ci-gated.status; \
+	wait $$compact; echo $$? > $(RELEASE_LOGS)/ci-compact.status
+
 ci:
 	@mkdir -p $(RELEASE_LOGS)
 	@$(MAKE) --no-print-directory ci-grade > $(RELEASE_LOGS)/ci-grade.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory ci-gated > $(RELEASE_LOGS)/ci-gated.log 2>&1 & gated=$$!; \
+	$(MAKE) --no-print-directory ci-tables & tables=$$!; \
 	$(MAKE) --no-print-directory ci-1ghz; status=$$?; \
 	wait $$grade; grade_status=$$?; \
-	wait $$gated; gated_status=$$?; \
+	wait $$tables; \
+	gated_status=$$(cat $(RELEASE_LOGS)/ci-gated.status 2>/dev/null || echo none); \
+	compact_status=$$(cat $(RELEASE_LOGS)/ci-compact.status 2>/dev/null || echo none); \
 	echo "== 1.2 GHz grade ($(RELEASE_LOGS)/ci-grade.log)"; cat $(RELEASE_LOGS)/ci-grade.log; \
 	echo "== release 1.4 ($(RELEASE_LOGS)/ci-gated.log)"; cat $(RELEASE_LOGS)/ci-gated.log; \
-	echo "ci: 1 GHz grade exit $$status, 1.2 GHz grade exit $$grade_status, release 1.4 exit $$gated_status"; \
-	[ $$status -eq 0 ] && [ $$grade_status -eq 0 ] && [ $$gated_status -eq 0 ]
+	echo "== release 1.5 ($(RELEASE_LOGS)/ci-compact.log)"; cat $(RELEASE_LOGS)/ci-compact.log; \
+	echo "ci: 1 GHz grade exit $$status, 1.2 GHz grade exit $$grade_status, release 1.4 exit $$gated_status," \
+	  "release 1.5 exit $$compact_status"; \
+	[ $$status -eq 0 ] && [ $$grade_status -eq 0 ] && [ $$gated_status -eq 0 ] && [ $$compact_status -eq 0 ]
 
 # Hand-off views
 # A view is rewritten only when its content changes.
@@ -242,7 +263,7 @@ HANDOFF_VIEWS := raffia_dpd.gds raffia_dpd.v raffia_dpd.lef raffia_dpd.spef cloc
                  $(foreach view,$(VIEW_MODES),raffia_dpd_$(view).lib raffia_dpd_$(view).sdc)
 
 # From release 1.2 the views list the spare cells too.
-ifneq ($(filter spare_cells trap_readback timing_eco,$(FINAL_LAYOUT)),)
+ifneq ($(filter spare_cells trap_readback timing_eco compact_eco,$(FINAL_LAYOUT)),)
 HANDOFF_VIEWS += raffia_dpd_spares.csv
 endif
 
@@ -324,8 +345,13 @@ GATED_LAYOUT = $(GATED_VARS) FINAL_LAYOUT=timing_eco VIEWS_DIR=$(GATED_DIR)/view
   CHECKS_WORK=$(CURDIR)/$(GATED_DIR)/checks OFFSETS_LIST=flow/clock_offsets_gated_tables.csv \
   TIMING_MODELS_PREFIX=gated_tables_ SIGNOFF_CONFIG=signoff/raffia_dpd_gated_tables.toml
 
+# Release 1.5 on its own layout, with its own offset list and release 1.0's constraints
+COMPACT_LAYOUT = $(COMPACT_VARS) FINAL_LAYOUT=compact_eco VIEWS_DIR=$(COMPACT_DIR)/views CHECKS_RUN=$(COMPACT_DIR)/checks_run \
+  CHECKS_WORK=$(CURDIR)/$(COMPACT_DIR)/checks OFFSETS_LIST=flow/clock_offsets_compact.csv \
+  TIMING_MODELS_PREFIX=compact_ SIGNOFF_CONFIG=signoff/raffia_dpd_compact.toml
+
 .PHONY: trap-decay-views trap-decay-checks spare-cells-views spare-cells-checks trap-readback-views trap-readback-checks
-.PHONY: grade-views grade-checks gated-views gated-checks
+.PHONY: grade-views grade-checks gated-views gated-checks compact-views compact-checks
 .PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.2.1
 trap-decay-views: trap-decay-eco
 	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views $(TRAP_LAYOUT)
@@ -357,6 +383,12 @@ gated-views: gated-layout
 gated-checks: gated-layout
 	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target checks $(GATED_LAYOUT)
 
+compact-views: compact-layout
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views $(COMPACT_LAYOUT)
+
+compact-checks: compact-layout
+	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target checks $(COMPACT_LAYOUT)
+
 # Whole sign-off from a clean checkout
 # Each release has a build target (its layout, views, own checks and stand-ins) and a run target
 # (the command alone), and signoff-release-X does both. Releases 1.0 to 1.2.1 build in turn, each
@@ -372,6 +404,7 @@ SIGNOFF_JOBS       ?= 3
 PARALLEL_JOBS      ?= 2
 GRADE_SIGNOFF_JOBS ?= 4
 GATED_SIGNOFF_JOBS ?= 3
+COMPACT_SIGNOFF_JOBS ?= 3
 RELEASE_LOGS       := build/logs
 
 release_config_1.0   := $(SIGNOFF_CONFIG)
@@ -382,30 +415,34 @@ release_config_1.3   := signoff/raffia_dpd_1200mhz.toml
 release_jobs_1.3     := $(GRADE_SIGNOFF_JOBS)
 release_config_1.4   := signoff/raffia_dpd_gated_tables.toml
 release_jobs_1.4     := $(GATED_SIGNOFF_JOBS)
+release_config_1.5   := signoff/raffia_dpd_compact.toml
+release_jobs_1.5     := $(COMPACT_SIGNOFF_JOBS)
 releases_1ghz        := 1.0 1.1 1.2 1.2.1
-releases_apart       := 1.3 1.4
+releases_apart       := 1.3 1.4 1.5
 
 .PHONY: $(foreach release,$(releases_1ghz) $(releases_apart),release-$(release)-build release-$(release)-run signoff-release-$(release))
-.PHONY: grade-drop-in grade-overflow gated-drop-in gated-overflow
+.PHONY: grade-drop-in grade-overflow gated-drop-in gated-overflow compact-edges compact-overflow
 
 release-1.0-build: eco
 	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target views
 	@$(MAKE) --no-print-directory -j$(PARALLEL_JOBS) --output-sync=target checks
 	@$(MAKE) --no-print-directory timing-models-selftest eco-closed
+	@$(MAKE) --no-print-directory overflow column-demand OVERFLOW_VARIANT=eco
 
 release-1.1-build: trap-decay-views trap-decay-checks trap-decay-netlist-difference trap-decay-equivalence
-	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=trap_decay
+	@$(MAKE) --no-print-directory overflow column-demand OVERFLOW_VARIANT=trap_decay
 
 release-1.2-build: spare-cells-views spare-cells-checks
-	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=spare_cells
+	@$(MAKE) --no-print-directory overflow column-demand OVERFLOW_VARIANT=spare_cells
 
 release-1.2.1-build: trap-readback-views trap-readback-checks trap-readback-bench-netlist bench-netlist-selftest
-	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=trap_readback
+	@$(MAKE) --no-print-directory overflow column-demand OVERFLOW_VARIANT=trap_readback
 
 release-1.3-build: grade-views grade-checks grade-overflow
 
 grade-overflow: grade-layout
-	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=timing_eco OVERFLOW_WORK=$(GRADE_DIR)/overflow $(GRADE_VARS)
+	@$(MAKE) --no-print-directory overflow column-demand OVERFLOW_VARIANT=timing_eco OVERFLOW_WORK=$(GRADE_DIR)/overflow \
+	  $(GRADE_VARS)
 
 # The grade's abstract against release 1.2.1's: outline, pins, places and the M9 supply straps
 grade-drop-in: grade-views trap-readback-views
@@ -416,10 +453,30 @@ grade-drop-in: grade-views trap-readback-views
 release-1.4-build: gated-views gated-checks gated-lockstep-long gated-edges gated-overflow
 
 gated-overflow: gated-layout
-	@$(MAKE) --no-print-directory overflow OVERFLOW_VARIANT=timing_eco OVERFLOW_WORK=$(GATED_DIR)/overflow $(GATED_VARS)
+	@$(MAKE) --no-print-directory overflow column-demand OVERFLOW_VARIANT=timing_eco OVERFLOW_WORK=$(GATED_DIR)/overflow \
+	  $(GATED_VARS)
 
 gated-drop-in: gated-views trap-readback-views
 	$(PYTHON) checks/drop_in.py $(TRAP_READBACK_DIR)/views/raffia_dpd.lef $(GATED_DIR)/views/raffia_dpd.lef
+
+# Release 1.5: its layout's views and own checks, the edge counts on its final netlist and the
+# overflow
+release-1.5-build: compact-views compact-checks compact-edges compact-overflow
+
+# In a work folder of its own, since release 1.4's count runs beside it in the whole sign-off
+compact-edges: compact-layout
+	CHECKS_WORK=$(CURDIR)/$(COMPACT_DIR)/checks sh checks/gated_edges.sh --netlist $(COMPACT_RESULTS)/compact_eco/6_final.v
+
+compact-overflow: compact-layout
+	@$(MAKE) --no-print-directory overflow column-demand OVERFLOW_VARIANT=compact_eco OVERFLOW_WORK=$(COMPACT_DIR)/overflow \
+	  $(COMPACT_VARS)
+
+# Release 1.5's abstract against release 1.4's: height, rows, sites and pins, the east pins on the
+# new east edge
+.PHONY: compact-abutment
+compact-abutment: compact-views gated-views
+	$(PYTHON) checks/abutment.py $(GATED_DIR)/views/raffia_dpd.lef $(GATED_RESULTS)/timing_eco/6_final.def \
+	  $(COMPACT_DIR)/views/raffia_dpd.lef $(COMPACT_RESULTS)/compact_eco/6_final.def
 
 define release_targets
 release-$(1)-run:
@@ -450,13 +507,14 @@ signoff:
 	wait; \
 	run grade-drop-in $(MAKE) --no-print-directory grade-drop-in; \
 	run gated-drop-in $(MAKE) --no-print-directory gated-drop-in; \
-	for name in $(addprefix release-,$(releases_1ghz) $(releases_apart)) grade-drop-in gated-drop-in; do \
+	run compact-abutment $(MAKE) --no-print-directory compact-abutment; \
+	for name in $(addprefix release-,$(releases_1ghz) $(releases_apart)) grade-drop-in gated-drop-in compact-abutment; do \
 	  code=$$(cat $(RELEASE_LOGS)/$$name.status 2>/dev/null || echo none); \
-	  verdict=$$(grep -h -E '^(SIGNOFF|drop_in:) ' $(RELEASE_LOGS)/$$name.log 2>/dev/null | tail -n 1); \
+	  verdict=$$(grep -h -E '^(SIGNOFF|drop_in:|abutment:) ' $(RELEASE_LOGS)/$$name.log 2>/dev/null | tail -n 1); \
 	  if [ -z "$$verdict" ]; then verdict="no verdict: build failed, see $(RELEASE_LOGS)/$$name-build.log"; fi; \
 	  printf '%-14s exit %-4s %s\n' $$name $$code "$$verdict"; \
 	done | tee $(RELEASE_LOGS)/summary.txt; \
-	! grep -qv -E ' exit 0 +(SIGNOFF PASS |drop_in: PASS)' $(RELEASE_LOGS)/summary.txt
+	! grep -qv -E ' exit 0 +(SIGNOFF PASS |drop_in: PASS|abutment: PASS)' $(RELEASE_LOGS)/summary.txt
 
 clean:
 	rm -rf build/*
