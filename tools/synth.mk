@@ -113,6 +113,6 @@ equivalence-placed: place
 	@rm -f $(FLOW_RESULTS)/3_place.odb.v
 	@$(ORFS) 3_place.odb.v
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(FLOW_RESULTS)/3_place.odb.v \
-	  $(if $(GRADE),$(GRADE_VARS))$(if $(GATED),$(GATED_VARS))
+	  $(if $(GRADE),$(GRADE_VARS))$(if $(GATED),$(GATED_VARS))$(if $(COMPACT),$(COMPACT_VARS) EQ_DIR=$(COMPACT_DIR)/eqcheck/3_place.odb)
 
 comma := ,
