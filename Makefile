@@ -418,7 +418,9 @@ release_jobs_1.4     := $(GATED_SIGNOFF_JOBS)
 release_config_1.5   := signoff/raffia_dpd_compact.toml
 release_jobs_1.5     := $(COMPACT_SIGNOFF_JOBS)
 releases_1ghz        := 1.0 1.1 1.2 1.2.1
-releases_apart       := 1.3 1.4 1.5
+releases_alone       := 1.3
+releases_tables      := 1.4 1.5
+releases_apart       := $(releases_alone) $(releases_tables)
 
 .PHONY: $(foreach release,$(releases_1ghz) $(releases_apart),release-$(release)-build release-$(release)-run signoff-release-$(release))
 .PHONY: grade-drop-in grade-overflow gated-drop-in gated-overflow compact-edges compact-overflow
@@ -488,13 +490,23 @@ endef
 $(foreach release,$(releases_1ghz) $(releases_apart),$(eval $(call release_targets,$(release))))
 
 # The drop-in checks need release 1.2.1's views as well, so they run once every build is done.
+# Releases 1.4 and 1.5 share one synthesis, which runs once before either starts.
 signoff:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/*.status
 	@run() { name=$$1; shift; "$$@" > $(RELEASE_LOGS)/$$name.log 2>&1; echo $$? > $(RELEASE_LOGS)/$$name.status; }; \
-	for release in $(releases_apart); do \
+	for release in $(releases_alone); do \
 	  echo "signoff: release $$release builds and signs off beside releases 1.0 to 1.2.1, logs in $(RELEASE_LOGS)"; \
 	  run release-$$release $(MAKE) --no-print-directory signoff-release-$$release & \
 	done; \
+	{ if run tables-synth $(MAKE) --no-print-directory gated-synth; then \
+	    for release in $(releases_tables); do \
+	      echo "signoff: release $$release builds and signs off beside releases 1.0 to 1.2.1, logs in $(RELEASE_LOGS)"; \
+	      run release-$$release $(MAKE) --no-print-directory signoff-release-$$release & \
+	    done; \
+	    wait; \
+	  else \
+	    for release in $(releases_tables); do echo 1 > $(RELEASE_LOGS)/release-$$release.status; done; \
+	  fi; } & \
 	for release in $(releases_1ghz); do \
 	  echo "signoff: release $$release builds"; \
 	  if run release-$$release-build $(MAKE) --no-print-directory release-$$release-build; then \
