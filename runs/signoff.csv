@@ -49,6 +49,32 @@ raffia_dpd_1200mhz,setup_slack_ns,0.026855
 raffia_dpd_1200mhz,synth_cells,36384
 raffia_dpd_1200mhz,timed_endpoints,25127
 raffia_dpd_1200mhz,wire_length_um,254401
+raffia_dpd_compact,bench_commit_early_landings,6
+raffia_dpd_compact,bench_commit_late_landings,6
+raffia_dpd_compact,bench_latency_cycles,16
+raffia_dpd_compact,bench_presetn_early_clears,56
+raffia_dpd_compact,bench_presetn_late_clears,56
+raffia_dpd_compact,bench_presetn_pclk_early_clears,282
+raffia_dpd_compact,bench_presetn_pclk_late_clears,6
+raffia_dpd_compact,bench_rst_dpd_n_early_clears,144
+raffia_dpd_compact,bench_rst_dpd_n_late_clears,144
+raffia_dpd_compact,bench_samples_per_clock,2
+raffia_dpd_compact,bench_trap_early_landings,4
+raffia_dpd_compact,bench_trap_late_landings,4
+raffia_dpd_compact,cell_area_um2,5613.93
+raffia_dpd_compact,core_area_um2,11556.2
+raffia_dpd_compact,die_area_um2,12128.2
+raffia_dpd_compact,excepted_endpoints,106
+raffia_dpd_compact,exceptions,11
+raffia_dpd_compact,hold_slack_ns,0.012796
+raffia_dpd_compact,latency_spread_cycles,0
+raffia_dpd_compact,max_delays_ns,1
+raffia_dpd_compact,period_ns,1
+raffia_dpd_compact,power_mw,32.1504
+raffia_dpd_compact,setup_slack_ns,0.043803
+raffia_dpd_compact,synth_cells,34590
+raffia_dpd_compact,timed_endpoints,25455
+raffia_dpd_compact,wire_length_um,225792
 raffia_dpd_gated_tables,bench_commit_early_landings,6
 raffia_dpd_gated_tables,bench_commit_late_landings,6
 raffia_dpd_gated_tables,bench_latency_cycles,16
