@@ -18,7 +18,9 @@ only the requirements and the specification with the grade's section, after
 the trial layouts at placement densities of 0.65 to 0.58 (run-13, run-14) and
 before the grade's final layout and its sign-off. G-10 was found by the grade's
 sign-off. H-1 to H-3 come from the review of the plan for release 1.4, the
-gated table clocks, before its RTL was written. No requirement was relaxed.
+gated table clocks, before its RTL was written. I-1 to I-4 come from the
+review of the plan for release 1.5, the compact outline, and stand in a
+section of their own at the end. No requirement was relaxed.
 
 Bench runs are named by their plusarg (``+test=lags`` and so on). A planted
 fault is a patch in ``tests/faults/`` that re-creates a finding. The sign-off
@@ -28,9 +30,9 @@ DR-8, DR-21 and DR-23) have no planted fault, because each shows only in a
 placed or routed layout, which takes minutes for every fault. They are covered
 by the floorplan check (DR-5), the clock-tree check (DR-7, DR-23), whose bad
 input in the checks' self-test breaks the insertion and skew limits, and the
-sign-off timing (DR-6, DR-8) and DRC (DR-21). The floorplan check's bad input
-leaves every band under its limit, so its band test has not yet been seen to
-fail.
+sign-off timing (DR-6, DR-8) and DRC (DR-21). The floorplan check's band test
+is seen to fail in the checks' self-test on a compact layout whose datapath
+band is packed to 74.1% against its 68% limit.
 
 .. list-table::
    :header-rows: 1
@@ -585,3 +587,92 @@ fail.
        specification states the exception and its reason.
      - The lockstep run (``checks/gated_lockstep.sh``), whose random runs
        include a table write that completes during ``presetn``
+
+
+Release 1.5
+-----------
+
+The review of the plan for release 1.5 recomputed the outline and band
+arithmetic against the locked limits, the specification's Floorplan and Sizes
+and margins sections, run-17 and the floorplan check. It raised four serious
+findings. It also noted that the west band holds the input flops, magnitude,
+index history and the one-cycle trap loop besides the APB logic, which the
+specification now says, and the layout keeps the loop in one block of the
+west band (run-19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I-1
+     - The plan counted the macro halos as free room, as the floorplan check
+       does, so the macro band's 751 um² of cells read 31.7% where they fill
+       55 to 59% of the area that cells can use. Only about 150 um² more fits
+       there, against the 1,298 um² that the 23.2 um shorter core removes.
+     - Serious
+     - Halos count as occupied, which takes the cells from 56.6% to 65.1% of
+       the usable area. The length comes out of the west and east bands, the
+       spare groups and clock gates are placed first, and the target outline
+       is tried through global route before any detailed routing. Three
+       different, well-founded floorplans that miss would leave the area goal
+       open in ``signoff/pending`` with its figure and cause.
+     - The trial of the target outline at global route (run-18), the layout
+       (run-19) with every band under 68% of its usable area in the floorplan
+       check, and ``die_area_um2`` in release 1.5's sign-off
+   * - I-2
+     - The floorplan check reported the core height less the tallest macro,
+       55.89 - 28 = 27.9 um, as the free height of every column for every
+       placement, while the 22 um that it was held to came from one layout's
+       routing demand. A placement that puts logic into the columns (634 nets
+       a column in run-06 against 428 in run-07) can overflow them while the
+       check passes.
+     - Serious
+     - The column check (``checks/column_demand.py``) counts each column's
+       guides across its busiest gcell edge on each horizontal layer, on the
+       layout's own global route, against the capacity that the
+       specification derives (510, 468 and 694 tracks on M2, M4 and M6), and
+       fails a column over it. The floorplan check still prints the free
+       height but no longer judges it, which replaces the 22 um test of DR-20
+       and G-6.
+     - The column check on the final layouts of releases 1.0 to 1.5 (the
+       busiest columns of releases 1.0 to 1.4 at 46.5 to 51.7% of capacity,
+       on M6), and its failure in the checks' self-test on 500 M4 guides
+       across a column of 468 tracks
+   * - I-3
+     - The new outline fails the floorplan check's fixed targets. Its die is
+       208.97 / 58.05 = 3.6:1 against 4.0 within 5%, its cells fill about 65%
+       against the 45 to 60% window, and its macro band ends near 47% of the
+       core against the fixed band edge at 43%, so either CI fails or a check
+       that every release shares gets loosened.
+     - Serious
+     - The check takes each level's aspect ratio, utilization window, band
+       edges, band limit and halo counting from its layout settings
+       (``DPD_CHECK_*``). Release 1.5 has 3.6, 55 to 68% of the usable area,
+       band edges at the macro band's outer halos, a 68% band limit and
+       halos counted as occupied. Releases 1.0 to 1.4 keep 4.0, 45 to 60%,
+       10, 43 and 95% and 60%, with halos free, and print the same figures as
+       before.
+     - The floorplan check on every release in CI and in ``make signoff``
+       (on run-19 3.599, 65.5% and bands of 60.5 to 66.8%), and its failures
+       in the checks' self-test on a compact layout held to 4:1 and on one
+       whose datapath band is at 74.1%
+   * - I-4
+     - Release 1.4 placed exactly 38 of the spare grid's 52 points at 58.6%
+       utilization. A shorter west band gives the 7.7 um grid two columns
+       instead of three and the denser bands block more points, so about 34
+       groups would be left, fewer than the 38 asked for.
+     - Serious
+     - The spare groups are placed at the floorplan, FIRM and before any
+       cell, on a grid of their own (2 in the west band, one in each of the
+       8 macro columns, 32 east of the macro band), at least 38 of them, and
+       their 714 cells and 75.3 um² are counted in the outline arithmetic.
+       Each group's tie nets are dont-touch, so that the repairs leave the
+       group its own two tie cells.
+     - The spare stage's own count, which stops the flow below 38
+       (``Reserve: 42 spare groups`` in run-19's floorplan log), and the spare
+       list of the views (714 cells)

@@ -1029,6 +1029,80 @@ For release 1.4 these items rest on models or were not checked:
   netlists are judged by the locked testbench and the edge count, on the
   workload alone.
 
+Release 1.5 at the boundary
+---------------------------
+
+Release 1.5 is release 1.4 in a shorter outline, for a slot 23.274 um
+shorter. Its netlist is release 1.4's synthesis, so the ports, register map,
+reset values, port budgets, 16-cycle latency, clocks, modes and power
+behaviour are release 1.4's, and software sees the same block. The die is
+208.926 × 58.05 um (12,128.2 um²) with its origin at the south-west corner,
+and the core, 206.766 × 55.89 um, stands 1.08 um inside it on every side as
+before.
+
+The block abuts its north and south neighbours as release 1.4 does. The height,
+the 207 rows of 0.27 um, the site grid and its origin at (1.08, 1.08) um are
+the same, and no pin sits on the north or south edge. The 185 west pins keep
+their places. The 65 east pins keep their names, layer (M4), width and y
+(section Outline and pins), and stand on the new east edge at x = 208.842 to
+208.926 um. The abutment check (``make compact-abutment``) compares release
+1.5's abstract and DEF with release 1.4's for exactly these points. The M9
+supply pins are 19 VDD and 19 VSS straps, at the x of release 1.4's first 19 of
+each net (VDD at 9.68 + 10.8\ *k* um and VSS at 4.28 + 10.8\ *k* um, for *k* =
+0 to 18), so a copy of release 1.5 stacked at the same x as a copy of an
+earlier release shares 19 straps of each net with it.
+
+.. list-table:: What changes against release 1.4's slot
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Slot length (die)
+     - 232.2 um
+     - 208.926 um
+   * - East pins (``dac_*``), x
+     - 232.116 to 232.2 um
+     - 208.842 to 208.926 um
+   * - M9 supply straps
+     - 21 VDD and 21 VSS
+     - 19 VDD and 19 VSS, at release 1.4's x
+   * - Views (same file names)
+     - ``build/gated_tables/views/``
+     - ``build/compact/views/`` (``make compact-views``)
+   * - Offset list
+     - ``flow/clock_offsets_gated_tables.csv``
+     - ``flow/clock_offsets_compact.csv``
+   * - Spare groups (``raffia_dpd_spares.csv``)
+     - 38 groups, 646 cells
+     - 42 groups, 714 cells, tie nets dont-touch
+
+An integrator changes these against release 1.4's slot:
+
+* The slot is 23.274 um shorter, and the east-side routing to the ``dac_*``
+  pins moves 23.274 um west with the edge, with its y, layers and widths
+  unchanged. The west side and the neighbours to the north and south are not
+  touched.
+* The LEF, GDS and Liberty views, the netlist, SPEF and SDC are release 1.5's,
+  from ``build/compact/views/``. The timing models and the offsets are
+  measured on release 1.5's own layout, whose placement, clock tree and taps
+  differ from release 1.4's, so none of release 1.4's timing views may stand
+  in for them. Its offset list is ``flow/clock_offsets_compact.csv``, copied
+  into the views as ``clock_offsets.csv``.
+* The spare list ``raffia_dpd_spares.csv`` gives release 1.5's 42 groups, 2 in
+  the west band, 8 in the macro columns and 32 east of the macro band. They
+  are placed at the floorplan, and each group's tie nets
+  (``spare_<group>_low`` and ``spare_<group>_high``) are dont-touch in the
+  routed database, so that the layout's repairs leave each group its own two
+  tie cells. A metal-only fix that uses a spare must clear that flag on its
+  group's tie nets before it takes the spare's inputs off them. Otherwise it is
+  made as release 1.2.1 was (section Spare cells and metal-only fixes).
+
+The drop-in check of releases 1.3 and 1.4 does not apply, since the outline
+changes. The chip's share of the 3% static drop must allow for release 1.5's
+own drop. Release 1.5's figures are in run-19.
+
 Open items
 ----------
 

@@ -647,8 +647,11 @@ shifted by half a pitch, so that no column holds two macros.
      - 89.60
 
 Every macro column keeps 27.9 um of height free (55.89 - 28 um), more than the
-22 um that its routing needs (see Sizes and margins). The project's floorplan
-check holds the layout to that figure. The macros block only M1 to M4, so
+22 um that its routing needs (see Sizes and margins). Up to release 1.4 the
+project's floorplan check held the layout to that figure. Since the free height
+is the same for every placement at this core height, the column check now
+measures each column's routing demand on the layout's own global route instead
+(Sizes and margins, Compact outline). The macros block only M1 to M4, so
 signals also cross over them on M5 to M7 besides passing beside them on M2 and
 M4. Over the macros M6 is the only horizontal signal layer, so the nets that
 cross the band east to west set its load. Global routing keeps 25% of each
@@ -813,14 +816,16 @@ in run-07 the busiest column had 305 M4 guides across it, against 538 tracks
 (56.7%), and the busiest on M2 had 395 of 718 tracks (55.0%). Global routing
 counts 75% of a layer's tracks as usable. The same demand therefore needs
 25.86 × 0.567 / 0.75 = 19.6 um of free M4, and with the 2 um halo back a free
-column height of 21.6 um. Rounded up, that is 22 um, and the floorplan check
-holds every column to it. The 27.9 um that the outline gives leaves 5.9 um of
-margin. Across the same columns M6 carried at most 40% of its tracks. The
-derivation takes the demand as fixed, which holds for this placement. A
-placement that sends more nets across the band, such as run-06 with the sample
-history spread through it, raises it (634 nets a column against 428 in
-run-07). The figures come from ``make crossings`` and from
-``flow/report_columns.tcl`` on the global route.
+column height of 21.6 um. Rounded up, that is 22 um, and up to release 1.4 the
+floorplan check held every column to it. The 27.9 um that the outline gives
+leaves 5.9 um of margin. Across the same columns M6 carried at most 40% of its
+tracks. The derivation takes the demand as fixed, which holds for this
+placement. A placement that sends more nets across the band, such as run-06
+with the sample history spread through it, raises it (634 nets a column
+against 428 in run-07). The figures come from ``make crossings`` and from
+``flow/report_columns.tcl`` on the global route. From release 1.5 on the
+column check measures the demand of every layout against a capacity derived
+in Compact outline below.
 
 **Clock.** The insertion budget of about 305 ps leaves about 45 ps below the
 350 ps limit, and the early macro offsets do not draw on it. In the final
@@ -965,6 +970,408 @@ grid points, 16 moved, 10 were left out and 42 groups were placed in the
 release 1.2 layout (run-10): 714 cells, 75 um², 1.8% of the cells and 0.59% of
 the core, fewer than the plan's 60 because of the datapath band. Every cell
 lies within 2.96 um of its group's centre.
+
+
+Compact outline (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Outline.** Release 1.5 lays out release 1.4's netlist for an SoC whose slot
+for each transmit path is shorter. The chain pitch still fixes the height at
+58.05 um, so only the length can shrink. The die may take at most 12,131 um²,
+10% under release 1.4's 13,479.25 um², which at 58.05 um allows 208.975 um.
+The core keeps its 1.08 um margin on every side and a whole number of
+0.054 um sites, so it takes 3,829 sites (206.766 um) and the die becomes
+208.926 × 58.05 um. The rows, their 0.27 um pitch and the site origin at
+(1.08, 1.08) um stay as they are.
+
+.. list-table:: Compact outline against release 1.4
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Die
+     - 232.2 × 58.05 um (13,479.25 um²)
+     - 208.926 × 58.05 um (12,128.2 um²)
+   * - Aspect ratio of the die
+     - 4.0:1
+     - 3.599:1
+   * - Core
+     - 230.04 × 55.89 um (12,857 um²)
+     - 206.766 × 55.89 um (11,556.2 um²)
+   * - Usable area of the core
+     - 9,887.7 um²
+     - 8,586.9 um²
+
+**Halos count as occupied.** A macro and its 2 um halo take 371.1 um² of the
+core, since the halo stops at the core edge that the macro nearly touches, and
+no cell can go there. From here on a band's utilization is its cells over its
+usable area, which is the band less its macros and their halos. Counted this
+way, release 1.4's 5,592.8 um² of cells fill 56.6% of its core and would fill
+65.1% of the compact one. The band figures earlier in this section count the
+halos as free, which makes the macro band look half empty (design review, I-1).
+
+**Release 1.4 by band.** The bands are sized from release 1.4's final layout
+(run-17), measured with ``flow/report_bands.tcl`` after the spare groups and
+the timing round. The figures count its 38,924 standard cells (5,592.8 um²,
+690 hold buffers and 38 spare groups among them) and leave out the 2,540 taps
+(74.1 um²). The band edges lie at the outer halos of the macro band and at 95%
+of the core width.
+
+.. list-table:: Release 1.4, bands with their edges at the outer halos
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Band
+     - Width (um)
+     - Usable (um²)
+     - Cells (um²)
+     - Utilization
+   * - West, to the first halo
+     - 21.004
+     - 1,173.9
+     - 569.6
+     - 48.5%
+   * - Macro band, halo to halo
+     - 77.880
+     - 1,383.4
+     - 810.3
+     - 58.6%
+   * - Datapath, to 95%
+     - 119.654
+     - 6,687.5
+     - 3,954.0
+     - 59.1%
+   * - Output
+     - 11.502
+     - 642.8
+     - 259.0
+     - 40.3%
+   * - Core
+     - 230.040
+     - 9,887.7
+     - 5,592.8
+     - 56.6%
+
+Logic without a unit of its own is counted in the unit that most of its loads
+belong to.
+
+.. list-table:: Release 1.4, cell area by unit and band (um²)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - West
+     - Macro band
+     - East of it
+   * - Table address (``u_table_address``, 4 branches)
+     - 109.5
+     - 57.4
+     - 0.0
+   * - Magnitude and index history
+     - 176.8
+     - 0.5
+     - 0.0
+   * - Trap state
+     - 62.9
+     - 1.2
+     - 0.0
+   * - APB registers, configuration synchronizer, resets
+     - 104.6
+     - 0.0
+     - 0.0
+   * - Input and valid registers of the datapath
+     - 32.4
+     - 1.6
+     - 32.0
+   * - Table wrappers and clock gates (``u_table``)
+     - 9.0
+     - 51.6
+     - 0.0
+   * - Interpolation (``u_interpolate``)
+     - 4.0
+     - 580.7
+     - 131.4
+   * - Configuration pipeline
+     - 0.4
+     - 34.0
+     - 0.2
+   * - Complex multipliers
+     - 0.0
+     - 0.1
+     - 3,292.1
+   * - Sample history
+     - 0.0
+     - 5.0
+     - 355.9
+   * - Branch sum, round and saturate
+     - 0.0
+     - 0.0
+     - 197.2
+   * - Hold buffers
+     - 28.4
+     - 8.6
+     - 18.6
+   * - Spare groups
+     - 7.2
+     - 25.1
+     - 35.9
+   * - Clock tree, scan enable tree, repair and port buffers
+     - 34.4
+     - 44.3
+     - 149.6
+   * - All
+     - 569.6
+     - 810.3
+     - 4,213.0
+
+The west band is mostly the front of the datapath, and about a fifth of it is
+the table address logic, which drives the macros' address pins but sits beside
+the index history. In the output band 203.3 of the 259.0 um² are multipliers
+of branch 0, lane 1, which the placer spread to the east edge.
+
+**Band widths.** The macro band keeps its 77.88 um from halo to halo. No column
+can hold two macros, and the macros cannot turn, because all their pins lie on
+one long edge on M4. The west band and the bands east of the macro band share
+the rest, 206.766 - 77.88 = 128.886 um, where release 1.4 gave them 152.16 um.
+With the cells that they hold today they would fill 4,782.6 um² of
+7,203.4 um², 66.4% on average. They fill alike with a west band of 15.35 um
+and 113.54 um east of the macro band. Shortening both in proportion would
+leave the west band at 57.3% and take the east side to 67.9%, at the limit.
+The layout starts the macro band at 8.47% of the core width
+(``DPD_MACRO_BAND_WEST``), so the first macro stands at x = 18.593 um, and the
+macros keep release 1.4's pitch of 18.72 um. That gives the bands below, 0.16 um
+wider in the west than equal fill asks.
+
+.. list-table:: Bands of the compact core (x from the die's west edge)
+   :header-rows: 1
+   :widths: 28 30 20 22
+
+   * - Band
+     - x (um)
+     - Width (um)
+     - Usable (um²)
+   * - West
+     - 1.080 to 16.593
+     - 15.513
+     - 867.0
+   * - Macro band
+     - 16.593 to 94.473
+     - 77.880
+     - 1,383.4
+   * - Datapath, to 95% of the core width
+     - 94.473 to 197.508
+     - 103.035
+     - 5,758.6
+   * - Output
+     - 197.508 to 207.846
+     - 10.338
+     - 577.8
+   * - Core
+     - 1.080 to 207.846
+     - 206.766
+     - 8,586.9
+
+The prediction below takes release 1.4's cells in each band, with its spare
+groups replaced by release 1.5's (see Spare groups below). Run-19 is the final
+layout, measured the same way. It has 38,973 standard cells of 5,613.9 um²,
+724 hold buffers (61.1 um²) among them, and 2,388 taps (69.6 um²).
+
+.. list-table:: Utilization of the usable area, predicted and in run-19
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Band
+     - Predicted cells (um²)
+     - Predicted
+     - Run-19 cells (um²)
+     - Run-19
+   * - West
+     - 566.0
+     - 65.3%
+     - 525.2
+     - 60.6%
+   * - Macro band
+     - 799.5
+     - 57.8%
+     - 911.4
+     - 65.9%
+   * - East of the macro band
+     - 4,234.5
+     - 66.8%
+     - 4,177.3
+     - 65.9%
+   * - Datapath (part of the above)
+     - --
+     - --
+     - 3,833.6
+     - 66.6%
+   * - Output (part of the above)
+     - --
+     - --
+     - 343.7
+     - 59.5%
+   * - Core
+     - 5,600.0
+     - 65.2%
+     - 5,613.9
+     - 65.4%
+
+The placer put about 110 um² more into the macro band than predicted, mostly
+table address logic (103.6 um² there against 57.4 um² in release 1.4) and
+interpolation (631.7 against 580.7 um²), which both connect to the macros.
+That left the west band at 60.6%. Every band stays under the 68% limit.
+
+**Trap loop.** The placement region of the west units starts a strip's width
+in from the west edge, so that the port buffers have room there. Release 1.4's
+loop was 12.20 um wide, and with the 6 um strip of releases 1.0 to 1.4 a west
+band of 15.5 um would leave the region narrower than that. Release 1.5
+narrows the strip to 4 um (``DPD_EDGE_STRIP``), which gives the region
+11.51 um, and the port buffers there take about 13.5 um². In run-19 the loop
+has 369 cells (94 registers, 63.0 um²) in 11.07 × 22.14 um, and all but two of
+them lie in the west band.
+
+**Spare groups.** The spare groups are placed at the floorplan, before any
+cell, so their sites are counted from the start (design review, I-4). Each is
+release 1.2's group of 17 cells (1.79 um²), and 42 groups take 714 cells and
+75.3 um², 0.88% of the usable area. The grid has four lines, at 1/8, 3/8, 5/8
+and 7/8 of the core height:
+
+* West band, 2 groups, on the outer lines only, since the trap loop fills the
+  middle of the band.
+* Macro band, 8 groups, one in each macro column, in the half that its macro
+  leaves free.
+* East of the macro band, 32 groups, on 8 columns 14.17 um apart
+  (``DPD_SPARE_PITCH`` asks for about 14 um), of which 28 fall in the
+  datapath band and 4 in the output band.
+
+Release 1.4 had 38 groups, placed after routing.
+
+**Clock gate sites.** Each of the sixteen table clock gates takes a site just
+outside its macro's halo, on the pin edge and level with the clock pin that
+it drives. A read gate (ICGx4 in SLVT) is 1.134 um wide and a write gate
+(ICGx2 in RVT) 1.026 um, one row high, 4.7 um² for the sixteen. The output pin
+of each gate lies about 2.3 um from its macro pin in run-19 (2.29 to 2.33 um
+for the read gates and 2.23 to 2.26 um for the write gates, in a straight
+line). In release 1.4 the legalizer had left seven read gates 6.6 to 10.4 um
+from their pins and the gate of branch 0, lane 0 in the west band, 23.4 um
+away.
+
+**Routing.** The flow's global route of run-19 loads the bands as below,
+against release 1.4's before its spare groups (run-17), as a share of the
+router's capacity after its reserve. The routed wire comes to 226,172 um,
+against 225,178 um in release 1.4.
+
+.. list-table:: Global route demand by band, halo edges
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Band
+     - Horizontal, 1.4
+     - Horizontal, 1.5
+     - Vertical, 1.4
+     - Vertical, 1.5
+   * - West
+     - 19.3%
+     - 23.0%
+     - 21.2%
+     - 27.7%
+   * - Macro band
+     - 27.2%
+     - 27.8%
+     - 9.9%
+     - 13.3%
+   * - Datapath
+     - 34.0%
+     - 39.9%
+     - 21.4%
+     - 23.0%
+   * - Output
+     - 10.8%
+     - 13.1%
+     - 11.5%
+     - 16.7%
+
+**Column capacity.** The column check counts, for each macro column and each
+horizontal signal layer, the guides of the layout's own global route that
+cross the column's busiest gcell edge between the macro's sides. It compares
+them with the tracks that cross the die there and that neither a macro with
+shapes on that layer nor a supply wire covers, of which global routing uses
+75% (82% on M6, where it keeps 18% in reserve). The macro has shapes on M1 to
+M4, the M2 rails run along the rows beside it, and M6 carries the east-west
+straps. Every column therefore offers the same capacity:
+
+.. list-table:: Horizontal tracks of a macro column
+   :header-rows: 1
+   :widths: 12 18 18 18 16 18
+
+   * - Layer
+     - Tracks across the die
+     - Under the macro
+     - Under supply wires
+     - Free
+     - Capacity
+   * - M2
+     - 1,504
+     - 727
+     - 96
+     - 681
+     - 510
+   * - M4
+     - 1,209
+     - 584
+     - 0
+     - 625
+     - 468
+   * - M6
+     - 907
+     - 0
+     - 60
+     - 847
+     - 694
+
+The capacity depends only on the core height, the macro and the power grid,
+so it is the same in every release. The check fails a column whose demand
+exceeds it on any layer. The busiest columns of releases 1.0 to 1.4 reach
+46.5 to 51.7% of it, on M6. Release 1.5's figures are in run-19.
+
+**Floorplan targets.** The floorplan check takes each level's outline targets
+from its layout settings (``DPD_CHECK_*``), with release 1.0's as defaults.
+Release 1.5 counts the halos as occupied, so its window and band limit refer
+to the usable area. The 68% band limit is the target's 65% average with three
+points for the datapath band. The check takes the union of halos where
+neighbours overlap and counts taps with the cells, so its figures differ a
+little from the tables above.
+
+.. list-table:: Floorplan check targets by level
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Target
+     - Releases 1.0 to 1.4
+     - Release 1.5
+     - Release 1.5, run-19
+   * - Aspect ratio of the die, within 5%
+     - 4.0
+     - 3.6
+     - 3.599
+   * - Utilization
+     - 45 to 60% of the core, macros included
+     - 55 to 68% of the usable area
+     - 65.5%
+   * - Band edges, share of the core width
+     - 0, 10, 43, 95 and 100%
+     - 0, the macro band's outer halos, 95 and 100%
+     - 0, 7.5, 45.2, 95 and 100%
+   * - Band limit
+     - 60% of the band less its macros
+     - 68% of the band's usable area
+     - 61.6%, 64.6%, 66.8% and 60.5%
+   * - Halos
+     - Free
+     - Occupied
+     - --
 
 
 RTL freeze
@@ -1722,3 +2129,153 @@ release it gives 2,168 to 2,186 read edges a magnitude macro and 2 a trap macro 
 the 2,537 clocks of traffic, no read edge in the 5,403 clocks of the load,
 and 64 write edges a macro, on the RTL and the final netlist alike (run-16,
 run-17).
+
+Release 1.5: compact outline
+----------------------------
+
+Release 1.5 is release 1.4 in a shorter strip, for an SoC whose slot for each
+transmit path is 23.274 um shorter. Its netlist is release 1.4's synthesis, so
+the RTL, ports, register map, 16-cycle latency, clocks, modes, timing limits
+and power limit do not change, and software sees the same block. Only the
+layout is new. The die is 208.926 × 58.05 um, 10% smaller than release 1.4's,
+with the same height, rows and pin heights, so the block still abuts its
+neighbours to the north and south. Its level is ``raffia_dpd_compact``, signed
+off by ``signoff/raffia_dpd_compact.toml``, which includes the locked
+``signoff/raffia_dpd_compact.limits.toml``. These are release 1.0's limits with
+``die_area_um2`` at most 12,131 um² and ``power_mw`` at most 34.0 mW. The flow
+runs in ``build/compact`` (``make compact-layout``) with
+``flow/config_compact.mk`` on top of release 1.4's settings and closes with
+release 1.0's timing round. Releases 1.0 to 1.4 keep their flow unchanged, and
+their final DEFs must keep their SHA-256.
+
+With the halos counted as occupied, the cells go from 56.6% of the usable area
+in release 1.4 to 65.4%, a real step in density (design review, I-1). The
+outline was therefore first tried through global route and judged there,
+before any detailed routing (run-18), and then laid out (run-19). Its
+derivation is in Sizes and margins, Compact outline.
+
+**Floorplan.** The macros keep release 1.4's pitch of 18.72 um, lane order and
+orientation, moved west so that the first one stands at x = 18.593 um. The
+macro band runs from its west halo at 16.593 um to its east halo at
+94.473 um. The west band of 15.513 um holds the input flops, magnitude, index
+history, trap state, APB registers and commit logic as before, with the
+one-cycle trap loop kept in one block. East of the macro band 113.373 um hold
+the datapath band, to 95% of the core width, and the output band. The
+placement regions of release 1.0 stay. The strip along the west edge that the
+west units' region leaves free for port buffers narrows from 6 to 4 um, so
+that the region (11.51 um) can hold the trap loop. The target density of
+placement is 0.70 (``PLACE_DENSITY``, 0.65 in release 1.4). Every pin keeps
+release 1.4's place, with the east pins moved onto the new east edge
+(``flow/pin_places_moved.py`` writes their list from ``flow/pin_places.csv``).
+
+**Clock gates and spare groups.** In release 1.4 the table clock gates went
+where the legalizer found room, and the spare groups came after routing, where
+only 38 of 52 grid points found a place. In release 1.5 both are placed before
+any cell. The tap stage's hook (``flow/tapcell_compact.tcl``) places the taps
+and then runs ``flow/floorplan_reserve.tcl``, which puts the sixteen gates and
+42 spare groups on sites of their own, FIRM, so that placement and legalization
+go around them. Each gate stands just outside its macro's halo, level with the
+clock pin that it drives, about 2.3 um from it. The spare groups stand on the
+grid given in Sizes and margins, Compact outline. The stage stops the flow when
+a gate or a spare cell finds no free site near its place, or when fewer than 38
+groups are placed (``DPD_SPARE_GROUPS_MIN``), and its log gives the count
+(``Reserve: 42 spare groups``). The CTS hook leaves a gate on a reserved site
+where it is, and scan stitching leaves the spare flops out of the chains.
+
+Each group's two tie nets are dont-touch. The placement repair gives a tie cell
+with many loads tie cells of its own, and in the first run it split every
+group's ties into one tie cell per pin, 588 cells more. A metal-only fix that
+uses a spare must clear the flag on its group's tie nets first (Raffia-DPD
+integration notes, section Release 1.5 at the boundary).
+
+**Read gates and their taps.** A read gate's tap must reach the gate ahead of
+the register mean by the macro's offset plus the gate's own delay (see Release
+1.4: gated table clocks). The kit's ICGx2 in RVT takes 110 ps at SS, for which
+only the root of ``clk_dpd`` is early enough. In release 1.4 every tap
+therefore hung on the root net or its first buffer's net, and its BUFx6f stood
+at the root by the west edge, 24.5 to 104.8 um of wire away from its gate.
+Release 1.5 makes each read gate an ICGx4 in SLVT at the floorplan
+(``DPD_READ_GATE_MASTER``), which takes 49 ps at SS, so that a net of the
+tree's middle or leaf levels is early enough to feed it. For a gate on a
+reserved site, ``flow/post_cts.tcl`` leaves the root net and the other macros'
+tap buffers out of the candidates and places the tap buffer at the chosen
+net's pin nearest the gate. In run-19 the hook measures the gates at 47.5 to
+48.0 ps, branches 0 and 1 tap a middle-level net and branches 2 and 3 leaf
+nets, and each tap buffer stands 14.2 to 57.0 um from its gate. The offsets
+are measured at the macro pins as before, stay early and within 100 ps, and
+are listed in ``flow/clock_offsets_compact.csv`` (see run-19). The write gates
+stay ICGx2 in RVT, and the eight SLVT read gates count in the SLVT share.
+
+**Layout constraints.** The flow's constraints leave ``test_mode`` and
+``scan_en`` free, so that every clock gate passes its clock (see Scan), and
+give each port the budget of one mode only, while the sign-off times each mode
+with its own budgets. The two can then disagree on a port whose budget differs
+between the modes. In release 1.4 the timing round saw +13.1 ps as the worst
+hold at FF, on ``cfr_q1[13]`` to ``sample_e0[61]/D``, while the sign-off found
++3.7 ps on ``scan_in[15]`` to ``committed_mag_lag[4]/SI`` in ``func`` (run-17).
+The flow gives ``scan_in*`` a ``scan_clk`` budget only, so the round timed that
+path from ``scan_clk`` to ``scan_clk`` and saw +21.9 ps. Its budget counted
+from the register at the mean early arrival of all 4,723 registers
+(``sample_e0[3]``, 146.0 ps), where the sign-off counts from its ``pclk``
+reference (``prdata[20]``, 104.2 ps). The end flop's clock arrived at 148.5 ps
+on ``scan_clk`` against 124.7 ps on ``pclk``, because ``scan_clk`` passes two
+more buffers before the ``pclk`` root mux. The whole 18.2 ps between the two
+figures comes from the clock of the port budget.
+
+Release 1.5's tree repair and timing round therefore read
+``constraints/layout/raffia_dpd_layout.sdc`` (``DPD_SDC_FILE``), which sources
+the flow's constraints and adds the other mode's budget on every port with
+``-add_delay``:
+
+.. list-table:: Port budgets added for the layout
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_dpd``
+     - 400
+     - 450
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 400
+     - 450
+   * - Sample and APB ports
+     - ``scan_clk``
+     - 4,000
+     - 4,500
+
+On release 1.4's final layout the round then reads +3.0 ps on that path,
+against the sign-off's +3.7 ps. The rest of the difference comes from the
+round's choice of a reference register over two corners and from its
+parasitics. Measured the same way, the round overstated FF hold by 0.5 to
+2.4 ps in releases 1.0 to 1.3, not because of the port budget, and understated
+setup by 8.9 to 27.9 ps, which is the safe side. Release 1.4 alone overstated
+hold by more, 9.4 ps. Releases 1.0 to 1.4 keep their constraints, so the
+layout constraints apply from release 1.5 on.
+
+**Checks.** The floorplan check holds the placed design to the level's own
+targets (Sizes and margins, Compact outline), in CI and on the final layout.
+The column check (``checks/column_demand.py``) runs on the final layout of
+every release, on the guides of the overflow measurement's fresh global route,
+and fails a column whose demand exceeds its capacity on any horizontal layer.
+The abutment check (``checks/abutment.py``, ``make compact-abutment``)
+compares release 1.5's abstract and final DEF with release 1.4's. It wants the
+same height, row grid and site origin, the same signal pins with the same
+names, layers and widths at the same y, the west pins at the same x, the east
+pins on the new east edge, and no pin on the north or south edge. The checks'
+self-test sees the column check fail on 500 M4 guides across a column of 468
+tracks and the abutment check on an abstract with one pin moved and on one a
+row taller. The drop-in check of releases 1.3 and 1.4 does not apply, since
+the outline changes. Release 1.4's own checks run on the layout as well, and
+the edge count runs on its final netlist (``make compact-edges``). The sign-off
+figures are in run-19.
+
+**At the boundary.** The block abuts north and south as before, with the same
+height, rows and site grid. The west pins do not move. The east pins keep
+their y, layer and width and stand 23.274 um further west, at x = 208.842 to
+208.926 um. The views, timing models and offsets are release 1.5's own
+(Raffia-DPD integration notes, section Release 1.5 at the boundary).
