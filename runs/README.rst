@@ -235,17 +235,38 @@ standard-cell area without macros, taps and fill.
      - 0
      - 5,592.8
      - gated table clocks signed off, ``power_mw`` 32.17 mW
+   * - run-18
+     - global route, release 1.5 trial
+     - +15.4
+     - 0
+     - +13.0
+     - 0
+     - --
+     - trial only
+     - compact outline closes at the first floorplan; read gates ICGx4 SLVT, tapped beside them
+   * - run-19
+     - GDS, whole sign-off, release 1.5
+     - +43.8
+     - 0
+     - +12.8
+     - 0 (fresh route)
+     - 0
+     - 5,613.9
+     - compact outline signed off, 12,128.2 um²; tie nets dont-touch; layout constraints with both modes' port budgets
 
 Each run has a short record in this folder, titled by its run name, with the
 report lines, the diagnosis and the figures before and after. ``signoff.csv``
 holds the main figures of run-08 and, under the names ``raffia_dpd_trap_decay``,
 ``raffia_dpd_spare_cells``, ``raffia_dpd_trap_readback``,
-``raffia_dpd_1200mhz`` and ``raffia_dpd_gated_tables``, those of run-09,
-run-10, run-11, run-15 (the grade's layout figures unchanged from run-14) and
-run-17, written by the sign-off command with ``--record``.
-``raffia_dpd_1200mhz_layout.png`` is the 1.2 GHz grade's final layout (run-14)
-and ``raffia_dpd_gated_tables_layout.png`` release 1.4's (run-17), drawn the
-same way.
+``raffia_dpd_1200mhz``, ``raffia_dpd_gated_tables`` and ``raffia_dpd_compact``,
+those of run-09, run-10, run-11, run-15 (the grade's layout figures unchanged
+from run-14), run-17 and run-19, written by the sign-off command with
+``--record``.
+``raffia_dpd_1200mhz_layout.png`` is the 1.2 GHz grade's final layout (run-14),
+``raffia_dpd_gated_tables_layout.png`` release 1.4's (run-17) and
+``raffia_dpd_compact_layout.png`` release 1.5's (run-19), drawn the same way.
+Run-18's slack is the flow's own at global route, with the layout that run-19
+signed off.
 ``raffia_dpd_layout.png`` is the run-08 block after the timing ECO, drawn by
 ``flow/layout_image.tcl`` from the ECO's DEF and scaled to 800 pixels, and
 ``raffia_dpd_trap_decay_layout.png`` and ``raffia_dpd_spare_cells_layout.png``
