@@ -144,6 +144,14 @@ synthesis in 144 s. Its figures stand under ``raffia_dpd_compact`` in
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS raffia_dpd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+With the record committed, the command's release option
+(``--release -j 2``, beside a clean-clone sign-off) gave SIGNOFF PASS with 30
+checks passed, the record check finding all 28 figures again and
+``signoff/pending`` empty::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS raffia_dpd_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 .. list-table:: Release 1.5 against release 1.4
    :header-rows: 1
    :widths: 46 27 27
