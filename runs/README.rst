@@ -282,5 +282,6 @@ one configuration with the bench clock check's lines set aside, and
 ``gds_compare.py`` compares two GDS files record by record with the writers'
 time stamps set aside (run-15).
 ``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst``,
-``release-1.3.rst`` and ``release-1.4.rst`` record the clean-clone runs of
-``make signoff``, the last of them with all six releases.
+``release-1.3.rst``, ``release-1.4.rst`` and ``release-1.5.rst`` record the
+clean-clone runs of ``make signoff``, the last of them with all seven
+releases.

@@ -242,6 +242,7 @@ What failed or went unchecked
 The bench's two control survivors of release 1.4, a read gate's
 ``read_last`` stuck at 0, survive here too, for the same reason; the edge
 count catches them. DRC was judged on the sign-off's draw of 36 of the die's
-126 windows. The read gates' taps in branches 0 and 1 hang 33 to 57 um from
+126 windows, and later on two more draws, 77 windows in all
+(``runs/release-1.5.rst``). The read gates' taps in branches 0 and 1 hang 33 to 57 um from
 their gates. The west band keeps 2 spare groups, and the trap loop fills a
 box of 11.1 x 22.1 um in it.
