@@ -25,10 +25,12 @@ synth_constraints := $(wildcard constraints/*.sdc)
 
 # A stage reruns when the content of its inputs changes, whatever their dates. Each stamp holds the
 # hashes of the inputs and the settings, and is rewritten only when these differ.
+# Each make writes its own copy and renames it into place, since the CI streams may refresh one
+# stamp at the same time.
 define refresh_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: synth synth-units equivalence equivalence-placed FORCE
