@@ -232,8 +232,10 @@ ci-tables: gated-sources
 	$(MAKE) --no-print-directory ci-gated >> $(RELEASE_LOGS)/ci-gated.log 2>&1; echo $$? > $(RELEASE_LOGS)/ci-gated.status; \
 	wait $$compact; echo $$? > $(RELEASE_LOGS)/ci-compact.status
 
+# The patched source copies are made once, before the streams that read them start.
 ci:
 	@mkdir -p $(RELEASE_LOGS)
+	@$(MAKE) --no-print-directory trap-decay-sources trap-readback-sources grade-sources gated-sources
 	@$(MAKE) --no-print-directory ci-grade > $(RELEASE_LOGS)/ci-grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-tables & tables=$$!; \
 	$(MAKE) --no-print-directory ci-1ghz; status=$$?; \
