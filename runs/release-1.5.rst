@@ -11,8 +11,10 @@ release 1.4's synthesis, which both read, is done. The two drop-in checks
 compare the grade's and release 1.4's abstracts with release 1.2.1's, and the
 abutment check release 1.5's with release 1.4's. This record holds the run of
 it on a fresh clone of commit d59a02f, with ``build/`` and ``HOME`` empty, on
-the project's 15-core machine. Later commits change only documents and
-records.
+the project's 15-core machine. Later commits change documents and records,
+the order in which CI makes the patched source copies, and the way a content
+stamp is written (the same content, renamed into place), none of which a
+layout or a sign-off reads.
 
 Run of commit d59a02f
 ---------------------
