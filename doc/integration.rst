@@ -289,11 +289,14 @@ Both resets are active low and may change at any time at the pins. Inside,
 each pin passes a two-flop synchronizer in every domain that it resets and is
 then used as a synchronous reset. Both clocks must therefore run while either
 reset is asserted, at power-up too, where both resets must be asserted for at
-least their minimum length. ``apb_pready`` is 0 while the ``pclk`` domain is in
-reset. The path from each reset pin to the first stage of its synchronizers is
-bounded to 1 ns in the block's constraints, without a hold check. What each
+least their minimum length. Outside a reset either clock may stop, within the
+limit on ``clk_dpd`` while a commit is pending. ``apb_pready`` is 0 while the
+``pclk`` domain is in reset. The path from each reset pin to the first stage of
+its synchronizers is bounded to 1 ns in the block's constraints, without a hold
+check. What each
 reset does, and why the minimum lengths are what they are, is given in the
-Raffia-DPD interface, section Resets.
+Raffia-DPD interface, section Resets, and the limit on stopping a clock in its
+section Configuration and commit.
 
 
 Modes and test

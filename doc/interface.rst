@@ -147,7 +147,8 @@ high while ``test_mode`` is 1.
      - out
      - 1
      - ``pclk``
-     - Error response, 1 only in the access phase of a failing transfer
+     - Error response, 1 only in the access phase of a failing transfer. Free
+       while ``apb_pready`` is 0
 
 
 Samples
@@ -389,10 +390,11 @@ they stand just before that edge, and it is kept in flops that drive
 ``apb_prdata`` and ``apb_pslverr`` through the access phase. A write changes its
 register at the completing edge, and only if the decision found no error.
 
-In every cycle ``apb_prdata`` and ``apb_pslverr`` show the decision taken at the
-previous rising edge if ``apb_psel`` was 1 at that edge and the transfer did not
-complete there. Otherwise both are 0. Both are therefore 0 in the setup phase,
-in idle cycles and in the cycle after a transfer completes. ``apb_prdata``
+In every cycle in which ``apb_pready`` is 1, ``apb_prdata`` and ``apb_pslverr``
+show the decision taken at the previous rising edge if ``apb_psel`` was 1 at
+that edge and the transfer did not complete there. Otherwise both are 0. Both
+are therefore 0 in the setup phase, in idle cycles and in the cycle after a
+transfer completes. ``apb_prdata``
 carries data only for a read without error, and ``apb_pslverr`` is 1 only for a
 failing transfer.
 
@@ -400,8 +402,10 @@ failing transfer.
 A transfer whose access phase waits for ``apb_pready`` is decided again at every
 edge, so its response is the one decided at the edge that releases the reset,
 against the reset contents. While such a transfer waits, ``apb_prdata`` and
-``apb_pslverr`` show the latest decision, and a master takes them only in the
-cycle in which ``apb_pready`` is 1.
+``apb_pslverr`` are free, and a master takes them only in the cycle in which
+``apb_pready`` is 1, as APB3 defines them only there. For example, a write that
+waits inside a ``presetn`` pulse can show ``apb_pslverr`` = 1 for one cycle and
+still complete without error.
 
 Back-to-back transfers are supported, with a setup phase right after an access
 phase. An example of a read of ID followed by a write of 0x0000_0302 to LAG_0
@@ -653,6 +657,12 @@ passes the samples through unchanged (``dac_*`` = ``cfr_*``, 16 cycles later).
 This holds until the first COMMIT after ``presetn`` or power-up, which sets
 loaded and makes bank 1 active.
 
+Outside a reset either clock may stop, but ``clk_dpd`` must not stop while a
+commit is pending. Otherwise a table write made during the stop can land in the
+bank that the datapath still reads for pairs addressed before the switch. A
+COMMIT made while ``clk_dpd`` is stopped stays pending, with writes refused,
+until ``clk_dpd`` runs again, and then completes as above.
+
 
 Resets
 ------
@@ -747,6 +757,10 @@ leaves its own reset two or three ``clk_dpd`` cycles after the pin rises, so it
 always restarts against a cleared request, and both sides of the handshake
 begin from the same state. A shorter pulse can leave the request set when the
 ``clk_dpd`` side comes out of reset, which it would take as a commit.
+
+No high time is needed between two pulses of either pin, but each pulse must
+meet its own minimum length. A high time shorter than a cycle can be missed by
+the synchronizer, and the two pulses then act as one.
 
 
 Scan and test inputs
