@@ -19,13 +19,14 @@ GATED_VARS = GATED=tables FLOW_WORK=$(GATED_FLOW) FLOW_CONFIG=$(CURDIR)/flow/con
 .PHONY: gated-place-report gated-placed-def gated-stage-report gated-stage-classes gated-layout
 
 $(GATED_DIR)/sources.sha256: FORCE
-	$(call refresh_stamp,$(gated_patches) $(shell find $(trap_copied) -type f | sort) eco/gated_tables_design.json,$(trap_copied))
+	$(call refresh_stamp,$(gated_patches) $(readback_shift_patches) $(shell find $(trap_copied) -type f | sort) eco/gated_tables_design.json,$(trap_copied))
 
-# Release 1.1's and 1.2.1's patches first, then release 1.4's, each in name order
+# Release 1.1's and 1.2.1's patches first, then release 1.4's, each in name order, and release 1.2.1's
+# assertion mend and scan shift run last
 $(GATED_SRC)/done: $(GATED_DIR)/sources.sha256
 	@rm -rf $(GATED_SRC) && mkdir -p $(GATED_SRC)
 	@cp -r $(trap_copied) $(GATED_SRC)/
-	@for file in $(gated_patches); do \
+	@for file in $(gated_patches) $(readback_shift_patches); do \
 	  patch -s -p1 -d $(GATED_SRC) --no-backup-if-mismatch < $$file || { echo "gated-tables: $$file does not apply"; exit 1; }; \
 	  echo "gated-tables: applied $$file"; \
 	done

@@ -22,13 +22,14 @@ GRADE_VARS = GRADE=1200mhz FLOW_WORK=$(GRADE_FLOW) FLOW_CONFIG=$(CURDIR)/flow/co
 .PHONY: grade-placed-def grade-stage-report grade-stage-classes grade-crossings grade-columns
 
 $(GRADE_DIR)/sources.sha256: FORCE
-	$(call refresh_stamp,$(grade_patches) $(shell find $(trap_copied) -type f | sort) grade_1200mhz/design.json,$(trap_copied))
+	$(call refresh_stamp,$(grade_patches) $(readback_shift_patches) $(shell find $(trap_copied) -type f | sort) grade_1200mhz/design.json,$(trap_copied))
 
-# Release 1.1's and 1.2.1's patches first, then the grade's, each in name order
+# Release 1.1's and 1.2.1's patches first, then the grade's, each in name order, and release 1.2.1's
+# assertion mend and scan shift run last
 $(GRADE_SRC)/done: $(GRADE_DIR)/sources.sha256
 	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
 	@cp -r $(trap_copied) $(GRADE_SRC)/
-	@for file in $(grade_patches); do \
+	@for file in $(grade_patches) $(readback_shift_patches); do \
 	  patch -s -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $$file || { echo "grade: $$file does not apply"; exit 1; }; \
 	  echo "grade: applied $$file"; \
 	done

@@ -38,7 +38,8 @@ FORCE:
 
 synth: $(SYNTH_DIR)/raffia_dpd.v
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
+# Release 1.0's files come from its patched copy, which is made first.
+$(SYNTH_DIR)/inputs.sha256: FORCE $(if $(filter $(BASE_SRC)/%,$(design_files)),$(BASE_SRC)/done)
 	$(call refresh_stamp,$(synth_sources) $(synth_constraints) tools/synth.tcl $(synth_libs) $(synth_lefs),$(SYNTH_PARAMS) $(shell gatesyn --version))
 
 $(SYNTH_DIR)/raffia_dpd.v: $(SYNTH_DIR)/inputs.sha256
