@@ -14,6 +14,13 @@ OFFSETS_LIST ?= flow/clock_offsets.csv
 
 all: views
 
+# Release 1.0's RTL and bench stay as they are. Its copy in build/base/src takes the shift mode's
+# assertion mend and the bench's scan shift run, which every later release's copy takes last too.
+BASE_DIR := build/base
+BASE_SRC := $(BASE_DIR)/src
+shift_bench_patch := eco/shift_bench.patch
+base_patches := eco/shift_assertions_rtl.patch $(shift_bench_patch)
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
@@ -54,6 +61,26 @@ include checks/checks.mk
 PLACED_DEF := $(FLOW_RESULTS)/3_place.odb.def
 FINAL_DEF := $(FINAL_RESULTS)/6_final.def
 
+# Release 1.0's patched copy, made anew when a patch or a copied file changes
+.PHONY: base-sources sources
+$(BASE_DIR)/sources.sha256: FORCE
+	$(call refresh_stamp,$(base_patches) $(shell find $(trap_copied) -type f | sort) design.json,$(trap_copied))
+
+$(BASE_SRC)/done: $(BASE_DIR)/sources.sha256
+	@rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC)
+	@cp -r $(trap_copied) $(BASE_SRC)/
+	@for file in $(base_patches); do \
+	  patch -s -p1 -d $(BASE_SRC) --no-backup-if-mismatch < $$file || { echo "base: $$file does not apply"; exit 1; }; \
+	  echo "base: applied $$file"; \
+	done
+	@touch $@
+
+base-sources: $(BASE_SRC)/done
+
+# Every release's patched copy, made once before the streams that read them start
+sources:
+	@$(MAKE) --no-print-directory base-sources trap-decay-sources trap-readback-sources grade-sources gated-sources
+
 # Reference model and its vectors
 model-check:
 	$(PYTHON) model/raffia_dpd_model.py --selftest
@@ -61,14 +88,14 @@ model-check:
 	! $(PYTHON) model/make_vectors.py --check tests/cases/vectors_mismatch > /dev/null
 
 # RTL and bench through sign-off's own checks
-bench:
+bench: base-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-mutants:
+mutants: base-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The project's checks on their own bad inputs
-checks-selftest: trap-readback-sources gated-sources
+checks-selftest: base-sources trap-decay-sources trap-readback-sources gated-sources
 	bash checks/selftest.sh
 
 # Placed design: constraints, macros and supplies, then the floorplan and scan targets
@@ -91,6 +118,28 @@ floorplan-check: placed-def
 # Constraints and taps of the placed block
 early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# The bench's scan shift run with the design's assertions on the sources of releases 1.0, 1.1 (which
+# release 1.2 shares), 1.2.1, 1.3 at its own period and 1.4 (which release 1.5 shares), two seeds each
+SHIFT_RUNS_WORK := build/checks/shift_runs
+shift_runs := base:design.json:1.0 trap_decay:eco/design.json:1.0 trap_readback:eco/trap_readback_design.json:1.0 \
+              grade:grade_1200mhz/design.json:0.833 gated:eco/gated_tables_design.json:1.0
+
+.PHONY: shift-runs
+shift-runs: sources
+	@mkdir -p $(SHIFT_RUNS_WORK)
+	@passed=0; failed=0; \
+	for run in $(shift_runs); do \
+	  IFS=: read name design period <<< "$$run"; \
+	  for seed in 1 2; do \
+	    log=$(SHIFT_RUNS_WORK)/$$name.seed$$seed.log; \
+	    if CHECKS_WORK=$(CURDIR)/$(SHIFT_RUNS_WORK)/$$name sh checks/bench_run.sh --design $$design \
+	        +test=scan_shift +seed=$$seed +period_ns=$$period > $$log 2>&1; \
+	      then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    echo "$$name: $$(tail -n 1 $$log)"; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "shift_runs: PASS $$passed runs"; else echo "shift_runs: FAIL $$failed of $$((passed + failed)) runs"; exit 1; fi
 
 # Release 1.1's model, and its RTL and bench through sign-off's own checks
 .PHONY: trap-decay-model-check trap-decay-function
@@ -204,7 +253,7 @@ bench-netlist-selftest: trap-decay-sources trap-decay-eco trap-readback-eco
 .PHONY: ci-1ghz ci-grade ci-gated ci-compact ci-tables
 ci-1ghz: model-check mutants checks-selftest output-flops shift-timing place-gate place-gate-selftest equivalence-placed \
     early floorplan-check trap-decay-model-check trap-decay-function trap-readback-model-check trap-readback-function \
-    changed-layers-selftest gated-lockstep
+    changed-layers-selftest gated-lockstep shift-runs
 
 ci-grade: grade-sources
 	@$(MAKE) --no-print-directory place-gate early equivalence-placed floorplan-check $(GRADE_VARS) \
@@ -235,7 +284,7 @@ ci-tables: gated-sources
 # The patched source copies are made once, before the streams that read them start.
 ci:
 	@mkdir -p $(RELEASE_LOGS)
-	@$(MAKE) --no-print-directory trap-decay-sources trap-readback-sources grade-sources gated-sources
+	@$(MAKE) --no-print-directory sources
 	@$(MAKE) --no-print-directory ci-grade > $(RELEASE_LOGS)/ci-grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-tables & tables=$$!; \
 	$(MAKE) --no-print-directory ci-1ghz; status=$$?; \
@@ -400,7 +449,8 @@ compact-checks: compact-layout
 # netlists, and the drop-in checks compare the grade's and release 1.4's abstracts with release
 # 1.2.1's once they are built.
 # A failure of one release does not keep the others from running, and each gives its own verdict.
-# The target fails unless every release's verdict is SIGNOFF PASS and the drop-in check passes.
+# The scan shift runs follow. The target fails unless every release's verdict is SIGNOFF PASS and the
+# drop-in, abutment and scan shift checks pass.
 SIGNOFF_JOBS       ?= 3
 # Views and own checks of one layout run this many sessions at a time, of up to four threads each.
 PARALLEL_JOBS      ?= 2
@@ -491,10 +541,12 @@ signoff-release-$(1): release-$(1)-build
 endef
 $(foreach release,$(releases_1ghz) $(releases_apart),$(eval $(call release_targets,$(release))))
 
-# The drop-in checks need release 1.2.1's views as well, so they run once every build is done.
-# Releases 1.4 and 1.5 share one synthesis, which runs once before either starts.
+# The patched source copies are made before any release starts. The drop-in checks need release
+# 1.2.1's views as well, so they run once every build is done. Releases 1.4 and 1.5 share one
+# synthesis, which runs once before either starts.
 signoff:
 	@mkdir -p $(RELEASE_LOGS) && rm -f $(RELEASE_LOGS)/*.status
+	@$(MAKE) --no-print-directory sources
 	@run() { name=$$1; shift; "$$@" > $(RELEASE_LOGS)/$$name.log 2>&1; echo $$? > $(RELEASE_LOGS)/$$name.status; }; \
 	for release in $(releases_alone); do \
 	  echo "signoff: release $$release builds and signs off beside releases 1.0 to 1.2.1, logs in $(RELEASE_LOGS)"; \
@@ -522,13 +574,14 @@ signoff:
 	run grade-drop-in $(MAKE) --no-print-directory grade-drop-in; \
 	run gated-drop-in $(MAKE) --no-print-directory gated-drop-in; \
 	run compact-abutment $(MAKE) --no-print-directory compact-abutment; \
-	for name in $(addprefix release-,$(releases_1ghz) $(releases_apart)) grade-drop-in gated-drop-in compact-abutment; do \
+	run shift-runs $(MAKE) --no-print-directory shift-runs; \
+	for name in $(addprefix release-,$(releases_1ghz) $(releases_apart)) grade-drop-in gated-drop-in compact-abutment shift-runs; do \
 	  code=$$(cat $(RELEASE_LOGS)/$$name.status 2>/dev/null || echo none); \
-	  verdict=$$(grep -h -E '^(SIGNOFF|drop_in:|abutment:) ' $(RELEASE_LOGS)/$$name.log 2>/dev/null | tail -n 1); \
+	  verdict=$$(grep -h -E '^(SIGNOFF|drop_in:|abutment:|shift_runs:) ' $(RELEASE_LOGS)/$$name.log 2>/dev/null | tail -n 1); \
 	  if [ -z "$$verdict" ]; then verdict="no verdict: build failed, see $(RELEASE_LOGS)/$$name-build.log"; fi; \
 	  printf '%-14s exit %-4s %s\n' $$name $$code "$$verdict"; \
 	done | tee $(RELEASE_LOGS)/summary.txt; \
-	! grep -qv -E ' exit 0 +(SIGNOFF PASS |drop_in: PASS|abutment: PASS)' $(RELEASE_LOGS)/summary.txt
+	! grep -qv -E ' exit 0 +(SIGNOFF PASS |drop_in: PASS|abutment: PASS|shift_runs: PASS)' $(RELEASE_LOGS)/summary.txt
 
 clean:
 	rm -rf build/*

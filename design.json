@@ -1,27 +1,27 @@
 {
   "top": "raffia_dpd",
   "files": [
-    "rtl/dpd_sync.sv",
-    "rtl/dpd_reset_sync.sv",
-    "rtl/dpd_clock_mux.sv",
-    "rtl/dpd_clock_gate.sv",
-    "rtl/dpd_gain_table.sv",
-    "rtl/dpd_apb_regs.sv",
-    "rtl/dpd_branch_sum.sv",
-    "rtl/dpd_complex_multiply.sv",
-    "rtl/dpd_config_pipeline.sv",
-    "rtl/dpd_config_sync.sv",
-    "rtl/dpd_datapath.sv",
-    "rtl/dpd_index_history.sv",
-    "rtl/dpd_interpolate.sv",
-    "rtl/dpd_lag_select.sv",
-    "rtl/dpd_magnitude.sv",
-    "rtl/dpd_product_tree.sv",
-    "rtl/dpd_round_saturate.sv",
-    "rtl/dpd_sample_history.sv",
-    "rtl/dpd_table_address.sv",
-    "rtl/dpd_trap_state.sv",
-    "rtl/raffia_dpd.sv"
+    "build/base/src/rtl/dpd_sync.sv",
+    "build/base/src/rtl/dpd_reset_sync.sv",
+    "build/base/src/rtl/dpd_clock_mux.sv",
+    "build/base/src/rtl/dpd_clock_gate.sv",
+    "build/base/src/rtl/dpd_gain_table.sv",
+    "build/base/src/rtl/dpd_apb_regs.sv",
+    "build/base/src/rtl/dpd_branch_sum.sv",
+    "build/base/src/rtl/dpd_complex_multiply.sv",
+    "build/base/src/rtl/dpd_config_pipeline.sv",
+    "build/base/src/rtl/dpd_config_sync.sv",
+    "build/base/src/rtl/dpd_datapath.sv",
+    "build/base/src/rtl/dpd_index_history.sv",
+    "build/base/src/rtl/dpd_interpolate.sv",
+    "build/base/src/rtl/dpd_lag_select.sv",
+    "build/base/src/rtl/dpd_magnitude.sv",
+    "build/base/src/rtl/dpd_product_tree.sv",
+    "build/base/src/rtl/dpd_round_saturate.sv",
+    "build/base/src/rtl/dpd_sample_history.sv",
+    "build/base/src/rtl/dpd_table_address.sv",
+    "build/base/src/rtl/dpd_trap_state.sv",
+    "build/base/src/rtl/raffia_dpd.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,7 +56,7 @@
   "bench": {
     "top": "raffia_dpd_tb",
     "files": [
-      "tb/raffia_dpd_tb.sv"
+      "build/base/src/tb/raffia_dpd_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,27 +1,70 @@
 #!/bin/sh
-# One run of the bench on the RTL, optionally with a patch to the bench: checks/bench_run.sh [--patch FILE] PLUSARG...
+# One run of the bench on a release's RTL, with its assertions, optionally with a patch to the bench
+# or an RTL patch taken back: checks/bench_run.sh [--design JSON] [--patch FILE] [--unpatch FILE] PLUSARG...
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 simulate=${SIMULATE:-$root/tools/simulate.sh}
 work=${CHECKS_WORK:-$root/build/checks}/bench_run
-bench=$root/tb/raffia_dpd_tb.sv
 
+design=design.json
 patch=
-if [ "$1" = "--patch" ]; then
-  if [ $# -lt 2 ]; then
-    echo "bench_run: CANNOT RUN: --patch needs a file"
-    exit 2
-  fi
-  patch=$2
-  shift 2
-fi
+unpatch=
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --design|--patch|--unpatch)
+      if [ $# -lt 2 ]; then
+        echo "bench_run: CANNOT RUN: $1 needs a file"
+        exit 2
+      fi
+      case "$1" in
+        --design) design=$2 ;;
+        --patch) patch=$2 ;;
+        --unpatch) unpatch=$2 ;;
+      esac
+      shift 2
+      ;;
+    *) break ;;
+  esac
+done
 if [ $# -eq 0 ]; then
   echo "bench_run: CANNOT RUN: no run given (for example +test=handshake_reset)"
   exit 2
 fi
 rm -rf "$work"
 mkdir -p "$work" || exit 2
+
+# design files and bench of the release
+cd "$root" || exit 2
+if ! python3 -c 'import json, sys; json.load(open(sys.argv[1]))' "$design" 2> "$work/design.log"; then
+  echo "bench_run: CANNOT RUN: cannot read $design"
+  exit 2
+fi
+files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+bench=$root/$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["files"][0])' "$design")
+for file in $files "$bench"; do
+  if [ ! -r "$file" ]; then
+    echo "bench_run: CANNOT RUN: cannot read $file (make the release's sources first)"
+    exit 2
+  fi
+done
+
+# RTL with a patch taken back, such as a mend, to show a run failing without it
+if [ -n "$unpatch" ]; then
+  if [ ! -r "$unpatch" ]; then
+    echo "bench_run: CANNOT RUN: cannot read $unpatch"
+    exit 2
+  fi
+  mkdir -p "$work/src/rtl" || exit 2
+  for file in $files; do
+    cp "$file" "$work/src/rtl/" || exit 2
+  done
+  if ! patch -s -R -p1 -d "$work/src" < "$unpatch" > "$work/unpatch.log" 2>&1; then
+    echo "bench_run: CANNOT RUN: $unpatch does not come off $design's RTL (see $work/unpatch.log)"
+    exit 2
+  fi
+  files=$(for file in $files; do echo "$work/src/rtl/$(basename "$file")"; done)
+fi
 
 # patched copy of the bench
 if [ -n "$patch" ]; then
@@ -52,18 +95,20 @@ for model in asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap
   echo "-v $cells/$model" >> "$list"
 done
 echo "$root/sim/fakeregfile_64x64.sv" >> "$list"
-if ! python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$root" >> "$list"; then
-  echo "bench_run: CANNOT RUN: cannot read the design's files from design.json"
-  exit 2
-fi
+for file in $files; do
+  case "$file" in
+    /*) echo "$file" ;;
+    *) echo "$root/$file" ;;
+  esac
+done >> "$list"
 echo "$bench" >> "$list"
 
 # The bench reads its vectors relative to the project's root.
-cd "$root" || exit 2
 timeout 600 "$simulate" rtl raffia_dpd_tb "$list" "$@" > "$work/simulation.log" 2>&1
 code=$?
 verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$work/simulation.log" | tail -n 1)
 grep -E '^(FIGURE|ERROR) ' "$work/simulation.log"
+grep -i -m 5 '\.sv:[0-9]*:.*assert' "$work/simulation.log"
 if [ "$verdict" = "BENCH FAIL" ]; then
   echo "bench_run: FAIL $*"
   exit 1

@@ -150,6 +150,21 @@ expect 1 sh checks/bench_run.sh --patch tests/cases/bench/pins_between_edges.pat
 expect 0 sh checks/bench_run.sh +test=handshake_reset
 expect 2 sh checks/bench_run.sh --patch "$work/missing.patch" +test=handshake_reset
 
+# the bench's scan shift run with the design's assertions fails on the sources of releases 1.0, 1.1,
+# 1.2.1 and 1.4 with the shift mode's assertion mend taken back, and cannot run without its design
+expect_line "bench_run: FAIL +test=scan_shift +seed=1" 1 \
+  sh checks/bench_run.sh --unpatch eco/shift_assertions_rtl.patch +test=scan_shift +seed=1
+expect_line "bench_run: FAIL +test=scan_shift +seed=1" 1 \
+  sh checks/bench_run.sh --design eco/design.json --unpatch eco/shift_assertions_trap_decay_rtl.patch \
+  +test=scan_shift +seed=1
+expect_line "bench_run: FAIL +test=scan_shift +seed=1" 1 \
+  sh checks/bench_run.sh --design eco/trap_readback_design.json \
+  --unpatch eco/shift_assertions_trap_readback_rtl.patch +test=scan_shift +seed=1
+expect_line "bench_run: FAIL +test=scan_shift +seed=1" 1 \
+  sh checks/bench_run.sh --design eco/gated_tables_design.json \
+  --unpatch eco/shift_assertions_trap_readback_rtl.patch +test=scan_shift +seed=1
+expect 2 sh checks/bench_run.sh --design "$work/missing.json" +test=scan_shift +seed=1
+
 # the bench's clk_dpd at exactly the period asked: a period off the 1 ps grid is refused, the old
 # generation (toggles every period_ns / 2, 834 ps at 0.833 ns) fails the edge check, and with the edge
 # check off it fails the period measured over the run

@@ -20,6 +20,13 @@ sdc = ["constraints/raffia_dpd_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# the bench's scan shift run, outside the twelve runs that a bench may hold; make shift-runs runs it
+# with the design's assertions on
+[[extra_bench]]
+top = "raffia_dpd_tb"
+files = ["build/base/src/tb/raffia_dpd_tb.sv"]
+plusargs = ["+test=scan_shift +seed=1", "+test=scan_shift +seed=2"]
+
 # scan is stitched in layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -69,34 +76,42 @@ reason = "reset pins are asynchronous and each reaches only the first stage of a
 # planted faults, one for each serious finding of the design review that a patch can re-create
 [[fault]]
 patch = "tests/faults/index_history_short.patch"
+build = "make base-sources"
 fails = "bench:run/test=lags"
 
 [[fault]]
 patch = "tests/faults/trap_valid_gated.patch"
+build = "make base-sources"
 fails = "bench:run/test=trap"
 
 [[fault]]
 patch = "tests/faults/magnitude_held.patch"
+build = "make base-sources"
 fails = "bench:run/test=dpd_reset"
 
 [[fault]]
 patch = "tests/faults/pready_in_reset.patch"
+build = "make base-sources"
 fails = "bench:run/test=apb_reset"
 
 [[fault]]
 patch = "tests/faults/wait_decision_stale.patch"
+build = "make base-sources"
 fails = "bench:run/test=apb_reset"
 
 [[fault]]
 patch = "tests/faults/config_async_clear.patch"
+build = "make base-sources"
 fails = "bench:run/test=apb_reset"
 
 [[fault]]
 patch = "tests/faults/loaded_removed.patch"
+build = "make base-sources"
 fails = "bench:run/test=apb_reset"
 
 [[fault]]
 patch = "tests/faults/output_async_reset.patch"
+build = "make base-sources"
 fails = "bench:run/test=dpd_reset"
 
 # no simulation can see data zeroed after the output flops, so the netlist is checked

@@ -24,6 +24,13 @@ sdc = ["constraints/raffia_dpd_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# the bench's scan shift run, outside the twelve runs that a bench may hold; make shift-runs runs it
+# with the design's assertions on
+[[extra_bench]]
+top = "raffia_dpd_tb"
+files = ["build/gated_tables/src/tb/raffia_dpd_tb.sv"]
+plusargs = ["+test=scan_shift +seed=1", "+test=scan_shift +seed=2"]
+
 # scan is stitched in layout; spare flops join no chain
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
