@@ -366,9 +366,10 @@ A scan test runs in this order:
    internal resets are held off.
 2. Set ``scan_en`` to 1 and shift with ``scan_clk`` at 100 MHz or slower. The
    longest chain fills in 299 cycles.
-3. After the test, set ``scan_en`` and ``test_mode`` to 0, run both functional
-   clocks, apply both resets for at least their minimum length, and load the
-   tables and lags again.
+3. After the test, stop ``scan_clk``, set ``scan_en`` to 0 and pull both reset
+   pins low. Then set ``test_mode`` to 0, run both functional clocks, hold both
+   resets for at least their minimum length, and load the tables and lags
+   again.
 
 The project's scan shift simulation on the run-08 netlist shifted every chain
 through and read it back over 395 cycles. ``scan_en`` drives its own buffer
@@ -379,6 +380,18 @@ cells drive the ``SE`` pins of the 4,619 scan flops and 76 clock gates.
 
 The macros are in no chain. Their write enables are scan flops, so a shift
 writes arbitrary data into the tables, which is why step 3 loads them again.
+
+The RTL's assertions state invariants of functional operation, and each one is
+off while ``test_mode`` is 1. A check that needs the reset synchronizer's output
+to have been high for three edges counts an edge in test mode as one in reset,
+because the synchronizer holds shifted data for two edges after ``test_mode``
+falls. An RTL simulation of the scan test in the order above therefore runs
+with the assertions on. In the RTL the chains are not yet stitched, so a shift
+there runs every register on ``scan_clk`` with its gate open instead. Release
+1.0's RTL is frozen, so every release takes this as a patch in ``eco/``
+(``shift_assertions_*.patch``), applied last to its copy of the sources, and
+the bench's scan shift run (``+test=scan_shift``, ``eco/shift_bench.patch``)
+shifts for 640 cycles with random inputs and returns through both resets.
 
 
 Offsets

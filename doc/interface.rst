@@ -779,4 +779,6 @@ each chain is given in the Raffia-DPD integration notes, section Test.
 
 Scan destroys the state of the block, the table contents included, because the
 table write enables are scan flops too. After scan, both resets must be applied
-and the tables and lags loaded again before the block carries samples.
+and the tables and lags loaded again before the block carries samples. Both
+reset pins must be low before ``test_mode`` returns to 0, so that no functional
+clock edge meets the shifted state outside a reset.
