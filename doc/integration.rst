@@ -389,9 +389,9 @@ falls. An RTL simulation of the scan test in the order above therefore runs
 with the assertions on. In the RTL the chains are not yet stitched, so a shift
 there runs every register on ``scan_clk`` with its gate open instead. Release
 1.0's RTL is frozen, so every release takes this as a patch in ``eco/``
-(``shift_assertions_*.patch``), applied last to its copy of the sources, and
-the bench's scan shift run (``+test=scan_shift``, ``eco/shift_bench.patch``)
-shifts for 640 cycles with random inputs and returns through both resets.
+(``shift_assertions_*.patch``), applied last to its copy of the sources. The
+testbench's ``scan_shift`` run follows the order above (Raffia-DPD
+specification, Verification).
 
 
 Offsets

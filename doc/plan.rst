@@ -1425,6 +1425,18 @@ period that the grid cannot hold, checks every rising edge against the grid,
 and fails a run whose measured period differs from the period asked (Release
 1.3, Verification).
 
+A ``scan_shift`` run, added to every release's copy of the testbench by a patch
+(``eco/shift_bench.patch``), stops the functional clocks and shifts for 640
+``scan_clk`` cycles with the design's assertions on: 320 with random
+``scan_in``, APB and sample inputs, then 320 with ``scan_in`` held. It checks
+``apb_pready`` = 1 at every edge and, in the last 20 cycles, a known and
+constant ``scan_out``, which a stitched chain of up to 299 flops gives too. It
+then pulls both reset pins low, clears ``test_mode``, holds the resets for
+their minimum lengths and loads, commits and checks traffic twice. A testbench
+may hold twelve runs for sign-off, so sign-off runs it as an extra bench, and
+``make shift-runs`` runs it in the project's simulator on every release's
+sources.
+
 The 1.2 GHz grade's mutant run (run-15) left one mutant alive: the positive
 saturation limit of lane 0's Q output moved from 32,767 to 32,751. No run of
 the testbench therefore gives that output a rounded value of 32,752 to 32,767;
