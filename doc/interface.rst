@@ -394,9 +394,8 @@ In every cycle in which ``apb_pready`` is 1, ``apb_prdata`` and ``apb_pslverr``
 show the decision taken at the previous rising edge if ``apb_psel`` was 1 at
 that edge and the transfer did not complete there. Otherwise both are 0. Both
 are therefore 0 in the setup phase, in idle cycles and in the cycle after a
-transfer completes. ``apb_prdata``
-carries data only for a read without error, and ``apb_pslverr`` is 1 only for a
-failing transfer.
+transfer completes. ``apb_prdata`` carries data only for a read without error,
+and ``apb_pslverr`` is 1 only for a failing transfer.
 
 ``apb_pready`` is 1 except while the ``pclk`` domain is in reset (see Resets).
 A transfer whose access phase waits for ``apb_pready`` is decided again at every
