@@ -967,10 +967,10 @@ For the grade these items are open or unchecked:
   synchronizers come from the phase of the clocks in zero-delay simulation, as
   at 1 GHz; at 0.833 ns they need the bench's clock at exactly 833 ps, which
   the bench now checks (run-15).
-* One mutant of the grade's draw survives the bench: it saturates lane 0's Q
-  output at rounded values of 32,752 to 32,767, which should pass unchanged.
-  The round-and-saturate unit's own boundary test catches it; the bench and
-  vectors were not extended.
+* One mutant of the grade's draw survives the bench's twelve runs: it
+  saturates lane 0's Q output at rounded values of 32,752 to 32,767, which
+  should pass unchanged. The round-and-saturate unit's own boundary test and
+  the ``scan_shift`` run catch it.
 * DRC was judged on 17 draws, 141 of the 144 windows, all clean. Windows
   (3,1), (7,0) and (9,0), which no draw of the sign-off or of seeds 1 to 38
   reaches, stay unchecked (run-15), as in the 1 GHz grade.

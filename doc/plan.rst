@@ -1438,14 +1438,16 @@ may hold twelve runs for sign-off, so sign-off runs it as an extra bench, and
 sources.
 
 The 1.2 GHz grade's mutant run (run-15) left one mutant alive: the positive
-saturation limit of lane 0's Q output moved from 32,767 to 32,751. No run of
-the testbench therefore gives that output a rounded value of 32,752 to 32,767;
-the other outputs were not probed. Since the testbench and the vectors are
+saturation limit of lane 0's Q output moved from 32,767 to 32,751. None of the
+testbench's twelve runs therefore gives that output a rounded value of 32,752
+to 32,767; the other outputs were not probed. Since the testbench and the vectors are
 locked, the round-and-saturate unit has a boundary test of its own
 (``checks/round_saturate.sh``, run in the checks' self-test): every rounding
 edge of the values 32,700 to 32,800 and their negations on both lanes, against
-the rounding rule, failing with either limit moved by 16. The sign-off's mutant
-count judges the testbench alone and still counts the mutant as a survivor.
+the rounding rule, failing with either limit moved by 16. The ``scan_shift``
+run described above, whose traffic reaches those values, catches it as well
+(run-20), but a release judges the twelve runs alone, and there the mutant
+still counts as a survivor.
 
 A commit may switch the datapath at the 13th or the 14th ``clk_dpd`` edge,
 depending on when the synchronizer takes the request toggle. In zero-delay
