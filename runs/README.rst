@@ -253,6 +253,15 @@ standard-cell area without macros, taps and fill.
      - 0
      - 5,613.9
      - compact outline signed off, 12,128.2 um²; tie nets dont-touch; layout constraints with both modes' port budgets
+   * - run-20
+     - RTL mend, whole sign-off of all seven releases
+     - +43.8 (release 1.5)
+     - 0
+     - +12.8
+     - 0, layouts unchanged
+     - not drawn again
+     - 5,613.9
+     - every assertion off in test mode, in every release's sources; bench's scan shift run; netlists and DEFs bit-identical
 
 Each run has a short record in this folder, titled by its run name, with the
 report lines, the diagnosis and the figures before and after. ``signoff.csv``
@@ -284,4 +293,4 @@ time stamps set aside (run-15).
 ``release-1.0.rst``, ``release-1.1.rst``, ``release-1.2.rst``,
 ``release-1.3.rst``, ``release-1.4.rst`` and ``release-1.5.rst`` record the
 clean-clone runs of ``make signoff``, the last of them with all seven
-releases.
+releases, and run-20 holds the next one, after the assertion mend.
