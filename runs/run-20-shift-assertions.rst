@@ -183,9 +183,16 @@ minutes. Later commits change documents and records only.
      - 170 s
 
 Both drop-in checks, the abutment check and the scan shift runs (10 of 10)
-passed. ``equiv`` and ``rtl`` proved every layout's netlist equal to the mended
-sources, and the record check found every figure of ``runs/signoff.csv`` again:
-setup, hold and power are those of run-08 to run-19 to the last digit.
+passed, and the record check found every figure of ``runs/signoff.csv`` again:
+setup, hold and power are those of run-08 to run-19 to the last digit. The
+sign-off's ``rtl`` check compared the mended sources with each synthesized
+netlist, with ``scan_en`` and ``test_mode`` at 0, and as before left 85 to 94
+of its 15,108 to 15,412 compare points to 20,000 random cycles, so it is not a
+full proof. ``equiv`` compared each layout's netlist with its synthesis. The
+project's own equivalence check proved the mended sources equal to release
+1.1's final netlist in the whole sign-off, and to the placed netlists of
+releases 1.0, 1.3, 1.4 and 1.5 in the CI run of a0b93ef. The bit-identical
+netlists above are the stronger evidence.
 
 Every final DEF is bit-identical to the working build's of this session, which
 was made from commit f980e96 before the mend (releases 1.0, 1.3, 1.4 and 1.5)
