@@ -229,7 +229,10 @@ saturation limit moved to 32,751, is now caught, by
 ``test=scan_shift,seed=1``, whose full-scale traffic after the shift reaches
 the rounded values 32,752 to 32,767. A release judges the design's own twelve
 runs alone, which give the grade 96.7% of its draw as before. ``.ci/run``
-passed on the clean clone of a0b93ef in 1,533 s.
+passed on the clean clone of a0b93ef in 1,533 s. On the same clone,
+``signoff run signoff/raffia_dpd_compact.toml --release`` then gave SIGNOFF
+PASS for the delivered release 1.5, with 30 checks passed and the record check
+finding all 28 figures again.
 
 What was not checked
 --------------------
